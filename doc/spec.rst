@@ -1,0 +1,453 @@
+Goldenrod-CFR specification
+===========================
+
+Goldenrod-CFR is the APSK pre-clipper and constellation predistorter of a
+DVB-S2X gateway modulator. It takes 8-bit APSK labels from the framer, maps each
+to an ideal constellation point, adds a correction chosen by the rings of the
+symbol and its two neighbours, shapes a trial root-raised-cosine waveform at two
+samples per symbol, clips its peaks, projects the clip error back onto the
+symbol instants with a matched filter, subtracts it, and shapes the result into
+one complex sample per cycle. Per-context error sums, folded once per
+1,440-symbol block, keep the corrections tracking the clipper.
+
+The block is one flat level, ``goldenrod_cfr``, on ASAP7 at 1.0 GHz
+(``clk_mod``) with a 625 MHz framer clock (``clk_frm``). It holds nine SRAM
+macros and about 50,000 cells. The ports, packets, resets and ordering rules are
+in ``interface.rst``. This document gives the arithmetic, the pipeline, the
+memories, the clocks and the floorplan.
+
+Data flow
+---------
+
+Data runs west to east.
+
+1. ``cfr_frm_ingress`` accepts framer beats and splits label beats from
+   configuration beats. ``cfr_cfg_check`` collects a packet in an 8x64 buffer,
+   checks its length, type and CRC-32, and hands a good packet to the clk_mod
+   side.
+2. ``cfr_frame_store`` is a two-clock FIFO of 256 words over two 128x64
+   register files, with slot and block flag per word and a prefetched head word.
+3. ``cfr_strobe`` captures ``sym_strobe`` at the east edge and carries it west.
+   ``cfr_symbol_source`` takes one label per strobe, or makes a fill symbol.
+   ``cfr_block_timer`` marks block boundaries.
+4. ``cfr_mapper`` reads the ideal point and ring from the points store.
+   ``cfr_context`` forms the context from three rings, reads the active
+   correction copy and adds it.
+5. ``cfr_interp`` (trial) shapes the corrected symbols, ``cfr_clip`` produces
+   the clip error of each trial sample, ``cfr_matched`` projects it onto the
+   symbol instants, and ``cfr_correct`` subtracts it from each symbol.
+6. ``cfr_interp`` (final) shapes the result onto the ``smp_`` pins.
+7. ``cfr_centroid`` adds each symbol's projected error to its context's sums,
+   ``cfr_fold`` turns the idle pair's sums into the shadow corrections, and
+   ``cfr_cfg_apply`` and ``cfr_tap_loader`` apply configuration in label order.
+
+Parameters
+----------
+
+``SPAN`` (package ``cfr_pkg``) is the shaping-filter span in symbols. It is even,
+from 6 to 10, and was set after the first synthesis (see ``runs/``). Each filter
+has 2 *S* + 1 taps at two samples per symbol, symmetric about its centre, and
+uses the distinct taps t[0] (centre) to t[*S*] of the loaded roll-off set.
+
+Datapath arithmetic
+-------------------
+
+All values are two's complement unless called unsigned. ``sat16(x)`` limits x to
+[-32768, 32767]. ``rnd(x, k)`` is (x + 2^(k-1)) shifted right arithmetically by
+k. Symbols are numbered n in the order they are taken, fill symbols included.
+
+**Mapping.** A label symbol with label L and slot s reads lane s of points word L:
+I and Q (14 bits each) and ring r (3 bits). A fill symbol has I = Q = 0 and
+r = 0.
+
+**Context and correction.** The context of symbol n is
+c(n) = 64 r(n-1) + 8 r(n) + r(n+1), with r = 0 before the first symbol after
+reset. A label symbol reads lane c[1:0] of corrections word {copy, c[8:2]}
+from the active copy and forms
+
+    a(n) = sat16(I + corr_I),  sat16(Q + corr_Q)
+
+with I and Q sign-extended to 16 bits. A fill symbol has a(n) = 0 and reads no
+correction.
+
+**Taps.** The set loaded into a bank gives t[0] to t[15] (14 bits, scale 2^13).
+The filter coefficient at offset j from the centre, -S <= j <= S, is
+h(j) = t[\|j\|]. Each output of each filter is computed with the bank of the
+symbol at its centre (see *Order of configuration* in ``interface.rst``).
+
+**Trial filter.** Its input is a(n). Its two outputs at symbol instant m are
+
+    y(2m)   = sat16(rnd(sum over even j of h(j) a(m - j/2), 13))
+    y(2m+1) = sat16(rnd(sum over odd j of h(j) a(m + (1 - j)/2), 13))
+
+with j from -S to S, so y(2m) uses a(m - S/2) to a(m + S/2) and y(2m+1) uses
+a(m - S/2 + 1) to a(m + S/2). Symbols before the first one after reset count as
+zero. The outputs of instant m are computed when symbol m + S/2 enters.
+
+**Clip.** Each trial sample x = (x_I, x_Q) gives a clip error e = (e_I, e_Q)
+with the threshold T of its centre symbol's bank:
+
+1. a = \|x_I\|, b = \|x_Q\| (17 bits unsigned); u = max(a, b), v = min(a, b);
+   m = u + (v >> 2) + (v >> 3).
+2. If m <= T, e = 0.
+3. Otherwise let k be the position of the leading one of m (m has at most 18
+   bits), idx = bits k-1 to k-7 of m (the seven bits below the leading one),
+   R = floor(2^23 / (128 + idx)), g = (T R) >> (k + 1), limited to 32767, and
+   f = 32768 - g.
+4. e_I = rnd(x_I f, 15) and e_Q = rnd(x_Q f, 15).
+
+f approximates 1 - T/\|x\| in units of 2^-15, with the magnitude taken as
+max + 3/8 min.
+
+**Matched filter.** Its input is the clip error sequence e(k) at two samples per
+symbol. Its output at symbol instant m is
+
+    z(m) = sat16(rnd(sum for j = -S to S of h(j) e(2m - j), 13))
+
+computed when e(2m + S) enters, with the bank of instant m.
+
+**Subtract.** For a label symbol, a'(m) = sat16(a(m) - z(m)) per component. For a
+fill symbol, a'(m) = 0.
+
+**Final filter.** The same as the trial filter with a' in place of a. Its
+outputs are the ``smp_`` samples, phase 0 (y(2m)) first.
+
+**Centroid sums.** A symbol that accumulates adds z(m) to the sums of its context
+in the active pair: sum_I and sum_Q (25 bits, saturating at the 25-bit limits)
+and count (11 bits, incremented). A block holds at most 1,440 accumulating
+symbols, so the count cannot wrap.
+
+**Fold.** For each context of the idle pair, in word order W = 0 to 127 (contexts
+4W to 4W+3, which lie at addresses {W[5:0], l} of pair macro W[6]), the fold
+reads the four pair words, clears them, reads shadow word {shadow copy, W},
+replaces each lane whose count n is not zero with the mean, and writes the word
+back. The mean of a sum s with count n is
+
+    e  = position of the leading one of n (0 to 10)
+    fn = n << (10 - e)                 (1024 to 2047)
+    j  = bits 9:3 of fn                 (0 to 127)
+    r  = floor(2^21 / (1024 + 8 j))
+    mean = sat16(rnd(s r, 11 + e))
+
+so mean approximates s / n with a relative error under 1/128. The shadow copy is
+the one that was active while the idle pair collected, and corrections change
+only while adaptation is stopped, so writing the mean of z equals adding the
+mean residual error to the correction that was in force.
+
+Pipeline and latency
+--------------------
+
+The pipeline advances with the symbols. A symbol-rate stage (the context's
+look-ahead, the filters' delay lines) moves when the next symbol arrives. A
+cycle-rate stage (address flops, store reads, multipliers, adder trees, the
+clip) moves one step per cycle, with a valid bit that also opens its clock gate.
+The sample-rate stages put out phase 0 in one cycle and phase 1 in the next.
+Strobes are at least two cycles apart, so no cycle-rate stage ever holds two
+symbols' phase-0 samples.
+
+The latency budget at the full rate counts from the strobe at the port that
+takes a label to that symbol's phase-0 sample on the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step
+     - cycles
+   * - strobe capture and trunk
+     - 2
+   * - label select, address flop, points read into its output flop
+     - 3
+   * - look-ahead for the next symbol's ring
+     - 2
+   * - context, address flop, corrections read, add
+     - 4
+   * - trial filter: S to its centre, 5 pipeline
+     - S + 5
+   * - clip (abs, magnitude, normalize, reciprocal, T R, f, x f, round)
+     - 8
+   * - matched filter: S to its centre, 5 pipeline
+     - S + 5
+   * - subtract
+     - 1
+   * - final filter: S to its centre, 5 pipeline
+     - S + 5
+   * - output flop
+     - 1
+   * - total
+     - 3S + 36
+
+The limit is 64 + 3(S - 8) cycles, which leaves 4 cycles of reserve at every
+span. The testbench measures the figure from its sustained workload.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 20 50
+
+   * - macro
+     - count
+     - wrapper
+     - use
+   * - fakeregfile_128x64
+     - 2
+     - cfr_regfile_128x64
+     - frame store, written on clk_frm, read on clk_mod; words 0 to 127 in the
+       lower macro, 128 to 255 in the upper
+   * - fakeram_256x128
+     - 1
+     - cfr_sram_256x128
+     - points, address = label
+   * - fakeram_256x128
+     - 1
+     - cfr_sram_256x128
+     - corrections, address = {copy, context[8:2]}
+   * - fakeram7_64x28
+     - 1
+     - cfr_sram_64x28
+     - taps, eight words per roll-off set
+   * - fakeram_256x64
+     - 4
+     - cfr_sram_256x64
+     - centroid pairs A and B, one context per word, context[8] selects the
+       macro of a pair
+
+Each wrapper registers the request (enable, write enable, address, data) in flops
+beside the macro's pins and captures the read data in flops beside its output
+pins, so a read presented to the wrapper in cycle t is in the wrapper's output
+register after the edge that ends cycle t + 2. The macros have no write mask and
+a read in a write cycle returns the old word. Their Liberty views are typical
+only (218 ps clock to output, 50 ps setup and hold), so they carry 10% derate in
+timing, and every figure that rests on them is an estimate.
+
+Adaptation
+----------
+
+A symbol *accumulates* when it is a label symbol, adaptation was enabled when it
+was taken, and the last boundary before it was accepted. The boundary decision
+is taken once, when the boundary symbol reads the corrections store, and
+travels with it. The fold counts as unfinished from the moment an accepted
+boundary symbol reads the corrections store until the fold's last shadow write.
+About 21 symbols lie between that read and the centroid unit, so the decision,
+the block-start bit and the accumulate bit travel with each symbol.
+
+The centroid unit reads and writes one pair word per accumulating symbol. At the
+full rate that uses every cycle of the pair macro, so consecutive symbols in one
+context are served by a bypass, and a write buffer holds a write that meets a
+read when the strobe spacing is above two. The bypass compares pair and context.
+
+The fold starts when the boundary symbol has reached the centroid unit and the
+old pair's last write has left the write buffer. It reads 512 pair words,
+clears them and writes 128 shadow words in the corrections store's free cycles.
+At the full rate every second corrections cycle is free, and the fold takes
+about 1,300 cycles, against 2,880 for a full block.
+
+Clocks and resets
+-----------------
+
+``clk_mod`` runs the whole datapath. ``clk_frm`` runs only the ingress, the CRC
+check, the packet buffer and the write side of the frame store, in the west
+region. They cross only at:
+
+* the frame store: register-file data, Gray-coded pointers through ``cfr_sync``,
+  and per-word sideband flops qualified by the write pointer
+* the configuration handshake: the held packet and its fence pointer, qualified
+  by a request and acknowledge through ``cfr_sync``, and the reject bit,
+  qualified by the acknowledge
+* each domain's reset state, through ``cfr_sync``
+
+Every crossing is bounded at 1.0 ns (set_max_delay -ignore_clock_latency) with
+its hold check removed. Every flop has a synchronous reset or none, because no
+ASAP7 scan flop has an asynchronous reset. Each reset is captured by a flop at
+the north edge and fanned out through two more register stages. The data flops
+of the packet buffer have no reset and their clock gate does not open on reset,
+so a packet that the clk_mod side is applying is never disturbed by
+``rst_frm_n``.
+
+Clock gates are ``cfr_clock_gate`` wrappers over ICGx1 with the test enable on
+``scan_en``. There is one for each symbol-stage group, the tap registers, the
+packet buffer, the fold unit and the centroid pipeline. The domain's reset is
+ORed into every gate's enable but the packet buffer's, so reset reaches the
+flops behind a closed gate.
+
+Scan is added after synthesis: every flop becomes SDFH, and chains are stitched
+by location, eight in clk_mod and two in clk_frm, about equal in length and
+shifted at 100 MHz. No chain ends on a synchronizer's first stage.
+
+Unit interfaces
+---------------
+
+Internal signals between units, all on ``clk_mod`` unless stated. A valid
+signal is high for one cycle per symbol or sample.
+
+.. list-table:: symbol source to mapper and block timer
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - signal
+     - bits
+     - meaning
+   * - ``sym_valid``
+     - 1
+     - a symbol is taken
+   * - ``sym_fill``
+     - 1
+     - it is a fill symbol
+   * - ``sym_label``, ``sym_slot``
+     - 8, 2
+     - label and slot
+   * - ``sym_flag``
+     - 1
+     - label 0 of a word whose beat had ``frm_tuser[3]`` set
+   * - ``sym_bank``
+     - 1
+     - tap bank of this symbol
+   * - ``sym_adapt``
+     - 1
+     - adaptation enable in force for this symbol
+
+.. list-table:: context to trial filter (corrected symbol and its side bits)
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - signal
+     - bits
+     - meaning
+   * - ``cs_valid``
+     - 1
+     - a corrected symbol a(n)
+   * - ``cs_i``, ``cs_q``
+     - 16, 16
+     - a(n)
+   * - ``cs_side``
+     - 14
+     - {fill, bank, accept, start, acc, context[8:0]}: fill symbol, tap bank,
+       boundary accepted, boundary symbol, accumulates, context
+
+.. list-table:: correct to centroid
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - signal
+     - bits
+     - meaning
+   * - ``pe_valid``
+     - 1
+     - the projected error z(m) of one symbol, in symbol order
+   * - ``pe_i``, ``pe_q``
+     - 16, 16
+     - z(m)
+   * - ``pe_side``
+     - 14
+     - the symbol's ``cs_side``
+
+.. list-table:: tap loader to filters and clip
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - signal
+     - bits
+     - meaning
+   * - ``tap_load_valid``
+     - 1
+     - write one entry of a bank
+   * - ``tap_load_bank``
+     - 1
+     - bank written
+   * - ``tap_load_index``
+     - 5
+     - 0 to 15: tap t[index] in bits 13:0 of the data; 16: clip threshold
+   * - ``tap_load_data``
+     - 16
+     - tap or threshold
+   * - ``final_bank_valid``, ``final_bank``
+     - 1, 1
+     - from the final filter: an output was computed with this bank
+
+.. list-table:: configuration apply to the stores and adaptation
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - signal
+     - bits
+     - meaning
+   * - ``pts_wr_valid``, ``pts_wr_addr``, ``pts_wr_data``
+     - 1, 8, 128
+     - points word write request, held until ``pts_wr_ready``
+   * - ``pts_wr_ready``
+     - 1
+     - the mapper wrote the word in this cycle
+   * - ``cor_wr_valid``, ``cor_wr_addr``, ``cor_wr_data``
+     - 1, 7, 128
+     - corrections word W for both copies, held until ``cor_wr_ready``
+   * - ``cor_wr_ready``
+     - 1
+     - the context unit wrote both copies; one cycle
+   * - ``pts_idle``, ``cor_idle``
+     - 1, 1
+     - no label symbol is between its take and its points (corrections) read
+   * - ``adapt_en``
+     - 1
+     - adaptation enable register; its fall abandons the fold and clears the
+       pairs
+   * - ``adapt_stopped``
+     - 1
+     - adaptation is disabled, no fold runs and the pairs are clear
+   * - ``fence_hold``
+     - 1
+     - to the symbol source: the head word is behind a packet not yet applied
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 1.25:1, long side east-west. Until RTL
+freeze the flow sizes it from the area after scan substitution plus the
+macros, at 54% utilization. The die is fixed at freeze. Signals use M1 to M7,
+supplies M8 and M9 above the M1/M2 rails and M5/M6 straps.
+
+* Frame store: both register files on the west edge, stacked near mid-height,
+  pins facing east. The lower one is in R180 and the upper one in MY, so both
+  read-data groups meet at mid-height where the read head sits. The pin order
+  interleaves the domains, so small clk_mod groups sit at each macro's read
+  address and control pins. The ``frm_`` pins are on the west edge beside them,
+  with the rest of the clk_frm logic north and south of the pair.
+* Points and corrections stores side by side against the north edge in the west
+  half. The points pins face west toward the label source, the corrections pins
+  east toward the context logic.
+* Tap store: north edge near the middle, between the trial and matched filters.
+* Centroid pairs: a row of four against the south edge in the east half, in two
+  back-to-back pairs whose pins face a shared channel, clear of the north macros
+  in x.
+* Logic runs west to east through the middle band: mapper and context, trial
+  filter, clip, matched filter and subtract, then the final filter at the east
+  edge with the ``smp_`` pins and ``sym_strobe``. ``clk_mod``, the resets, the
+  status and the scan pins are on the north edge.
+* Macros sit flush with the core edge, because rows under 14 um beside a macro
+  get no taps. Every macro pin edge has room for hold buffers.
+
+The macros cover 6,270 um2 (2 x 281, 2 x 1,404, 4 x 702 and 88). The die size at
+54% is derived in ``runs/`` from the first netlist after scan substitution.
+
+Power
+-----
+
+We plan on the requirements' macro figures, about 16 mW (2 x 3.0, 4 x 1.8,
+2 x 1.2 and 0.4), and roughly 35 mW of logic at TT, about 2.2 W/mm2 over the
+planned die. The IR-drop limit is 3% per rail, 21 mV at 0.70 V. The grid has
+M1 and M2 rails, M5 and M6 straps over logic and macros (the macros' supplies
+are on M4 and join the M5 straps), and an M8 and M9 mesh over the whole block.
+It is fed at M9 points at the chip's bump pitch, stated in ``integration.rst``.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the registers. On the east
+edge the output delay is 650 ps of the 1,000 ps period, which leaves 350 ps for
+clock-to-output, 30 ps of uncertainty and 5% derate on the path, so about
+180 ps for the wire from the flop to the pin at SS. The ``smp_`` flops are
+therefore placed at the east edge, of the fastest flop type, and drive their
+pins through one buffer. The strobe arrives with 350 ps left and goes into one
+flop at the edge. Port flops are clocked within 30 ps of the mean arrival, on
+leaf branches balanced with the rest of the tree.
