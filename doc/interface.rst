@@ -155,7 +155,8 @@ apart. A strobe that comes one cycle after the previous one is ignored. A strobe
 takes the next label in order from the frame store. If no label can be taken,
 because the store is empty or because the next label lies behind a
 configuration packet that has not been applied yet, the strobe makes a fill
-symbol instead and ``sts_underflow`` pulses once. A fill symbol has the value
+symbol instead and ``sts_underflow`` pulses once. For a strobe that is high in
+cycle c, that pulse is high in cycle c + 4. A fill symbol has the value
 zero and ring 0, produces two output samples like any other symbol, and is left
 out of the centroid sums and of the block count.
 

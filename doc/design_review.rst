@@ -1,0 +1,206 @@
+Design review
+=============
+
+The plan was read against the requirements before the RTL, working concrete
+cases through it: areas and pin counts against the floorplan, budgets across the
+port boundaries and corners, the clock and power plans, and the block's own
+hazards. Each fault below was shown with a failing case. The table gives the fix
+now in the specification and the test or run that covers it. A second set of
+cases, found later by reading the plan, follows in its own table. The result
+column names the run that showed the outcome; "open" means that the covering run
+has not passed yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 8 30 21 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - A block swap taken as one event while about 21 symbols are in flight
+       puts the last symbols of block k into block k+1's pair, or corrects the
+       first symbols of k+1 from the old copy. A bypass keyed on context alone
+       forwards block k's sum into the new pair when the symbols on both sides
+       of the boundary share a context.
+     - high
+     - A block-start bit and the boundary decision travel with each symbol.
+       Copies swap when it reads the corrections store, pairs when it reaches
+       the centroid unit. The bypass compares pair and context. The fold starts
+       after the old pair's last write.
+     - bench runs ``boundaries`` (spacings 2 to 5, equal contexts across the
+       boundary) and ``workload``, against the model's sums and corrections
+     - open
+   * - R2
+     - After reset the pair SRAMs hold old sums, and the first fold writes them
+       into the shadow copy. A flag 100 symbols after reset swaps back a
+       half-cleared pair. A flag that extends a block past 1,440 symbols
+       overflows the 11-bit count.
+     - high
+     - All four pair macros are cleared after ``rst_mod_n``. A flag only ends a
+       block early. A boundary during the fold is refused: nothing swaps and the
+       overrun status pulses.
+     - bench runs ``boundaries`` (reset mid-block from a random SRAM state,
+       first fold against the model), ``fold_flag``, ``one_context``
+     - open
+   * - R3
+     - A configuration write to the corrections store is lost to the fold or
+       the swap, because the macro has no write mask and the fold rewrites every
+       shadow word.
+     - high
+     - Corrections are written only while adaptation is stopped, to both
+       copies, as whole words. A corrections packet while adaptation runs is
+       dropped with the error pulse.
+     - bench runs ``fold_flag`` and ``config``
+     - open
+   * - R4
+     - Writing lane 2 of a points word also writes lanes 0, 1 and 3 while they
+       carry traffic.
+     - medium
+     - Points are written as whole 128-bit words carrying all four slots of a
+       label, two beats a word.
+     - bench run ``slot_reload``
+     - open
+   * - R5
+     - Counted from the clock port, 200 ps of insertion and 120 ps of clock to
+       output miss the 350 ps that the 650 ps output delay leaves. The locked
+       budgets count from the mean arrival at the port registers, so insertion
+       is not charged, but the port flops must sit within 30 ps of the mean.
+     - high as stated, partly holds
+     - Port flops on leaf branches balanced to the mean, the fastest flop type
+       on ``smp_``, one buffer to the pin, about 180 ps left for that path at
+       SS.
+     - sign-off timing (port budgets, clocks at port registers) at SS and FF
+       after the clock tree
+     - open
+   * - R6
+     - The register file's pins do not split into a write group and a read
+       group, so mirroring one way keeps the domains interleaved.
+     - medium
+     - Lower register file in R180, upper in MY, read-data groups meeting at
+       mid-height with the read head there.
+     - floorplan script and the CI floorplan check (orientations), the placed
+       picture
+     - open
+   * - R7
+     - A packet's length is never checked: a one-beat packet with a zero CRC
+       checks good, and a nine-beat packet overflows the 8x64 buffer.
+     - medium
+     - Packets of 2 to 8 beats only. Others are dropped with the error pulse and
+       consumed up to ``frm_tlast``. The CRC starts from 0xFFFFFFFF, so an empty
+       packet cannot check good either.
+     - bench run ``config`` (1, 2, 8 and 9 beats, good and bad CRC)
+     - open
+   * - R8
+     - Valid bits clear during ``rst_mod_n``, so the symbol-stage clock gates
+       stay closed and a pending centroid write survives the reset.
+     - medium
+     - The domain's reset is ORed into every gate's enable (the packet buffer's
+       aside, see the second review, case 5).
+     - bench runs ``reset_mod`` and ``reset_both``, the four-state simulation
+     - open
+   * - R9
+     - Loading eight tap words over eight cycles shapes about four symbols with
+       half-old taps, and three filters switching together shape about 16
+       symbols with different roll-offs in the trial and final filters.
+     - medium
+     - Two tap banks. Every filter output uses the bank of the symbol at its
+       centre.
+     - bench run ``rolloff``
+     - open
+   * - R10
+     - The latency table left out a cycle per macro read, and its start event
+       was loose.
+     - medium
+     - Recounted to 3S + 36 with the clip's eight stages, 4 cycles of reserve.
+       The start event is the strobe at the port that takes the label.
+     - bench figure ``latency_cycles`` in run ``workload``
+     - open
+   * - R11
+     - The outline was sized before scan substitution, which adds a quarter to
+       every flop.
+     - medium
+     - The flow sizes the outline from the netlist after scan substitution plus
+       macros at 54%.
+     - CI floorplan check (utilization at the placed stage)
+     - open
+   * - R12
+     - ``SPAN`` used to reach a cell count.
+     - medium
+     - No change. The requirements name the span as the size's main lever, with
+       6 to 10 accepted. It stays in that range and adds no logic beyond the
+       filter's function. The chosen value and its cell count are in
+       ``runs/``.
+     - first synthesis, run record
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 32 25 12
+
+   * - case
+     - failing case
+     - fix or reason
+     - covered by
+     - result
+   * - 1
+     - Configuration took effect tens of cycles after the packet arrived, while
+       up to 2,048 labels sent before it were still queued, so they were shaped
+       with the new roll-off or mapped with new points. With an empty store a
+       label behind the packet could be read before the writes finished.
+     - Each packet is ordered in the label stream by a fence: the frame-store
+       write pointer at its last beat. The clk_mod side applies it when every
+       label ahead has been taken, and no label behind is taken before it is
+       applied. Control packets pass without a fill symbol.
+     - bench runs ``config``, ``rolloff``, ``slot_reload``
+     - open
+   * - 2
+     - After a refused copy swap the pairs still swapped when the flagged symbol
+       reached the centroid, so the next fold corrected the same shadow copy
+       twice, or, with the pairs kept, one count covered 2,140 symbols.
+     - The decision is taken once, at the boundary symbol's corrections read,
+       and travels with it. A refused boundary swaps neither copies nor pairs,
+       and no symbol accumulates until the next accepted boundary.
+     - bench run ``fold_flag``
+     - open
+   * - 3
+     - A second roll-off change copied into the bank that the matched and final
+       filters still used.
+     - A copy starts only when the final filter has reported an output computed
+       with the newest bank, so all three filters have left the old one.
+     - bench run ``rolloff``
+     - open
+   * - 4
+     - Stopping adaptation did not stop a running fold, which then added an old
+       mean to newly configured corrections.
+     - Stopping abandons the fold, stops the copy swaps and clears all four
+       pairs. A corrections packet waits until that has finished, and
+       accumulation restarts at the next accepted boundary.
+     - bench run ``fold_flag``
+     - open
+   * - 5
+     - A reset of ``clk_frm`` alone cleared the packet buffer while the
+       ``clk_mod`` side was writing it into the stores.
+     - The buffer's data flops have no reset and their clock gate does not open
+       on reset. The ``clk_frm`` side stays busy while the synchronized
+       acknowledge is high, so the buffer is not written again until the
+       ``clk_mod`` side has finished.
+     - bench run ``reset_both`` (resets across a packet handshake)
+     - open
+   * - 6
+     - A strobe that found the frame store empty had no defined result at the
+       sample link.
+     - Such a strobe makes a fill symbol: value zero, ring 0, two valid samples,
+       no correction, left out of the centroid sums and the block count, with
+       one ``sts_underflow`` pulse.
+     - bench run ``underflow_full``
+     - open
