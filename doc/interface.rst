@@ -361,7 +361,9 @@ reaches the centroid unit, the fold of the idle pair starts, and
 accumulates until the next accepted boundary. A boundary comes at a label whose
 beat has ``frm_tuser[3]`` set on its first label, or after 1,440 label symbols
 since the previous boundary, whichever is first. After ``rst_mod_n`` the first
-label symbol is a boundary. Fill symbols are not counted.
+label symbol is a boundary. Fill symbols are not counted, and a refused boundary
+restarts the count like an accepted one. ``rst_mod_n`` makes copy 0 the active
+correction copy and pair A the active pair.
 
 When adaptation is disabled by a control packet, any fold is abandoned, the
 copies stop swapping, and all four pair macros are cleared (256 cycles). A

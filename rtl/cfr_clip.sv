@@ -1,0 +1,294 @@
+// Clip error of each trial sample against the threshold of its centre symbol's bank.
+module cfr_clip
+  import cfr_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+
+  // TAP LOAD
+  input  logic                    tap_load_valid,
+  input  logic                    tap_load_bank,
+  input  logic [4:0]              tap_load_index,
+  input  logic [15:0]             tap_load_data,
+
+  // TRIAL SAMPLES
+  input  logic                    trial_valid,
+  input  logic                    trial_phase,
+  input  logic [SAMPLE_WIDTH-1:0] trial_i,
+  input  logic [SAMPLE_WIDTH-1:0] trial_q,
+  input  logic [SAMPLE_WIDTH-1:0] trial_centre_i,
+  input  logic [SAMPLE_WIDTH-1:0] trial_centre_q,
+  input  logic [SIDE_WIDTH-1:0]   trial_centre_side,
+
+  // CLIP ERRORS
+  output logic                    clip_valid,
+  output logic                    clip_phase,
+  output logic [SAMPLE_WIDTH-1:0] clip_i,
+  output logic [SAMPLE_WIDTH-1:0] clip_q,
+  output logic [SAMPLE_WIDTH-1:0] clip_centre_i,
+  output logic [SAMPLE_WIDTH-1:0] clip_centre_q,
+  output logic [SIDE_WIDTH-1:0]   clip_centre_side
+);
+
+  localparam int THRESHOLD_INDEX = 16;
+  localparam int MAGNITUDE_WIDTH = 16;      // max + 3/8 min stays below 2^16
+  localparam int RECIPROCAL_WIDTH = 17;
+  localparam int PRODUCT_WIDTH = MAGNITUDE_WIDTH + RECIPROCAL_WIDTH;
+  localparam int GAIN_WIDTH = 15;
+  localparam int ERROR_WIDTH = 2 * SAMPLE_WIDTH;
+
+  // Everything a sample takes along: phase, the sample and its centre symbol.
+  localparam int CENTRE_WIDTH = 2 * SAMPLE_WIDTH + SIDE_WIDTH;
+  localparam int PASS_WIDTH = 1 + 2 * SAMPLE_WIDTH + CENTRE_WIDTH;
+  localparam int PASS_BANK = SIDE_BANK;
+
+  // THRESHOLD BANKS
+  logic                       tap_clk;
+  logic [MAGNITUDE_WIDTH-1:0] threshold [2];
+
+  cfr_clock_gate tap_gate (
+    .clk         (clk),
+    .enable      (tap_load_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (tap_load_valid && tap_load_bank == 1'(bank) && tap_load_index == 5'(THRESHOLD_INDEX)) begin
+        threshold[bank] <= tap_load_data;
+      end
+    end
+  end
+
+  // RECIPROCAL TABLE
+  function automatic logic [128*RECIPROCAL_WIDTH-1:0] reciprocal_table();
+    for (int index = 0; index < 128; index++) begin
+      reciprocal_table[index*RECIPROCAL_WIDTH +: RECIPROCAL_WIDTH] = RECIPROCAL_WIDTH'((1 << 23) / (128 + index));
+    end
+  endfunction
+
+  localparam logic [128*RECIPROCAL_WIDTH-1:0] RECIPROCAL = reciprocal_table();
+
+  // STAGE VALIDS AND CLOCKS
+  logic [7:1] valid;
+  logic [7:1] stage_enable;
+  logic [7:1] stage_clk;
+
+  assign stage_enable = {valid[6:1], trial_valid};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid <= stage_enable;
+    end
+  end
+
+  for (genvar stage = 1; stage <= 7; stage++) begin : g_stage_gate
+    cfr_clock_gate gate (
+      .clk         (clk),
+      .enable      (stage_enable[stage] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  assign clip_valid = valid[7];
+
+  // PASS-ALONG REGISTERS
+  logic [PASS_WIDTH-1:0] trial_pass;
+  logic [PASS_WIDTH-1:0] s1_pass;
+  logic [PASS_WIDTH-1:0] s2_pass;
+  logic [PASS_WIDTH-1:0] s3_pass;
+  logic [PASS_WIDTH-1:0] s4_pass;
+  logic [PASS_WIDTH-1:0] s5_pass;
+  logic [PASS_WIDTH-1:0] s6_pass;
+
+  assign trial_pass = {trial_phase, trial_i, trial_q, trial_centre_i, trial_centre_q, trial_centre_side};
+
+  // 1: ABSOLUTE VALUES
+  logic [MAGNITUDE_WIDTH-1:0] s1_abs_i;
+  logic [MAGNITUDE_WIDTH-1:0] s1_abs_q;
+
+  always_ff @(posedge stage_clk[1]) begin
+    if (rst) begin
+      s1_abs_i <= '0;
+      s1_abs_q <= '0;
+      s1_pass <= '0;
+    end else begin
+      s1_abs_i <= trial_i[SAMPLE_WIDTH-1] ? -trial_i : trial_i;
+      s1_abs_q <= trial_q[SAMPLE_WIDTH-1] ? -trial_q : trial_q;
+      s1_pass <= trial_pass;
+    end
+  end
+
+  // 2: MAGNITUDE
+  // Both orderings are summed while the comparison settles.
+  logic                       i_larger;
+  logic [MAGNITUDE_WIDTH-1:0] i_major;
+  logic [MAGNITUDE_WIDTH-1:0] q_major;
+  logic [MAGNITUDE_WIDTH-1:0] s2_magnitude;
+
+  assign i_larger = s1_abs_i >= s1_abs_q;
+  assign i_major = s1_abs_i + (s1_abs_q >> 2) + (s1_abs_q >> 3);
+  assign q_major = s1_abs_q + (s1_abs_i >> 2) + (s1_abs_i >> 3);
+
+  always_ff @(posedge stage_clk[2]) begin
+    if (rst) begin
+      s2_magnitude <= '0;
+      s2_pass <= '0;
+    end else begin
+      s2_magnitude <= i_larger ? i_major : q_major;
+      s2_pass <= s1_pass;
+    end
+  end
+
+  // 3: THRESHOLD AND NORMALIZE
+  logic [MAGNITUDE_WIDTH-1:0] s2_threshold;
+  logic [MAGNITUDE_WIDTH-1:0] normalized;
+  logic [3:0]                 leading_zeros;
+  logic                       s3_over;
+  logic [3:0]                 s3_leading;
+  logic [6:0]                 s3_index;
+
+  assign s2_threshold = threshold[s2_pass[PASS_BANK]];
+
+  always_comb begin
+    normalized = s2_magnitude;
+    leading_zeros = '0;
+    if (normalized[15:8] == '0) begin
+      normalized = normalized << 8;
+      leading_zeros[3] = 1'b1;
+    end
+    if (normalized[15:12] == '0) begin
+      normalized = normalized << 4;
+      leading_zeros[2] = 1'b1;
+    end
+    if (normalized[15:14] == '0) begin
+      normalized = normalized << 2;
+      leading_zeros[1] = 1'b1;
+    end
+    if (normalized[15] == 1'b0) begin
+      normalized = normalized << 1;
+      leading_zeros[0] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    if (rst) begin
+      s3_over <= 1'b0;
+      s3_leading <= '0;
+      s3_index <= '0;
+      s3_pass <= '0;
+    end else begin
+      s3_over <= s2_magnitude > s2_threshold;
+      s3_leading <= ~leading_zeros;
+      s3_index <= normalized[14:8];
+      s3_pass <= s2_pass;
+    end
+  end
+
+  // 4: RECIPROCAL
+  logic [RECIPROCAL_WIDTH-1:0] s4_reciprocal;
+  logic [MAGNITUDE_WIDTH-1:0]  s4_threshold;
+  logic                        s4_over;
+  logic [3:0]                  s4_leading;
+
+  always_ff @(posedge stage_clk[4]) begin
+    if (rst) begin
+      s4_reciprocal <= '0;
+      s4_threshold <= '0;
+      s4_over <= 1'b0;
+      s4_leading <= '0;
+      s4_pass <= '0;
+    end else begin
+      s4_reciprocal <= RECIPROCAL[s3_index*RECIPROCAL_WIDTH +: RECIPROCAL_WIDTH];
+      s4_threshold <= threshold[s3_pass[PASS_BANK]];
+      s4_over <= s3_over;
+      s4_leading <= s3_leading;
+      s4_pass <= s3_pass;
+    end
+  end
+
+  // 5: THRESHOLD TIMES RECIPROCAL
+  logic [PRODUCT_WIDTH-1:0] s5_product;
+  logic                     s5_over;
+  logic [3:0]               s5_leading;
+
+  always_ff @(posedge stage_clk[5]) begin
+    if (rst) begin
+      s5_product <= '0;
+      s5_over <= 1'b0;
+      s5_leading <= '0;
+      s5_pass <= '0;
+    end else begin
+      s5_product <= s4_threshold * s4_reciprocal;
+      s5_over <= s4_over;
+      s5_leading <= s4_leading;
+      s5_pass <= s4_pass;
+    end
+  end
+
+  // 6: GAIN
+  // The factor f = 32768 - g is kept as f - 1, the complement of g, and the
+  // missing x is added in the last multiply. Below threshold both are zero.
+  logic [PRODUCT_WIDTH-1:0] scaled;
+  logic                     gain_limited;
+  logic [GAIN_WIDTH-1:0]    s6_factor;
+  logic                     s6_over;
+
+  assign scaled = (s5_product >> s5_leading) >> 1;
+  assign gain_limited = scaled[PRODUCT_WIDTH-1:GAIN_WIDTH] != '0;
+
+  always_ff @(posedge stage_clk[6]) begin
+    if (rst) begin
+      s6_factor <= '0;
+      s6_over <= 1'b0;
+      s6_pass <= '0;
+    end else begin
+      s6_factor <= (s5_over && !gain_limited) ? ~scaled[GAIN_WIDTH-1:0] : '0;
+      s6_over <= s5_over;
+      s6_pass <= s5_pass;
+    end
+  end
+
+  // 7: CLIP ERROR
+  logic signed [SAMPLE_WIDTH-1:0] x_i;
+  logic signed [SAMPLE_WIDTH-1:0] x_q;
+  logic signed [SAMPLE_WIDTH:0]   factor;
+  logic signed [ERROR_WIDTH-1:0]  error_i;
+  logic signed [ERROR_WIDTH-1:0]  error_q;
+  logic signed [ERROR_WIDTH-1:0]  extra_i;
+  logic signed [ERROR_WIDTH-1:0]  extra_q;
+
+  assign x_i = s6_pass[PASS_WIDTH-2 -: SAMPLE_WIDTH];
+  assign x_q = s6_pass[PASS_WIDTH-2-SAMPLE_WIDTH -: SAMPLE_WIDTH];
+  assign factor = {2'b00, s6_factor};
+  assign extra_i = s6_over ? ERROR_WIDTH'(x_i) : '0;
+  assign extra_q = s6_over ? ERROR_WIDTH'(x_q) : '0;
+  assign error_i = x_i * factor + extra_i + ERROR_WIDTH'(1 << 14);
+  assign error_q = x_q * factor + extra_q + ERROR_WIDTH'(1 << 14);
+
+  logic                    s7_phase;
+  logic [CENTRE_WIDTH-1:0] s7_centre;
+
+  always_ff @(posedge stage_clk[7]) begin
+    if (rst) begin
+      clip_i <= '0;
+      clip_q <= '0;
+      s7_phase <= 1'b0;
+      s7_centre <= '0;
+    end else begin
+      clip_i <= SAMPLE_WIDTH'(error_i >>> 15);
+      clip_q <= SAMPLE_WIDTH'(error_q >>> 15);
+      s7_phase <= s6_pass[PASS_WIDTH-1];
+      s7_centre <= s6_pass[CENTRE_WIDTH-1:0];
+    end
+  end
+
+  assign clip_phase = s7_phase;
+  assign {clip_centre_i, clip_centre_q, clip_centre_side} = s7_centre;
+
+endmodule
