@@ -1,0 +1,74 @@
+# CLOCKS
+create_clock -name clk_mod -period 1000 [get_ports clk_mod]
+create_clock -name clk_frm -period 1600 [get_ports clk_frm]
+set_clock_uncertainty -setup 30 [get_clocks {clk_mod clk_frm}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_mod clk_frm}]
+
+# MODE
+# Mission mode holds the scan enable low, so the scan muxes and clock-gate test pins follow their functional inputs.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM macros have a typical Liberty view only, so their cell delays carry 10% each way.
+foreach macro {fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x28} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk_mod clk_frm rst_mod_n rst_frm_n scan_en}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {frm_tdata* frm_tvalid frm_tlast frm_tuser* sym_strobe scan_in_*}]
+set_load 5 [get_ports {frm_tready smp_i* smp_q* smp_valid sts_* scan_out_*}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set mod_arrival [at_mean_arrival clk_mod]
+set frm_arrival [at_mean_arrival clk_frm]
+
+# West edge, framer stream
+set frm_inputs [get_ports {frm_tdata* frm_tvalid frm_tlast frm_tuser*}]
+set_input_delay {*}$frm_arrival -max 720 $frm_inputs
+set_input_delay {*}$frm_arrival -min 0 $frm_inputs
+set_output_delay {*}$frm_arrival -max 720 [get_ports frm_tready]
+set_output_delay {*}$frm_arrival -min 0 [get_ports frm_tready]
+
+# East edge, sample link
+set_input_delay {*}$mod_arrival -max 650 [get_ports sym_strobe]
+set_input_delay {*}$mod_arrival -min 0 [get_ports sym_strobe]
+set smp_outputs [get_ports {smp_i* smp_q* smp_valid}]
+set_output_delay {*}$mod_arrival -max 650 $smp_outputs
+set_output_delay {*}$mod_arrival -min 0 $smp_outputs
+
+# North edge, resets and status
+set_input_delay {*}$mod_arrival -max 400 [get_ports rst_mod_n]
+set_input_delay {*}$mod_arrival -min 0 [get_ports rst_mod_n]
+set_input_delay {*}$frm_arrival -max 400 [get_ports rst_frm_n]
+set_input_delay {*}$frm_arrival -min 0 [get_ports rst_frm_n]
+set mod_status [get_ports {sts_underflow sts_block_swap sts_fold_overrun}]
+set_output_delay {*}$mod_arrival -max 400 $mod_status
+set_output_delay {*}$mod_arrival -min 0 $mod_status
+set_output_delay {*}$frm_arrival -max 400 [get_ports sts_cfg_error]
+set_output_delay {*}$frm_arrival -min 0 [get_ports sts_cfg_error]
+
+# North edge, scan chains
+# The scan inputs stay timed through the SI arcs with scan_en low, and the scan outputs come from functional flops, so mission mode times them too, at the shift budget.
+set_input_delay {*}$mod_arrival -max 400 [get_ports scan_in_mod*]
+set_input_delay {*}$mod_arrival -min 0 [get_ports scan_in_mod*]
+set_output_delay {*}$mod_arrival -max 400 [get_ports scan_out_mod*]
+set_output_delay {*}$mod_arrival -min 0 [get_ports scan_out_mod*]
+set_input_delay {*}$frm_arrival -max 400 [get_ports scan_in_frm*]
+set_input_delay {*}$frm_arrival -min 0 [get_ports scan_in_frm*]
+set_output_delay {*}$frm_arrival -max 400 [get_ports scan_out_frm*]
+set_output_delay {*}$frm_arrival -min 0 [get_ports scan_out_frm*]
+
+# CROSSINGS
+# Every path from clk_frm into clk_mod ends in a cfr_sync first stage or in data held behind a synchronized pointer or request, so it is bounded to one clk_mod period instead of being timed against the unrelated clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_frm] -to [get_clocks clk_mod]
+# Paths from clk_mod into clk_frm (read pointer, acknowledge, reject bit, reset state) take the same bound for the same reason.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_mod] -to [get_clocks clk_frm]
+# The two clocks have no fixed phase, so a hold check between them has no meaning and the synchronizers absorb any early arrival.
+set_false_path -hold -from [get_clocks clk_frm] -to [get_clocks clk_mod]
+# The same holds for hold from clk_mod into clk_frm.
+set_false_path -hold -from [get_clocks clk_mod] -to [get_clocks clk_frm]
