@@ -69,13 +69,17 @@
       "+test=underflow_full",
       "+test=reset_mod",
       "+test=reset_frm",
-      "+test=reset_both",
+      {
+        "name": "test=reset_both",
+        "plusargs": "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
+      },
       "+test=rolloff",
       "+test=slot_reload",
       "+test=fold_flag",
       "+test=one_context",
       "+test=boundaries"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/cfr_model.py",

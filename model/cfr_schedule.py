@@ -259,7 +259,20 @@ class Scheduler:
 
     def check_unblocked(self, position, item, time):
         kind = item.packet.kind
-        if kind in (CONTROL, TAPS):
+        # A packet is taken only once every earlier packet has passed, and holds the buffer,
+        # and so the clk_frm stream, until then. A taps packet passes as soon as it is taken.
+        # One whose labels ahead are all taken passes without waiting for another strobe.
+        earlier_pending = False
+        labels_ahead = False
+        for earlier in self.items[self.head:position]:
+            if earlier.kind == "word" and not earlier.done:
+                labels_ahead = True
+            if earlier.kind != "packet" or earlier.passed or not labels_ahead:
+                continue
+            if earlier.packet.kind == TAPS and not earlier_pending:
+                continue
+            earlier_pending = True
+        if kind in (CONTROL, TAPS) and not earlier_pending:
             return
         for earlier in self.items[self.head:position]:
             if earlier.kind == "word" and not earlier.done:

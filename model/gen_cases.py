@@ -301,6 +301,15 @@ class Case:
     def enqueue_packet(self, kind, beats):
         self.queue.append(Send(kind, beats))
 
+    def packet_pending(self):
+        # The packet buffer holds one packet until the clk_mod side has taken it, and packets
+        # are taken one at a time, so a second packet behind a pending one holds the stream.
+        return any(entry[0] == "packet" and entry[2].kind != TAPS for entry in self.store)
+
+    def buffer_held(self):
+        # A points or corrections packet keeps the buffer, and frm_tready low, until its writes.
+        return any(entry[0] == "packet" and entry[2].kind in (POINTS, CORRECTIONS) for entry in self.store)
+
     def control_pending(self):
         return any(entry[0] == "packet" and entry[2].kind == CONTROL for entry in self.store)
 
@@ -332,11 +341,11 @@ class Case:
     def feed(self):
         sent_beats = 0
         sent_packets = 0
-        while self.queue and not self.fence_inner:
+        while self.queue and not self.fence_inner and not self.buffer_held():
             item = self.queue[0]
             if item.kind == "word":
                 group = self.control_group()
-                if group is not None and self.control_allowed():
+                if group is not None and self.control_allowed() and not self.packet_pending():
                     if self.words_in_store() + group > STORE_WORDS or sent_beats + group > FEED_WORDS:
                         break
                     for _ in range(group + 1):
@@ -348,13 +357,16 @@ class Case:
                 if self.words_in_store() >= STORE_WORDS or sent_beats >= FEED_WORDS:
                     break
             elif item.kind == "control":
-                if not self.control_allowed():
+                if not self.control_allowed() or self.packet_pending():
                     break
             elif item.kind == "fence":
-                if self.segment_words or not self.adaptation_settled():
+                if self.segment_words or not self.adaptation_settled() or self.packet_pending():
                     break
             elif item.kind == "raw":
-                if self.words_in_store() + len(item.beats) > STORE_WORDS:
+                if self.words_in_store() + len(item.beats) > STORE_WORDS or self.packet_pending():
+                    break
+            elif item.kind == "taps":
+                if self.packet_pending():
                     break
             self.queue.popleft()
             self.send(item.beats)
@@ -635,26 +647,29 @@ def run_workload(signals, span):
     setup = Setup(signals, case.random, sets=(0, 1, 6), rolloff=0, adapt=1)
     configure(case, setup)
     traffic = Traffic(signals, case.random)
-    words = traffic.words(750)
-    for boundary in (BLOCK_SYMBOLS, 2 * BLOCK_SYMBOLS, 3 * BLOCK_SYMBOLS, 4 * BLOCK_SYMBOLS):
-        traffic.equal_contexts(words, boundary)
+    words = traffic.words(950)
+    for block in range(1, 6):
+        traffic.equal_contexts(words, block * BLOCK_SYMBOLS)
+    # The frame store keeps the clk_frm side about 240 words ahead, and a packet behind one
+    # that has not passed holds the stream, so the taps packet waits until the first control
+    # packet of the window has passed.
     case.enqueue_words(words[:125])
     case.enqueue_packet("control", control(setup, 1, 1))
-    case.enqueue_words(words[125:225])
+    case.enqueue_words(words[125:375])
     case.enqueue_packet("taps", config_beats(taps_packet(0, tap_store_words(signals.taps[6]))))
-    case.enqueue_words(words[225:300])
+    case.enqueue_words(words[375:400])
     case.enqueue_packet("control", control(setup, 1, 0, signals.thresholds[6]))
-    case.enqueue_words(words[300:])
+    case.enqueue_words(words[400:])
     case.play(200)
     case.window_start()
-    case.play(2500)
+    case.play(3300)
     case.window_end()
-    taken = 2700
-    for boundary, spacing in ((2 * BLOCK_SYMBOLS, 3), (3 * BLOCK_SYMBOLS, 4), (4 * BLOCK_SYMBOLS, 5)):
+    taken = 3500
+    for boundary, spacing in ((3 * BLOCK_SYMBOLS, 3), (4 * BLOCK_SYMBOLS, 4), (5 * BLOCK_SYMBOLS, 5)):
         case.play(boundary - 20 - taken)
         case.play(40, spacing)
         taken = boundary + 20
-    case.play(6000 - taken)
+    case.play(7400 - taken)
     case.finish()
     return case
 

@@ -2,7 +2,7 @@
 package cfr_pkg;
 
   // SHAPING FILTER
-  localparam int SPAN = 8;                  // span in symbols, even, 6 to 10
+  localparam int SPAN = 6;                  // span in symbols, even, 6 to 10
   localparam int HALF_SPAN = SPAN / 2;
   localparam int TAPS = SPAN + 1;           // distinct taps t[0] to t[SPAN]
   localparam int TAP_WIDTH = 14;
