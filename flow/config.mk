@@ -27,7 +27,8 @@ export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export ASAP7_USE_VT ?= LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_AREA ?= 1
+# ABC's area script maps for delay on this kit, and gives the faster placed netlist here.
+export ABC_AREA = 1
 export POST_SYNTH_TCL = $(FLOW_DIR)/synth_report.tcl
 
 # FLOORPLAN

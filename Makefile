@@ -1,0 +1,155 @@
+# SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+VT ?= LVT RVT SLVT
+RTL ?= rtl/cfr_pkg.sv $(filter-out rtl/cfr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC ?= constraints/func.sdc
+
+BUILD_DIR := $(abspath $(BUILD))
+TECH_DIR := $(BUILD_DIR)/tech
+WORK_DIR := $(BUILD_DIR)/orfs
+KEY_DIR := $(BUILD_DIR)/keys/$(FLOW_VARIANT)
+RESULTS := $(WORK_DIR)/results/asap7/goldenrod_cfr/$(FLOW_VARIANT)
+REPORTS := $(WORK_DIR)/reports/asap7/goldenrod_cfr/$(FLOW_VARIANT)
+LOGS := $(WORK_DIR)/logs/asap7/goldenrod_cfr/$(FLOW_VARIANT)
+PICTURE := $(BUILD_DIR)/goldenrod_cfr_place.png
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.NOTPARALLEL:
+.DEFAULT_GOAL := help
+
+.PHONY: help synth floorplan place ci-flow model model-check test clean FORCE
+
+help:
+	@echo "make synth | floorplan | place | ci-flow | clean"
+	@echo "  NUM_CORES=$(NUM_CORES) BUILD=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) VT='$(VT)'"
+
+# TECHNOLOGY SET-UP
+# Generated from the installed kit on every run, and replaced only when its content changes.
+-include $(TECH_DIR)/tech.mk
+
+$(TECH_DIR)/tech.mk: FORCE
+	@tclsh flow/tech_setup.tcl $(PLATFORM_DIR) $(TECH_DIR)/new $(VT)
+	@for file in tech.mk rc.tcl; do \
+	  cmp -s $(TECH_DIR)/new/$$file $(TECH_DIR)/$$file || cp $(TECH_DIR)/new/$$file $(TECH_DIR)/$$file; \
+	done
+
+# ORFS
+ORFS_SETTINGS = \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_DIR) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(abspath $(RTL))" \
+  SDC_FILE=$(abspath $(SDC)) \
+  ASAP7_USE_VT="$(VT)" \
+  DONT_USE_CELLS="$(TECH_DONT_USE_CELLS)" \
+  LAYER_PARASITICS_FILE=$(TECH_DIR)/rc.tcl \
+  HOLD_SLACK_MARGIN=$(HOLD_MARGIN)
+
+ORFS = $(MAKE) -j1 --no-print-directory MAKEOVERRIDES= -C $(FLOW_HOME) $(ORFS_SETTINGS)
+
+PLACE_ORFS = $(ORFS) SETUP_SLACK_MARGIN=$(PLACE_SETUP_MARGIN) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
+
+# STAGE KEYS
+# A key holds the hash of its stage's files and settings, chained to the key before it, and is
+# rewritten only when that hash changes. Stage outputs depend on keys, never on each other's dates,
+# so a stage is redone exactly when the content of its inputs changes.
+define write_key
+	@mkdir -p $(@D)
+	@{ cat /dev/null $(filter %.key,$^); sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_FILES = $(RTL) $(SDC) flow/config.mk flow/synth.tcl flow/synth_report.tcl $(TECH_DIR)/tech.mk $(TECH_DIR)/rc.tcl
+FLOORPLAN_FILES = flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+GLOBAL_PLACE_FILES = flow/global_place.tcl flow/scan_stitch.tcl
+PLACE_FILES = flow/place_repair.tcl flow/place_report.tcl flow/picture.tcl
+
+$(KEY_DIR)/synth.key: FORCE
+	$(call write_key,$(SYNTH_FILES),$(ORFS_SETTINGS))
+
+$(KEY_DIR)/floorplan.key: $(KEY_DIR)/synth.key FORCE
+	$(call write_key,$(FLOORPLAN_FILES),$(PLACE_SETUP_MARGIN))
+
+$(KEY_DIR)/global_place.key: $(KEY_DIR)/floorplan.key FORCE
+	$(call write_key,$(GLOBAL_PLACE_FILES),)
+
+$(KEY_DIR)/place.key: $(KEY_DIR)/global_place.key FORCE
+	$(call write_key,$(PLACE_FILES),$(PLACE_SETUP_MARGIN))
+
+# SYNTHESIS
+synth: $(RESULTS)/1_synth.odb
+	@cat $(REPORTS)/synth_cells.txt
+
+$(RESULTS)/1_synth.odb: $(KEY_DIR)/synth.key
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# FLOORPLAN
+floorplan: $(RESULTS)/2_floorplan.odb
+	@cat $(REPORTS)/floorplan_outline.txt
+
+$(RESULTS)/2_floorplan.odb: $(KEY_DIR)/floorplan.key | $(RESULTS)/1_synth.odb
+	$(PLACE_ORFS) do-floorplan
+
+# GLOBAL PLACEMENT
+# The floorplan fixes every pin, and place_pins crashes when no pin is free, so that step is a copy.
+$(RESULTS)/3_3_place_gp.odb: $(KEY_DIR)/global_place.key | $(RESULTS)/2_floorplan.odb
+	$(PLACE_ORFS) do-3_1_place_gp_skip_io
+	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
+	$(PLACE_ORFS) do-3_3_place_gp
+
+# PLACEMENT
+place: $(RESULTS)/3_place.odb
+	@cat $(REPORTS)/place_summary.txt
+	@echo "layout picture: $(PICTURE)"
+
+$(RESULTS)/3_place.odb: $(KEY_DIR)/place.key | $(RESULTS)/3_3_place_gp.odb
+	$(PLACE_ORFS) PLACE_PICTURE=$(PICTURE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CI FLOW
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_floorplan.tcl RUN_LOG_NAME_STEM=ci_floorplan \
+	  CHECK_DATABASE=$(RESULTS)/2_floorplan.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_constraints.tcl RUN_LOG_NAME_STEM=ci_constraints \
+	  CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(abspath $(SDC))
+	@echo "ci-flow: PASS"
+
+# The later stages (cts, route, the hand-off views) follow the same pattern: a key chained to
+# the one before and a do- target.
+
+# REFERENCE MODEL
+model:
+	python3 model/gen_cases.py --out tests/cases
+
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --out tests/cases --check
+
+# TESTS
+# The README names this target as the project's test command, and .ci/run calls it.
+SIGNOFF_CONFIG = signoff/goldenrod_cfr.toml
+
+test: model-check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out $(BUILD_DIR)/signoff/test
+	$(MAKE) --no-print-directory ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) \
+	  --out $(BUILD_DIR)/signoff/early
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb openroad -exit -no_init -threads $(NUM_CORES) \
+	  scripts/check_floorplan.tcl
+	@echo "test: PASS"
+
+# Any ORFS target with the project's settings, for work on one step (make orfs-do-2_4_floorplan_pdn).
+orfs-%:
+	$(PLACE_ORFS) $*
+
+clean:
+	rm -rf $(WORK_DIR) $(BUILD_DIR)/keys $(TECH_DIR) $(PICTURE)
+
+FORCE:

@@ -1,0 +1,3 @@
+# SETUP REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -verbose

@@ -1,0 +1,42 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) in the functional mode, against the 1.0 ns ``clk_mod`` period
+with 30 ps of uncertainty and 5% derates, placement parasitics and ideal clocks.
+Cells are standard-cell instances without fill. Overflow and DRC need a routed
+run and are not available yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 10 10 10 10 10 20
+
+   * - run
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - 01
+     - placement
+     - -261
+     - not kept
+     - not run
+     - --
+     - --
+     - 100,353 (synthesis)
+     - die 216.4 x 173.3
+   * - 02
+     - placement
+     - -1.6
+     - -3.2
+     - not run
+     - --
+     - --
+     - 91,928
+     - die 203.6 x 163.1, cells 12,150, utilization 56.8%
+
+Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``.
