@@ -151,7 +151,8 @@ Symbols and samples
 -------------------
 
 Each ``sym_strobe`` takes one symbol. Strobes must be at least two cycles
-apart. A strobe that comes one cycle after the previous one is ignored. A strobe
+apart. A strobe that comes one cycle after a strobe that took a symbol is
+ignored. A strobe
 takes the next label in order from the frame store. If no label can be taken,
 because the store is empty or because the next label lies behind a
 configuration packet that has not been applied yet, the strobe makes a fill
@@ -408,8 +409,12 @@ high.
      - Both domains reset as above.
 
 No port accepts a transfer while the logic behind it is in reset.
-``frm_tready`` stays low until the clk_frm logic has left reset and the clk_mod
-side is out of reset. A strobe reaches the symbol source two cycles after it is
+``frm_tready`` is low while the internal reset of either domain is active, and
+stays low until the clk_frm logic has left reset and the clk_mod side is out of
+reset. Because the internal reset follows the port through the reset tree and
+a synchronizer, ``frm_tready`` can stay high for up to 4 ``clk_frm`` cycles
+after ``rst_frm_n`` falls and up to 5 after ``rst_mod_n`` falls (at 1.0 and
+1.6 ns). A label beat accepted in that time is lost with the rest of the store. A strobe reaches the symbol source two cycles after it is
 sampled, so a strobe sampled in the first cycle after ``rst_mod_n`` rises is
 ignored and the first strobe that can take a symbol is the one sampled in the
 second cycle. All status outputs and ``smp_valid`` are low during reset and
