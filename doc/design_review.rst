@@ -8,7 +8,7 @@ hazards. Each fault below was shown with a failing case. The table gives the fix
 now in the specification and the test or run that covers it. A second set of
 cases, found later by reading the plan, follows in its own table. The result
 column names the run that showed the outcome; "open" means that the covering run
-has not passed yet.
+has not been made or has not passed yet.
 
 First review
 ------------
@@ -36,7 +36,7 @@ First review
        after the old pair's last write.
      - bench runs ``boundaries`` (spacings 2 to 5, equal contexts across the
        boundary) and ``workload``, against the model's sums and corrections
-     - open
+     - passes, bench runs ``boundaries`` and ``workload`` (42468e3)
    * - R2
      - After reset the pair SRAMs hold old sums, and the first fold writes them
        into the shadow copy. A flag 100 symbols after reset swaps back a
@@ -48,7 +48,7 @@ First review
        overrun status pulses.
      - bench runs ``boundaries`` (reset mid-block from a random SRAM state,
        first fold against the model), ``fold_flag``, ``one_context``
-     - open
+     - passes, bench runs ``boundaries``, ``fold_flag`` and ``one_context`` (42468e3)
    * - R3
      - A configuration write to the corrections store is lost to the fold or
        the swap, because the macro has no write mask and the fold rewrites every
@@ -58,7 +58,7 @@ First review
        copies, as whole words. A corrections packet while adaptation runs is
        dropped with the error pulse.
      - bench runs ``fold_flag`` and ``config``
-     - open
+     - passes, bench runs ``fold_flag`` and ``config`` (42468e3)
    * - R4
      - Writing lane 2 of a points word also writes lanes 0, 1 and 3 while they
        carry traffic.
@@ -66,7 +66,7 @@ First review
      - Points are written as whole 128-bit words carrying all four slots of a
        label, two beats a word.
      - bench run ``slot_reload``
-     - open
+     - passes, bench run ``slot_reload`` (42468e3)
    * - R5
      - Counted from the clock port, 200 ps of insertion and 120 ps of clock to
        output miss the 350 ps that the 650 ps output delay leaves. The locked
@@ -78,7 +78,7 @@ First review
        SS.
      - sign-off timing (port budgets, clocks at port registers) at SS and FF
        after the clock tree
-     - open
+     - open: needs the clock tree
    * - R6
      - The register file's pins do not split into a write group and a read
        group, so mirroring one way keeps the domains interleaved.
@@ -87,7 +87,7 @@ First review
        mid-height with the read head there.
      - floorplan script and the CI floorplan check (orientations), the placed
        picture
-     - open
+     - orientations hold in run 02; timing on the register-file pins after the clock tree is open
    * - R7
      - A packet's length is never checked: a one-beat packet with a zero CRC
        checks good, and a nine-beat packet overflows the 8x64 buffer.
@@ -96,7 +96,7 @@ First review
        consumed up to ``frm_tlast``. The CRC starts from 0xFFFFFFFF, so an empty
        packet cannot check good either.
      - bench run ``config`` (1, 2, 8 and 9 beats, good and bad CRC)
-     - open
+     - passes, bench run ``config`` (42468e3)
    * - R8
      - Valid bits clear during ``rst_mod_n``, so the symbol-stage clock gates
        stay closed and a pending centroid write survives the reset.
@@ -104,7 +104,7 @@ First review
      - The domain's reset is ORed into every gate's enable (the packet buffer's
        aside, see the second review, case 5).
      - bench runs ``reset_mod`` and ``reset_both``, the four-state simulation
-     - open
+     - bench runs pass (42468e3); the four-state simulation is not written yet
    * - R9
      - Loading eight tap words over eight cycles shapes about four symbols with
        half-old taps, and three filters switching together shape about 16
@@ -113,7 +113,7 @@ First review
      - Two tap banks. Every filter output uses the bank of the symbol at its
        centre.
      - bench run ``rolloff``
-     - open
+     - passes, bench run ``rolloff`` (42468e3)
    * - R10
      - The latency table left out a cycle per macro read, and its start event
        was loose.
@@ -121,7 +121,7 @@ First review
      - Recounted to 3S + 36 with the clip's eight stages, 4 cycles of reserve.
        The start event is the strobe at the port that takes the label.
      - bench figure ``latency_cycles`` in run ``workload``
-     - open
+     - passes, 52 cycles at S = 6 against 58 (42468e3)
    * - R11
      - The outline was sized before scan substitution, which adds a quarter to
        every flop.
@@ -129,7 +129,7 @@ First review
      - The flow sizes the outline from the netlist after scan substitution plus
        macros at 54%.
      - CI floorplan check (utilization at the placed stage)
-     - open
+     - 53.9% at the floorplan of run 02, 56.7% after placement repair, outside the check's 53 to 55% band: open
    * - R12
      - ``SPAN`` used to reach a cell count.
      - medium
@@ -138,7 +138,7 @@ First review
        filter's function. The chosen value and its cell count are in
        ``runs/``.
      - first synthesis, run record
-     - open
+     - SPAN 6, 83,125 cells (runs 01 and 02)
 
 Second review
 -------------
@@ -162,7 +162,7 @@ Second review
        label ahead has been taken, and no label behind is taken before it is
        applied. Control packets pass without a fill symbol.
      - bench runs ``config``, ``rolloff``, ``slot_reload``
-     - open
+     - passes, bench runs ``config``, ``rolloff``, ``slot_reload`` (42468e3)
    * - 2
      - After a refused copy swap the pairs still swapped when the flagged symbol
        reached the centroid, so the next fold corrected the same shadow copy
@@ -171,14 +171,14 @@ Second review
        and travels with it. A refused boundary swaps neither copies nor pairs,
        and no symbol accumulates until the next accepted boundary.
      - bench run ``fold_flag``
-     - open
+     - passes, bench run ``fold_flag`` (42468e3)
    * - 3
      - A second roll-off change copied into the bank that the matched and final
        filters still used.
      - A copy starts only when the final filter has reported an output computed
        with the newest bank, so all three filters have left the old one.
      - bench run ``rolloff``
-     - open
+     - passes, bench run ``rolloff`` (42468e3)
    * - 4
      - Stopping adaptation did not stop a running fold, which then added an old
        mean to newly configured corrections.
@@ -186,7 +186,7 @@ Second review
        pairs. A corrections packet waits until that has finished, and
        accumulation restarts at the next accepted boundary.
      - bench run ``fold_flag``
-     - open
+     - passes, bench run ``fold_flag`` (42468e3)
    * - 5
      - A reset of ``clk_frm`` alone cleared the packet buffer while the
        ``clk_mod`` side was writing it into the stores.
@@ -195,7 +195,7 @@ Second review
        acknowledge is high, so the buffer is not written again until the
        ``clk_mod`` side has finished.
      - bench run ``reset_both`` (resets across a packet handshake)
-     - open
+     - passes, bench run ``reset_both`` (42468e3)
    * - 6
      - A strobe that found the frame store empty had no defined result at the
        sample link.
@@ -203,4 +203,4 @@ Second review
        no correction, left out of the centroid sums and the block count, with
        one ``sts_underflow`` pulse.
      - bench run ``underflow_full``
-     - open
+     - passes, bench run ``underflow_full`` (42468e3)

@@ -80,8 +80,9 @@ set box [place_at $corrections [microns [$box xMax]] $north_y MY]
 set north_stores_right [microns [$box xMax]]
 
 # CENTROID PAIRS
-# A pair channel leaves rows of 14 um between the row halos, the shortest that still get taps.
-set pair_channel 18.0
+# A pair channel leaves rows of 14 um between the 1.4 um row halos, the shortest that still
+# get taps. Two such channels and four macros just fit in the east half of the core.
+set pair_channel 16.85
 lassign $macro(pairs) pair_a0 pair_a1 pair_b0 pair_b1
 set pair_width [width_of $pair_b1]
 set x [expr {$core_right - $pair_width - $track_step}]
