@@ -178,7 +178,9 @@ takes a label to that symbol's phase-0 sample on the pins:
      - 3S + 36
 
 The limit is 64 + 3(S - 8) cycles, which leaves 4 cycles of reserve at every
-span. The testbench measures the figure from its sustained workload.
+span. The testbench measures the figure from its sustained workload. The RTL
+reaches 3S + 34 (52 cycles at S = 6), because the trial and final filters take
+S + 4 and the clip 7.
 
 Memories
 --------

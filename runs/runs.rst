@@ -38,5 +38,15 @@ run and are not available yet.
      - --
      - 91,928
      - die 203.6 x 163.1, cells 12,150, utilization 56.8%
+   * - 03
+     - placement
+     - -8.6
+     - -192.0
+     - not run
+     - --
+     - --
+     - 79,251
+     - die 197.5 x 158.2, cells 10,806, utilization 56.0%
 
-Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``.
+Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``,
+``03_booth_and_channels.rst``.

@@ -11,10 +11,12 @@ taken through OpenROAD-flow-scripts.
 
 ![Placed layout](doc/images/goldenrod_cfr_placed.png)
 
-The picture is the placed design of run 02, written by `flow/picture.tcl` at
+The picture is the placed design of run 03, written by `flow/picture.tcl` at
 `make place`: frame-store register files on the west edge, points and
 corrections stores on the north edge in the west half, the tap store north
-in the middle, and the four centroid macros on the south edge.
+in the middle, and the four centroid macros on the south edge. The westmost of
+those starts 2.9 um west of the core's middle, which the plan does not allow
+(listed in `signoff/pending`).
 
 **Status: not signed off.** The trial netlist is complete and placed. The
 flow stops at detailed placement, so the routed layout and the whole sign-off
@@ -24,17 +26,17 @@ run are still to come (see `signoff/pending`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_mod setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS -1.6 ps after placement (placement parasitics, ideal clocks) | run 02, 42468e3 |
-| placement margin | non-negative slack against 80 ps | -81.6 ps against the margin | run 02, 42468e3 |
-| clk_frm setup | 625 MHz | no failing endpoint after placement | run 02, 42468e3 |
+| clk_mod setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS -8.6 ps after placement (placement parasitics, ideal clocks), within the -50 ps placement target | run 03, f35b206 |
+| placement margin | non-negative slack against 80 ps | -88.6 ps against the margin | run 03, f35b206 |
+| clk_frm setup | 625 MHz | 230 ps of slack after placement | run 03, f35b206 |
 | hold at SS and FF | 8 ps uncertainty | not run (no clock tree yet) | -- |
 | throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | bench `workload`, 42468e3 |
 | latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 52 cycles | bench `workload`, 42468e3 |
 | shaping-filter span | 6 to 10 symbols | 6 | `rtl/cfr_pkg.sv`, run 01 |
-| size | about 50,000 cells (estimate), 100,000 locked | 83,125 after synthesis, 91,928 after placement | run 02, 42468e3 |
-| SLVT share | at most 32% of instances | 17.1% after placement | run 02, 42468e3 |
-| outline | 1.25:1, long side east-west | 203.6 x 163.1 um die, 1.249 | run 02, 42468e3 |
-| starting utilization | 54% | 53.9% at the floorplan, 56.8% after placement repair | run 02, 42468e3 |
+| size | about 50,000 cells (estimate), 100,000 locked | 73,870 after synthesis, 79,251 after placement | run 03, f35b206 |
+| SLVT share | at most 32% of instances | 17.5% after placement | run 03, f35b206 |
+| outline | 1.25:1, long side east-west | 197.5 x 158.2 um die, 1.249 | run 03, f35b206 |
+| starting utilization | 54% | 54.4% at the floorplan, 56.0% after placement | run 03, f35b206 |
 | port budgets, clock skew at port registers | 720, 650 and 400 ps from the mean arrival | not run (no clock tree yet) | -- |
 | static IR drop | 3% per rail | not run | -- |
 | RC correlation | 500 worst paths within 5%, none beyond 10% | not run (no routed layout) | -- |
