@@ -65,7 +65,9 @@ The clk_frm group has 230 ps of slack and the crossing bounds 365 ps.
      - 17.5%
 
 We keep the Booth mapping: both runs are inside the -50 ps target and this one
-is 11% smaller. The smaller die undid the channel change: the row of four pair
+is 11% smaller. A run of the same netlist with the earlier 18 um channels, made
+in a separate build folder, placed at +1.1 ps, so the narrower channels cost
+about 10 ps without reaching their aim. The smaller die undid the channel change: the row of four pair
 macros needs 100.6 um with 14 um tap rows in both channels, and the east half of
 the 195.4 um core is 97.7 um wide, so the westmost macro starts 2.9 um west of
 the middle. That miss stands in ``signoff/pending`` as
