@@ -194,8 +194,11 @@ Second review
        on reset. The ``clk_frm`` side stays busy while the synchronized
        acknowledge is high, so the buffer is not written again until the
        ``clk_mod`` side has finished.
-     - bench run ``reset_both`` (resets across a packet handshake)
-     - passes, bench run ``reset_both`` (42468e3)
+     - bench run ``reset_frm``: ``rst_frm_n`` alone at 16 offsets across a
+       points packet that rewrites words in use with their own values, so a
+       damaged word shows in later samples. A copy of the RTL whose buffer
+       flops take the reset fails this run.
+     - passes, bench run ``reset_frm``
    * - 6
      - A strobe that found the frame store empty had no defined result at the
        sample link.

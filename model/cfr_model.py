@@ -391,7 +391,9 @@ class Core:
         elif kind == POINTS:
             address = (packet.header >> 8) & 0xFF
             for offset, word in enumerate(packet.store_words()):
-                self.points[(address + offset) % 256] = None if uncertain else word
+                # A word equal to the one held is the same whether the packet is applied or not.
+                held = self.points[(address + offset) % 256]
+                self.points[(address + offset) % 256] = None if uncertain and held != word else word
         elif kind == CORRECTIONS:
             first = (packet.header >> 8) & 0x7F
             for offset, word in enumerate(packet.store_words()):

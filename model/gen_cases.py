@@ -842,6 +842,31 @@ def run_reset_frm(signals, span):
         case.hold = False
         case.enqueue_words(traffic.words(50))
         case.play(200, spacing)
+
+    # SWEEP ACROSS ONE PACKET APPLICATION
+    # Each packet writes the points words that the store already holds, so a packet applied
+    # whole and a packet dropped leave the same store, and only a damaged word shows later.
+    remaining = sum(1 for entry in case.store if entry[0] == "label")
+    remaining += 8 * sum(1 for item in case.queue if item.kind == "word")
+    case.play(remaining)
+    case.idle(100)
+    case.hold = True
+    for offset in range(16):
+        case.queue.clear()
+        case.barrier(feed=False)
+        labels = [3 * offset + word for word in range(3)]
+        words = [signals.points_word(label) for label in labels]
+        case.sweep_records.extend(case.send(config_beats(points_packet(labels[0], words))))
+        case.gap(offset)
+        case.frm.append(["reset", RESET_CYCLES])
+        case.gap(40)
+        case.wait_until(case.cycle + round(FRM_PERIOD * (8 + offset)) + 60)
+        case.store.clear()
+        case.word_labels.clear()
+    case.fills(3 * span // 2 + 6)
+    case.hold = False
+    case.enqueue_words(traffic.words(60))
+    case.play(400)
     case.finish()
     return case
 

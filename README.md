@@ -102,9 +102,7 @@ level is flat, so there is no hierarchy to time flat. The bench's mutants check
 passes with three survivors that want better tests: the centroid's old-pair
 drain compare (`rtl/cfr_centroid.sv`), the mapper's adaptation bit stage
 (`rtl/cfr_mapper.sv`) and the reset term of the packet buffer's ready
-(`rtl/cfr_cfg_check.sv`). Two hazards are handled in the RTL but not yet shown
-by a top-level case: a second roll-off change that arrives before the final
-filter has left the old bank (the generated cases keep control packets
-3S + 60 cycles apart), and a `rst_frm_n` during a packet's application (the
-`reset_both` run resets across the handshake, but its packets write labels that
-no symbol uses).
+(`rtl/cfr_cfg_check.sv`). One hazard is handled in the RTL but not yet shown by a
+top-level case: a second roll-off change that arrives before the final filter
+has left the old bank (the generated cases keep control packets 3S + 60 cycles
+apart).
