@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                     # ceiling: twice the planned 50,000
+cells = 100000                     # planned size about 76,000 at span 6; 1.5 times this is twice that
 
 [limits]
 ir_drop_pct = 3.0
@@ -91,3 +91,10 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.24
 max = 1.26
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 54% starting utilization of the frozen netlist at 1.25:1 gives a 198.990 x 159.300 um die.
+[[goal]]
+figure = "die_area_um2"
+min = 31650
+max = 31750
