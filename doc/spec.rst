@@ -431,9 +431,11 @@ or a failing test, written in its commit.
   half. The points pins face west toward the label source, the corrections pins
   east toward the context logic.
 * Tap store: north edge near the middle, between the trial and matched filters.
-* Centroid pairs: a row of four against the south edge in the east half, in two
-  back-to-back pairs whose pins face a shared channel, clear of the north macros
-  in x.
+* Centroid pairs: a row of four against the south edge, flush with the east core
+  edge, in two back-to-back pairs whose pins face a shared channel. The row
+  reaches as far west as the four macros and their two 14 um tap-row channels
+  need (97.3 um from the core's west edge, 2.2 um past the middle), and stays
+  clear of the north macros in x.
 * Logic runs west to east through the middle band: mapper and context, trial
   filter, clip, matched filter and subtract, then the final filter at the east
   edge with the ``smp_`` pins and ``sym_strobe``. ``clk_mod``, the resets, the

@@ -97,9 +97,6 @@ set pairs_left [microns [$box xMin]]
 if {$pairs_left < $north_stores_right} {
   utl::error FLW 912 "macros: the centroid row starts at $pairs_left um, under the north stores (to $north_stores_right um)"
 }
-if {$pairs_left < ($core_left + $core_right) / 2.0} {
-  utl::warn FLW 913 "macros: the centroid row reaches into the west half (from $pairs_left um)"
-}
 
 # TAP STORE
 set taps [lindex $macro(taps) 0]

@@ -178,14 +178,22 @@ foreach inst [dict get $macros fakeram7_64x28] {
   check [expr {$offset <= 1.0 / 6}] "tap store [$inst getName] in the middle third of the core width"
 }
 
-# Centroid pairs in a row on the south edge in the east half, each pair facing its own channel
+# Centroid pairs in a row on the south edge, flush east, each pair facing its own channel
+# The row reaches as far west as four macros and two tap-row channels need, so the check holds
+# its east end to the core edge and its west end to the macros' width plus those channels.
 set pairs [by_position [dict get $macros fakeram_256x64] x]
 if {[llength $pairs] == 4} {
+  set east_box [[lindex $pairs end] getBBox]
+  set west_box [[lindex $pairs 0] getBBox]
+  check [expr {abs([$east_box xMax] - $core_x1) <= $flush_x}] "centroid row flush with the east core edge"
+  set pair_channel [expr {(14.0 + 2 * 1.4 + 0.05) * $dbu}]   ;# 14 um tap row, two row halos, one track
+  set row_needed [expr {4 * ([$east_box xMax] - [$east_box xMin]) + 2 * $pair_channel}]
+  set row_length [expr {[$east_box xMax] - [$west_box xMin]}]
+  check [expr {$row_length <= $row_needed + $flush_x}] \
+    "centroid row [format %.1f [expr {$row_length / $dbu}]] um long, four macros and two channels need [format %.1f [expr {$row_needed / $dbu}]] um"
   foreach inst $pairs side {east west east west} {
     set box [$inst getBBox]
     check [expr {abs([$box yMin] - $core_y0) <= $flush_y}] "centroid pair [$inst getName] flush with the south core edge"
-    check [expr {[$box xMin] >= $core_middle_x}] "centroid pair [$inst getName] in the east half" \
-      floorplan_centroid_row
     check [expr {[pin_side $inst] eq $side}] "centroid pair [$inst getName] pins face [pin_side $inst] (planned $side)"
     foreach store $stores {
       set other [$store getBBox]
