@@ -69,13 +69,29 @@ set margins {
 }
 
 # LAYER RC
-# The kit's setRC values stand until they are fitted to OpenRCX on this block.
-set rc_lines {}
-foreach line [split [read_text $platform_dir/setRC.tcl] \n] {
-  if {[regexp {^\s*set_(layer|wire)_rc\s} $line]} {
-    lappend rc_lines [string trim $line]
+# The block's own fit (flow/rc_fit.tcl) replaces the kit's setRC value of every layer and wire
+# class that it names. Vias and the layers it leaves out keep the kit's values.
+set fit_lines {}
+set fitted {}
+foreach line [split [read_text [file join [file dirname [info script]] rc_fit.tcl]] \n] {
+  if {[regexp {^\s*set_(layer|wire)_rc\s+(-layer\s+\S+|-signal|-clock)\s} $line -> kind target]} {
+    lappend fit_lines [string trim $line]
+    lappend fitted $target
   }
 }
+if {![llength $fitted]} {
+  puts stderr "tech_setup: no set_layer_rc or set_wire_rc line in rc_fit.tcl"
+  exit 1
+}
+set rc_lines {}
+foreach line [split [read_text $platform_dir/setRC.tcl] \n] {
+  if {[regexp {^\s*set_(layer|wire)_rc\s+(-layer\s+\S+|-signal|-clock|-via\s+\S+)\s} $line -> kind target]} {
+    if {$target ni $fitted} {
+      lappend rc_lines [string trim $line]
+    }
+  }
+}
+lappend rc_lines {*}$fit_lines
 
 # The kit gives M8 and M9 no resistance, which stops the power grid analysis (PSM-0021).
 # Their sheet values are taken from the kit's OpenRCX rules.
