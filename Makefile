@@ -172,7 +172,7 @@ $(RESULTS)/5_route.odb: $(KEY_DIR)/route.key | $(RESULTS)/5_1_grt.odb
 # 5_route.odb, which the final stage reads.
 ECO_SETTINGS = PROJECT_SDC=$(abspath $(SDC)) ECO_SETUP_TARGET=$(ROUTE_SETUP_MARGIN)
 
-ECO_FILES = flow/eco.tcl flow/eco_apply.tcl flow/eco_names.tcl
+ECO_FILES = flow/eco.tcl flow/eco_apply.tcl
 
 $(KEY_DIR)/eco.key: $(KEY_DIR)/route.key FORCE
 	$(call write_key,$(ECO_FILES),$(ECO_SETTINGS))

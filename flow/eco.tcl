@@ -6,7 +6,6 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 unset_case_analysis [get_ports scan_en]
-source [file join [file dirname [info script]] eco_names.tcl]
 
 # EXTRACTED PARASITICS
 # Extraction drops the router's patches from the database, so this session only chooses the swaps;

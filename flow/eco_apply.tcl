@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
-source [file join [file dirname [info script]] eco_names.tcl]
 
 # SWAPS
 set block [ord::get_db_block]

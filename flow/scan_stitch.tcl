@@ -194,9 +194,10 @@ close $record
 # SCAN PORT BUFFERS
 # buffer_ports leaves out scan_en, which the SDC holds by case analysis, and the chains above are
 # wired to the scan ports directly, so each scan port gets its buffer here.
+# The names drop the port's brackets, which the SPEF reader does not match in an instance name.
 proc port_buffer {block bterm master} {
   set port_net [$bterm getNet]
-  set name [$bterm getName]
+  set name [regsub -all {[][]} [$bterm getName] _]
   set inner_net [odb::dbNet_create $block "${name}_buffered"]
   set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
   if {[$bterm getIoType] eq "INPUT"} {
