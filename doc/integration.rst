@@ -1,108 +1,569 @@
 Integration notes
 =================
 
-``goldenrod_cfr`` is one flat hard block. The modulator chip carries eight of
-them, one per carrier. These notes list what the chip must provide around each
-copy. Ports and behaviour are in ``interface.rst``.
+``goldenrod_cfr`` is one flat hard block, and the modulator chip carries eight
+identical instances of it, one per carrier. Every instance is the same layout
+with the same views, so the figures below hold for each of them. These notes
+give what the chip must provide around an instance and the figures of the block
+that the chip's own timing, power and test plans need. Ports and behaviour are
+in ``interface.rst``, the arithmetic, pipeline and floorplan in ``spec.rst``.
+
+Figures that change from run to run are quoted with the run that gave them.
+Unless stated otherwise they come from run 05, pass 05c at commit ba22b8a
+(``runs/05_first_full_pass.rst``), and the integrator takes them again from
+the records of each later run. Figures that rest on the SRAM macros' Liberty
+views, which are typical only and carry no characterized power, are marked as
+estimates.
+
+Placement
+---------
+
+Each instance is placed in R0 with its die origin 25 um west and 25 um south of
+a VDD site of the chip's 50 um bump grid. The bump sites then fall where the
+block's power sign-off expects them (see *Supplies and feed points*). The die is
+198.990 x 159.300 um, so instances side by side at a pitch of 200 um, or one
+above the other at 200 um, keep the VDD and VSS checkerboard of the grid. Only
+R0 has been signed off. Another orientation moves the sites over the block's
+straps and needs its own feed points and IR run.
+
+Ports and budgets
+-----------------
+
+Each budget counts from the mean clock arrival at the block's port registers
+(see *Port budgets* in ``spec.rst``), so the chip times its side of a path
+against its own arrival at the block's clock pin plus the block's mean
+insertion delay from *Clocks* below. Every minimum delay is 0 ps, so the
+block holds each output until the reference edge and accepts an input that
+changes at it. The same budgets hold in the shift mode at its 10 ns period.
+The scan ports keep their 400 ps in mission mode as well, because the scan
+inputs stay timed through the scan flops' SI arcs and the scan outputs come
+from functional flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 6 10 10 10 6 14
+
+   * - edge
+     - ports
+     - pins
+     - clock
+     - input max (ps)
+     - output max (ps)
+     - layer
+     - run 05 position (um)
+   * - west
+     - ``clk_frm``
+     - 1
+     - --
+     - --
+     - --
+     - M4
+     - y 37.164
+   * - west
+     - ``frm_tdata[63:0]``, ``frm_tvalid``, ``frm_tlast``, ``frm_tuser[3:0]``
+     - 70
+     - clk_frm
+     - 720
+     - --
+     - M4
+     - y 37.2 to 44.0
+   * - west
+     - ``frm_tready``
+     - 1
+     - clk_frm
+     - --
+     - 720
+     - M4
+     - y 43.404
+   * - east
+     - ``sym_strobe``
+     - 1
+     - clk_mod
+     - 650
+     - --
+     - M4
+     - y 92.748
+   * - east
+     - ``smp_i[15:0]``, ``smp_q[15:0]``, ``smp_valid``
+     - 33
+     - clk_mod
+     - --
+     - 650
+     - M4
+     - y 91.2 to 94.4
+   * - north
+     - ``clk_mod``
+     - 1
+     - --
+     - --
+     - --
+     - M5
+     - x 108.780
+   * - north
+     - ``rst_mod_n``
+     - 1
+     - clk_mod
+     - 400
+     - --
+     - M5
+     - x 110.9 to 130.8
+   * - north
+     - ``sts_underflow``, ``sts_block_swap``, ``sts_fold_overrun``
+     - 3
+     - clk_mod
+     - --
+     - 400
+     - M5
+     - x 110.9 to 130.8
+   * - north
+     - ``scan_in_mod[7:0]``, ``scan_out_mod[7:0]``
+     - 16
+     - clk_mod
+     - 400
+     - 400
+     - M5
+     - x 110.9 to 130.8
+   * - north
+     - ``scan_en``
+     - 1
+     - both
+     - not timed
+     - --
+     - M5
+     - x 110.9 to 130.8
+   * - north
+     - ``rst_frm_n``
+     - 1
+     - clk_frm
+     - 400
+     - --
+     - M5
+     - x 26.9 to 27.4
+   * - north
+     - ``sts_cfg_error``
+     - 1
+     - clk_frm
+     - --
+     - 400
+     - M5
+     - x 26.9 to 27.4
+   * - north
+     - ``scan_in_frm[1:0]``, ``scan_out_frm[1:0]``
+     - 4
+     - clk_frm
+     - 400
+     - 400
+     - M5
+     - x 26.9 to 27.4
+
+Positions are pin centres from the die origin on the final layout of run 05.
+``flow/pins.tcl`` places the pins relative to the macros, and the outline and
+macro placement are fixed since RTL freeze, so the pins stay in these windows:
+
+* west pins between 2 um above the die's south edge and 2 um below the lower
+  frame-store register file
+* east pins in a 20 um window centred halfway between the top of the centroid
+  row and the die's north edge
+* ``clk_mod`` 1 to 2 um east of the tap store, and the other clk_mod pins on
+  the north edge 4 to 24 um east of it
+* ``rst_frm_n``, ``sts_cfg_error`` and the clk_frm scan pins on the north
+  edge between 2 um from the die's west edge and 2 um short of the points
+  store
+
+Sign-off drove every input through a ``BUFx4_ASAP7_75t_L`` and loaded every
+output with 5 fF. A weaker driver or a heavier load at the chip is outside what
+was signed off. ``scan_en`` is set by case analysis in both modes (0 in
+mission mode, 1 in shift), so no path from it is timed and the chip changes it
+only while both clocks are stopped.
 
 Clocks
 ------
 
+``clk_mod`` (1.0 GHz) has one tree inside the block that reaches its 7,917
+registers, the clock pins of the seven SRAMs and the read clocks of the two
+register files. ``clk_frm`` (625 MHz, asynchronous to ``clk_mod``) drives the
+1,428 registers of the west region and the register files' write clocks. In
+the shift mode both clocks run at 100 MHz with ``scan_en`` high through the same
+trees.
+
+For the chip's clock tree, each clock pin of an instance has the insertion
+delays below. The mean is the reference of the port budgets, so it is the
+figure that the chip balances against its own registers on the interface
+paths. The figures are over the register clock pins of the final layout
+after routing, with propagated clocks and extracted parasitics, in the
+functional mode. The shift mode gives the same figures, since the trees are
+the same.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 14 58
+   :widths: 14 10 12 12 12 12 28
 
    * - clock
-     - period
-     - pin
-     - notes
+     - corner
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - skew (ps)
+     - source, run 05 pass 05c
    * - ``clk_mod``
-     - 1.000 ns
-     - north, middle
-     - one tree inside the block, SRAM clock pins included
+     - SS
+     - 271.6
+     - 308.7
+     - 357.5
+     - 85.9
+     - own clock report and sign-off
+   * - ``clk_mod``
+     - TT
+     - 200.1
+     - 227.7
+     - 272.2
+     - 72.1
+     - sign-off
+   * - ``clk_mod``
+     - FF
+     - 157.3
+     - 181.6
+     - 224.7
+     - 67.4
+     - own clock report and sign-off
    * - ``clk_frm``
-     - 1.600 ns
-     - west
-     - asynchronous to ``clk_mod``, drives only the west region
+     - SS
+     - 184.4
+     - 201.7
+     - 214.7
+     - 30.4
+     - own clock report and sign-off
+   * - ``clk_frm``
+     - TT
+     - 136.2
+     - 148.6
+     - 160.6
+     - 24.4
+     - sign-off
+   * - ``clk_frm``
+     - FF
+     - 108.9
+     - 118.7
+     - 130.4
+     - 21.5
+     - own clock report and sign-off
 
-In scan shift mode both clocks run at 100 MHz with ``scan_en`` high. The block
-holds its own clock trees, so the chip delivers each clock to its pin with the
-slew given in the block's Liberty view.
+The SS and FF rows are the lines of ``clock_report_route_func.log`` in the
+flow's log folder (``scripts/clock_report.tcl``). The sign-off's clock
+arrivals at each register (the ``sink`` rows of
+``build/signoff/goldenrod_cfr/timing/func/<corner>/sta.tsv``) give the same
+SS and FF figures and the TT row, and its ``report.json`` holds the means as
+``clock_arrival_<clock>_<mode>_<corner>_ns``. The SRAM clock pins load the tree
+with their typical-view capacitance at every corner, which moves these figures
+very little.
+
+The port registers were clocked within +34.8 ps of the mean at SS in run 05.
+That is inside the sign-off's port-skew limit but over the 30 ps the design
+review set (open, ``signoff/pending``). The block's own timing already includes
+these offsets, so the chip does not add them.
 
 Resets
 ------
 
-Both resets are active low and synchronous to their own clock. Each must be held
-low for at least 16 cycles of its clock. The chip may reset one domain alone,
-with the effects stated in ``interface.rst``.
-
-Port budgets
-------------
-
-Each budget counts from the mean clock arrival at the block's port registers,
-so the chip times its side of every path with the budgets below and the block's
-clock insertion delay taken out.
+Both resets are active low and synchronous to their own clock. The chip drives
+each from a register on that clock within the 400 ps budget. Both clocks must
+run while either reset is low, because every flop is reset synchronously and
+each domain learns of the other's reset through a synchronizer. Either domain
+can be reset alone. The full effects are under *Resets* in ``interface.rst``,
+and the table gives what the chip has to plan for.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 16 16 28
+   :widths: 14 14 36 36
 
-   * - ports
+   * - reset
+     - minimum low
+     - alone, it
+     - the chip afterwards
+   * - ``rst_mod_n``
+     - 16 cycles of ``clk_mod`` (16 ns)
+     - loses the samples in flight, empties the frame store and resets the
+       control registers, then clears the four centroid macros in 256 cycles
+       while symbols flow without adaptation
+     - loads the taps again with a control packet before it relies on the
+       output, and resends the labels that were in the store and any packet
+       that was being applied
+   * - ``rst_frm_n``
+     - 16 cycles of ``clk_frm`` (25.6 ns)
+     - drops the packet being received and any held packet not yet taken,
+       empties the frame store, and strobes make fill symbols meanwhile
+     - resends the dropped packets and the labels that were in the store
+   * - both
+     - 16 cycles of each clock
+     - both of the above
+     - configures from the start (taps, a control packet, then points and
+       corrections with adaptation stopped)
+
+``frm_tready`` can stay high for up to 4 ``clk_frm`` cycles after
+``rst_frm_n`` falls and up to 5 after ``rst_mod_n`` falls, and a label beat
+accepted then is lost. The first strobe that can take a symbol is the one
+sampled in the second cycle after ``rst_mod_n`` rises. The SRAM contents are
+unknown after power-up and survive either reset.
+
+Scan
+----
+
+Every flop is a scan flop, and the chains are stitched by location after
+placement (``flow/scan_stitch.tcl``), eight on ``clk_mod`` and two on
+``clk_frm``. Each run writes their order to ``scan_chains.txt`` in its results
+folder, so the lengths and order below are those of run 05 and change with
+each placement. The run's scan shift simulation
+(``scripts/scan_shift_sim.py``) shifted every chain through its length with its
+parity on the final netlist of run 05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 12 12 12 24
+
+   * - scan in
+     - scan out
      - clock
-     - input delay
-     - output delay
-     - edge
-   * - ``frm_*``
+     - flops
+     - parity
+     - one load at 100 MHz (us)
+   * - ``scan_in_mod[0]``
+     - ``scan_out_mod[0]``
+     - clk_mod
+     - 989
+     - inverted
+     - 9.89
+   * - ``scan_in_mod[1]``
+     - ``scan_out_mod[1]``
+     - clk_mod
+     - 990
+     - true
+     - 9.90
+   * - ``scan_in_mod[2]``
+     - ``scan_out_mod[2]``
+     - clk_mod
+     - 989
+     - inverted
+     - 9.89
+   * - ``scan_in_mod[3]``
+     - ``scan_out_mod[3]``
+     - clk_mod
+     - 990
+     - true
+     - 9.90
+   * - ``scan_in_mod[4]``
+     - ``scan_out_mod[4]``
+     - clk_mod
+     - 990
+     - true
+     - 9.90
+   * - ``scan_in_mod[5]``
+     - ``scan_out_mod[5]``
+     - clk_mod
+     - 989
+     - inverted
+     - 9.89
+   * - ``scan_in_mod[6]``
+     - ``scan_out_mod[6]``
+     - clk_mod
+     - 990
+     - true
+     - 9.90
+   * - ``scan_in_mod[7]``
+     - ``scan_out_mod[7]``
+     - clk_mod
+     - 990
+     - true
+     - 9.90
+   * - ``scan_in_frm[0]``
+     - ``scan_out_frm[0]``
      - clk_frm
-     - 720 ps
-     - 720 ps
-     - west
-   * - ``smp_*``
-     - clk_mod
-     - --
-     - 650 ps
-     - east
-   * - ``sym_strobe``
-     - clk_mod
-     - 650 ps
-     - --
-     - east
-   * - ``sts_cfg_error``
+     - 714
+     - true
+     - 7.14
+   * - ``scan_in_frm[1]``
+     - ``scan_out_frm[1]``
      - clk_frm
-     - --
-     - 400 ps
-     - north
-   * - other ``sts_*``
-     - clk_mod
-     - --
-     - 400 ps
-     - north
-   * - ``rst_*``
-     - own clock
-     - 400 ps
-     - --
-     - north
-   * - ``scan_*`` (shift)
-     - own domain
-     - 400 ps
-     - 400 ps
-     - north
+     - 714
+     - true
+     - 7.14
 
-Supplies
---------
+Each scan flop shifts its scan input inverted to its QN output, so a chain of
+odd length inverts the data from scan in to scan out. A chip that joins chains
+adds their lengths and their inversions. The eight instances together have 64
+clk_mod and 16 clk_frm chains. No chain ends on the first stage of a
+synchronizer. Only the shift mode and mission mode are signed off. Capture with
+``scan_en`` low runs on the mission mode's timing.
 
-The block's VDD and VSS are on an M8 and M9 mesh over the whole block. The chip
-must feed them at M9 points at its bump pitch. The static IR-drop figure of the
-block is computed with feed points on a 50 um grid over the die, one VDD and one
-VSS point per bump site, so the chip's bumps must be at most that far apart over
-the block. The 3% limit per rail is shared with the chip's own grid, since the
-two drops add.
+Power
+-----
 
-The bump sites lie at (25 + 50 i, 25 + 50 j) um from the die origin, twelve of
-them over the 199 x 159 um die; each feed point sits on the centre of the M9
-strap of its net nearest the site (``power.sources`` in
-``signoff/goldenrod_cfr.toml``). With these points run 05 dropped 4.93% on VDD
-(34.5 mV, worst at the tap store on the north edge) and 4.41% on VSS (30.9 mV,
-at the upper frame-store register file on the west edge) at 74.0 mW. Both
-worst points are at macros, which the grid reaches only through their M4 pins
-and the M5 straps above them; the miss is open (``signoff/pending``).
+The block has one supply pair, VDD and VSS, at 0.70 V. The block's figure is
+from the sign-off's power check on the testbench's sustained workload at TT,
+with ``clk_mod`` at 1.0 GHz and ``clk_frm`` at 625 MHz. Its activity comes from
+a simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - one instance
+     - eight instances
+     - source
+   * - workload power at TT (estimate)
+     - 74.0 mW
+     - 592 mW
+     - sign-off, run 05
+   * - of which in the SRAM macros (estimate)
+     - 44.8 mW
+     - 358 mW
+     - sign-off, run 05
+   * - of which in cells, clock 7.8 mW and leakage 1.5 mW included
+     - 29.2 mW
+     - 234 mW
+     - sign-off, run 05
+   * - VDD current at 0.70 V (estimate)
+     - 106 mA
+     - 846 mA
+     - from the workload power
+   * - planning total, macros and logic
+     - about 51 mW
+     - about 410 mW
+     - *Power* in ``spec.rst``
+
+The measured total is above the planning figures because the macros took
+44.8 mW against about 16 mW planned. Both macro figures are estimates, since
+the macros have no characterized power. We suggest that the chip plans on the
+measured 74.0 mW per instance until characterized SRAM views exist.
+
+Supplies and feed points
+------------------------
+
+The block's supply pins are its M9 straps. In run 05 these were 18 VDD and
+19 VSS straps, 1.6 um wide, running north to south over the core at 10.8 um
+per net, with each VDD strap 3.2 um east of a VSS strap (``flow/pdn.tcl``).
+The M8 straps below them belong to the block's mesh.
+
+The chip's bump grid has a 50 um pitch, and with the placement above the bump
+sites fall at (25 + 50 i, 25 + 50 j) um from the die origin, for i = 0 to 3
+and j = 0 to 2. That gives 12 sites over the die. A bump site carries one net,
+so VDD and VSS take alternate sites in a checkerboard, VDD where i + j is even
+and VSS where i + j is odd, six sites each. Each net is fed only from its own
+sites. Each bump lands on a pad of about 16 um square over the block's M9
+straps and joins every M9 strap of its net under that pad. The block's sign-off
+models each site as feed points on those straps inside the 16 um square.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 54
+
+   * - site (i, j)
+     - centre (um)
+     - net
+     - whole straps of its net under the pad, x (um), run 05 grid
+   * - (0, 0)
+     - (25, 25)
+     - VDD
+     - 27.88 (17.08 partly)
+   * - (1, 0)
+     - (75, 25)
+     - VSS
+     - 67.88, 78.68
+   * - (2, 0)
+     - (125, 25)
+     - VDD
+     - 125.08
+   * - (3, 0)
+     - (175, 25)
+     - VSS
+     - 175.88
+   * - (0, 1)
+     - (25, 75)
+     - VSS
+     - 24.68
+   * - (1, 1)
+     - (75, 75)
+     - VDD
+     - 71.08, 81.88
+   * - (2, 1)
+     - (125, 75)
+     - VSS
+     - 121.88 (132.68 partly)
+   * - (3, 1)
+     - (175, 75)
+     - VDD
+     - 168.28, 179.08
+   * - (0, 2)
+     - (25, 125)
+     - VDD
+     - 27.88 (17.08 partly)
+   * - (1, 2)
+     - (75, 125)
+     - VSS
+     - 67.88, 78.68
+   * - (2, 2)
+     - (125, 125)
+     - VDD
+     - 125.08
+   * - (3, 2)
+     - (175, 125)
+     - VSS
+     - 175.88
+
+The strap columns follow the run 05 grid. The grid is due for rework (252
+M6.W.2 markers, ``signoff/pending``), which can move the straps, but the sites
+and their nets stay.
+
+The block's 3% (21 mV at 0.70 V) covers the drop from those M9 points down to
+the cells' rails and the macros' supply pins. The chip's own drop from the
+package to the bump is the chip's budget and comes on top. The two drops add,
+so the chip's IR-drop limit is shared out between the chip and the block, and
+the block's share is this 3%.
+
+The block's figure for this scheme is to be measured in the next run. Run 05
+measured 4.93% on VDD and 4.41% on VSS against the 3%, with an older scheme
+that put a feed point of both nets at every site. A bump cannot carry both
+nets, so those figures do not describe this scheme. Any IR figure of the block
+is an estimate, because it rests on the macros' power.
+
+Abstract and routing over the block
+-----------------------------------
+
+The block routes its signals on M1 to M7 (run 05 put 546 um of signal wire on
+M7 and none above). Its signal pins are on M4 on the west and east edges and on
+M5 on the north edge. The abstract obstructs M1 to M7 over the whole die and
+carries the supply pins on M9. M8 and M9 hold the block's supply mesh, so
+the chip puts no wiring over the block on either layer other than the pads'
+joins to the M9 straps.
+
+Latency
+-------
+
+The gateway's network clock reference timestamps assume the block's latency,
+counted in ``clk_mod`` cycles from the strobe at the ``sym_strobe`` port that
+takes a label to that symbol's phase-0 sample on the ``smp_`` pins, at the
+full rate (a strobe every second cycle). The count is defined under *Pipeline
+and latency* in ``spec.rst``. Below the full rate the latency is not fixed,
+because the pipeline advances with the symbols.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure, SPAN = 6
+     - cycles
+     - source
+   * - measured latency
+     - 52
+     - testbench ``workload``, run 05 (52 for every symbol at the full rate)
+   * - limit, 64 + 3(S - 8)
+     - 58
+     - the specification's limit, held by sign-off's ``goals``
+
+The measured figure changes whenever pipeline stages are added, so the
+timestamps take it from the run that is handed off, and it stays at or below
+58 in every run that signs off. The figure is a cycle count of the logic and
+does not rest on the SRAM models.
+
+Hand-off views
+--------------
