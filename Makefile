@@ -124,7 +124,7 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 # The tree is built by the flow's TritonCTS step with the project's hooks: SRAM clock pins off the
 # clock nets before it and onto the register tree after it, then the SDC again with
 # ::clock_tree_built set (port budgets from the mean arrival) and timing repair at the CTS margin.
-CTS_FILES = flow/cts_pre.tcl flow/cts_post.tcl
+CTS_FILES = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again with the tree built.
 CTS_SETTINGS = \
   PRE_CTS_TCL=$(CURDIR)/flow/cts_pre.tcl \

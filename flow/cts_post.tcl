@@ -71,6 +71,9 @@ foreach entry $::macro_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# SCAN ORDER BY LEAF
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC counts port delays from the registers' mean clock arrival once the tree exists.
 set ::clock_tree_built 1
