@@ -276,7 +276,50 @@ flops behind a closed gate.
 
 Scan is added after synthesis: every flop becomes SDFH, and chains are stitched
 by location, eight in clk_mod and two in clk_frm, about equal in length and
-shifted at 100 MHz. No chain ends on a synchronizer's first stage.
+shifted at 100 MHz. No chain ends on a synchronizer's first stage. Once the
+clock tree exists, each chain keeps its flops but is walked leaf net by leaf
+net, so that almost every shift hop joins two flops on one leaf buffer and sees
+no skew. On run 05's tree that cut the hops between leaf nets from 5,787 to
+1,193, and those hops had taken 2,260 of the hold-buffer chains.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock has one tree from its port, built by TritonCTS in the flow's clock
+step, with these settings and targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - setting or target
+   * - insertion delay at SS
+     - at most 320 ps on clk_mod, 220 ps on clk_frm
+   * - skew at SS, over all registers of a clock
+     - at most 80 ps
+   * - slew at every clock pin, every corner
+     - at most 60 ps
+   * - port registers
+     - within 30 ps of the mean arrival (review R5)
+   * - buffers
+     - BUFx12, BUFx8 and BUFx4, LVT
+   * - leaf clusters
+     - at most 20 sinks within 30 um
+   * - clock wires
+     - M4 and above, estimated as M5 before routing
+   * - SRAM clock pins
+     - on the nearest register leaf net
+   * - clock gates
+     - each ICGx1 is placed with its enable logic and heads a sub-tree of its
+       own flops
+
+The leaf size is set by slew. In run 05 the tree builder chose leaves of up to
+30 sinks over 50 um, and one of them gave 76.7 ps at three clock pins at TT.
+A BUFx4 leaf of 20 SDFH clock pins and 30 um of M4 wire stays near 40 ps at SS.
+The SRAM clock pins are taken off the clock nets before the tree is built and
+join the nearest register leaf after it. Left to the tree builder, the macros
+got a tree of their own, clocked apart from the flops beside their pins, and
+every macro input needed hold buffers.
 
 Unit interfaces
 ---------------
@@ -451,10 +494,95 @@ Power
 
 We plan on the requirements' macro figures, about 16 mW (2 x 3.0, 4 x 1.8,
 2 x 1.2 and 0.4), and roughly 35 mW of logic at TT, about 2.2 W/mm2 over the
-planned die. The IR-drop limit is 3% per rail, 21 mV at 0.70 V. The grid has
-M1 and M2 rails, M5 and M6 straps over logic and macros (the macros' supplies
-are on M4 and join the M5 straps), and an M8 and M9 mesh over the whole block.
-It is fed at M9 points at the chip's bump pitch, stated in ``integration.rst``.
+planned die. The IR-drop limit is 3% per rail, 21 mV at 0.70 V, counted from the
+block's M9 feed points to the cells' rails. The chip's drop from the package to
+the bumps is the chip's own budget and adds to it.
+
+Current by region
+~~~~~~~~~~~~~~~~~
+
+The grid is sized on the sign-off power of run 05 (74.0 mW at TT on the
+workload, 105.8 mA per rail), in which each macro carries its Liberty power plus
+its planning figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - power (mW)
+     - current (mA)
+     - area (um2)
+     - density (uA/um2)
+   * - logic, over the core outside the macros
+     - 29.2
+     - 41.7
+     - 24,660
+     - 1.7
+   * - tap store (64x28)
+     - 3.2
+     - 4.6
+     - 88
+     - 52
+   * - each frame-store register file (128x64)
+     - 5.7
+     - 8.1
+     - 281
+     - 29
+   * - each centroid pair macro (256x64)
+     - 4.6
+     - 6.6
+     - 702
+     - 9.4
+   * - points and corrections stores (256x128)
+     - 5.8
+     - 8.3
+     - 1,404
+     - 5.9
+
+The macro figures are estimates, because the macros have typical-only views and
+no characterized power.
+
+Drop budget and grid
+~~~~~~~~~~~~~~~~~~~~
+
+We split the 21 mV per rail into 1 mV for the M1/M2 rails, 5 mV for the M5 to M7
+straps and the macro joins, 10 mV for the M8/M9 mesh around the feed points, and
+5 mV of reserve. The resistances are the kit's sheet values (0.40 ohm/sq on M7
+to M9, 0.38 on M6, 0.46 on M5) and per-cut via values (6.3 ohm on V8, 8.2 on V6
+and V7, 11.8 on V4 and V5).
+
+* Feed points. The chip's bump grid has a 50 um pitch and one net per bump, so
+  VDD and VSS take alternate sites (a checkerboard) and each net has six sites
+  over the block, 17.6 mA each. Each bump lands on a pad of about 16 um that
+  joins every M9 strap of its net beneath it (``integration.rst``).
+* M8/M9 mesh. The drop that spreads from a feed of current I into a mesh of
+  sheet resistance Rs is I Rs / (2 pi) ln(R / r0), from the pad radius r0 to the
+  radius R that the feed serves. With 2.0 um straps (the widest that M8 and M9
+  allow) at a 6.0 um pitch per net, Rs = 0.40 x 6.0 / 2.0 = 1.2 ohm/sq. Each
+  site serves about 5,000 um2 (R = 40 um), so for r0 = 8 um the drop is
+  5.4 mV, and the sites at the die's corners serve about half as much area
+  again, which brings the estimate to about 8 mV. The old mesh (1.6 um straps
+  at 10.8 um, twelve feeds per net, each one 1.6 um point) gives 13 mV by the
+  same formula, close to the 11.1 mV mean drop that run 05 measured.
+* M5 to M7. M7 straps of 0.544 um at 5.4 um join the M8 mesh to the M6 straps
+  (0.288 um at 5.4 um), and those reach the M5 straps (0.12 um at 5.4 um). No
+  strap carries current further than half an M8 pitch, and M6 to M8 has no via
+  stack, so no M6 or M7 shape is wider than the 0.64 um that those layers allow
+  (run 05's M5-to-M8 stacks left 252 M6.W.2 markers).
+* Rails. A 5.4 um run of the 0.018 um M1 and M2 rails carries about 5 uA, and
+  drops under 0.1 mV between two M5 straps.
+* Macros. Their supplies are M4 strips across the full width, 0.77 um apart for
+  each net. M5 straps of 0.12 um at 1.08 um over every macro join each strip
+  seven times on the register files, 13 times on the tap store and 15 times on
+  the 256-word macros, so a macro's
+  current reaches M6 over its whole width. The tap store, with the highest
+  density, is the worst point of the block: only one M6 strap of each net
+  crosses its 6 um height.
+
+On run 05's placement and power, with the checkerboard feed points, the grid
+gives a worst drop of 12.0 mV (1.71%) on VDD at the tap store and 9.4 mV
+(1.35%) on VSS, and mean drops of 3.0 and 2.8 mV. The sign-off figures of the
+current run are in ``runs/``.
 
 Port budgets
 ------------
