@@ -315,7 +315,7 @@ step, with these settings and targets:
 
 The leaf size is set by slew. In run 05 the tree builder chose leaves of up to
 30 sinks over 50 um, and one of them gave 76.7 ps at three clock pins at TT.
-The smaller clusters cost more leaf buffers and no extra level.
+The figures that each run reached are in its record in ``runs/``.
 The SRAM clock pins are taken off the clock nets before the tree is built and
 join the nearest register leaf after it. Left to the tree builder, the macros
 got a tree of their own, clocked apart from the flops beside their pins, and
