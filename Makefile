@@ -23,6 +23,7 @@ SHELL := /bin/bash
 .NOTPARALLEL:
 .DEFAULT_GOAL := help
 
+.PHONY: feed-points
 .PHONY: help synth floorplan place cts grt route eco final picture signoff own-checks scan-shift slvt-share rc-correlation rc-fit own-checks-fail own-checks-fail-cases ci-flow four-state model model-check test clean FORCE
 
 help:
@@ -284,6 +285,11 @@ own-checks-fail: own-checks-fail-cases
 	$(call expect_fail,$(call own_check,clock_report,cts,func) CHECK_SDC=$(CURDIR)/tests/cases/own_checks/func_clock_slew_20ps.sdc,clock_slew_20ps,^FAIL  func clk_mod slow clock slew)
 	$(call expect_fail,$(call own_check,clock_report,cts,func) CHECK_DATABASE=$(OWN_DB_place),clock_no_tree,^FAIL  func clk_mod: no buffer)
 	! python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(OWN_FAIL_DIR)/scan_shift --break swap
+
+# FEED POINTS
+# Prints the [power.sources] table of the sign-off configuration from the floorplan's grid.
+feed-points: $(RESULTS)/2_floorplan.odb
+	GRID_ODB=$(RESULTS)/2_floorplan.odb openroad -exit -no_init scripts/feed_points.tcl
 
 # REFERENCE MODEL
 model:
