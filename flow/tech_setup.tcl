@@ -8,7 +8,11 @@ if {$platform_dir eq "" || $output_dir eq "" || ![llength $vt_list]} {
 }
 file mkdir $output_dir
 
+# Every kit file read is recorded, so a release can checksum exactly the files it came from.
+set kit_files {}
 proc read_text {path} {
+  global kit_files
+  if {[file normalize $path] ni $kit_files} { lappend kit_files [file normalize $path] }
   set channel [open $path rb]
   set data [read $channel]
   close $channel
@@ -91,6 +95,10 @@ foreach layer {8 9} {
 # OUTPUT
 set channel [open $output_dir/rc.tcl w]
 puts $channel [join $rc_lines \n]
+close $channel
+
+set channel [open $output_dir/kit_files.txt w]
+puts $channel [join $kit_files \n]
 close $channel
 
 set channel [open $output_dir/tech.mk w]
