@@ -205,7 +205,7 @@ picture: $(RESULTS)/6_final.gds
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/goldenrod_cfr
 RECORD ?=
 
-signoff: $(RESULTS)/6_final.gds picture
+signoff: $(RESULTS)/6_final.gds picture views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -316,5 +316,7 @@ orfs-%:
 
 clean:
 	rm -rf $(WORK_DIR) $(BUILD_DIR)/keys $(TECH_DIR) $(PICTURE)
+
+include flow/views.mk
 
 FORCE:
