@@ -133,3 +133,32 @@ views-fail: views
 	  VIEWS_SLACK=tests/cases/views/wrong_slack.txt sta -no_init -exit -threads $(VIEWS_THREADS) flow/views_sta_check.tcl,views_sta_slack,^views: sta FAIL func SS)
 	@echo "views-fail: every bad input failed as meant"
 
+# FLOW RELEASE
+# The technology set-up, its generator and its note, with the checksum of every kit file the
+# set-up was generated from. The kit itself stays out of the bundle.
+RELEASE_DIR = $(BUILD_DIR)/flow_release
+RELEASE_VERSION = 1.0
+
+.PHONY: flow-release flow-release-fail
+
+flow-release:
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	tclsh flow/tech_setup.tcl $(PLATFORM_DIR) $(RELEASE_DIR)/setup $(VT)
+	cmp $(RELEASE_DIR)/setup/tech.mk $(TECH_DIR)/tech.mk
+	cmp $(RELEASE_DIR)/setup/rc.tcl $(TECH_DIR)/rc.tcl
+	test -s $(RELEASE_DIR)/setup/kit_files.txt
+	cp flow/tech_setup.tcl doc/flow_release.rst $(RELEASE_DIR)/
+	sort $(RELEASE_DIR)/setup/kit_files.txt | xargs -d '\n' sha256sum > $(RELEASE_DIR)/kit.sha256
+	{ echo "release $(RELEASE_VERSION)"; \
+	  echo "platform $(PLATFORM_DIR)"; \
+	  echo "vt $(VT)"; \
+	  echo "generator $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow/tech_setup.tcl || echo ' with uncommitted changes')"; \
+	} > $(RELEASE_DIR)/release.txt
+	sha256sum --check --strict --quiet $(RELEASE_DIR)/kit.sha256
+	@echo "flow-release: $(RELEASE_VERSION), $$(wc -l < $(RELEASE_DIR)/kit.sha256) kit files checksummed, $(RELEASE_DIR)"
+
+# A manifest with one checksum changed stands for a kit that has moved.
+flow-release-fail:
+	mkdir -p $(OWN_FAIL_DIR)
+	$(call expect_fail,sha256sum --check --strict tests/cases/flow_release/moved_kit.sha256,flow_release_moved,config.mk: FAILED)
