@@ -1,5 +1,4 @@
 # HAND-OFF VIEWS
-# Abstract, timing models, netlists, parasitics and constraints of the final block, for the chip.
 # Each corner has a session of its own, since with several corners loaded a fast view takes the
 # slow clock-to-output and hides hold misses at the top.
 VIEWS_DIR = $(BUILD_DIR)/views

@@ -1,4 +1,4 @@
-# A fresh database holds only the technology and the block's abstract.
+# FRESH DATABASE
 source $::env(VIEWS_KIT)
 read_lef $tech_lef
 read_lef $::env(VIEWS_LEF)

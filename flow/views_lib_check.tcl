@@ -1,9 +1,9 @@
-# Each timing model is read on its own name; every port of the block must be in it, and it must
-# hold clock-to-output arcs and setup and hold checks.
+# PORTS
 set channel [open $::env(VIEWS_PORTS)]
 set ports [split [string trim [read $channel]] \n]
 close $channel
 
+# MODELS
 set misses {}
 foreach path $::env(VIEWS_LIBS) {
   read_liberty $path

@@ -1,5 +1,4 @@
-# The netlist, the corner's SPEF and the mode's SDC, read as a top-level timer reads them; the
-# worst slacks must agree with the session that wrote the SDC.
+# DESIGN
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 suppress_msg 1212
@@ -19,6 +18,7 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "views: %s %s read back in sta, %d cells, %d nets, %d ports, setup %.1f ps, hold %.1f ps" \
   $mode $corner [llength [get_cells *]] [llength [get_nets *]] [llength [get_ports *]] $setup $hold]
 
+# AGAINST THE WRITING SESSION
 set channel [open $::env(VIEWS_SLACK)]
 lassign [read $channel] written_setup written_hold
 close $channel
