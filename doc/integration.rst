@@ -131,9 +131,9 @@ the top.
      - --
    * - abstract
      - ``goldenrod_cfr.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``, with the obstructions
-       kept on M1 to M7 and one VDD or VSS pin on M9 at each feed point of
-       ``power.sources``
+     - ``write_abstract_lef -bloat_occupied_layers`` for the signal pins,
+       the whole die obstructed on M1 to M7, and one VDD or VSS pin on M9 at
+       each feed point of ``power.sources`` (a square of the strap's width)
      - --
    * - timing model
      - ``goldenrod_cfr_SS_func.lib``, ``_SS_shift``, ``_FF_func``,
@@ -190,9 +190,12 @@ Notes for the chip:
   sign-off's own extraction, headers aside.
 
 Each view is read back once by the tool that takes it, and the make target
-fails on a failed read or an error line. ``make views-fail`` shows that the
-read-backs can fail: a feed point off its strap, a LEF short of one VSS pin, a
-truncated model and slacks that don't match the writing session each stop it.
+fails on a failed read or an error line. ``make views-fail`` runs six bad
+inputs, each of which must fail for its own reason: a feed point off its
+strap, a LEF short of one VSS pin, a LEF obstruction short of the die, a
+truncated model, slacks that don't match the writing session, and a session
+that exits cleanly but prints an error line.
+
 On a copy of run 05's database, ``make views`` took 9 min 42 s at four threads,
 one minute or less per session, and gave:
 
@@ -204,7 +207,7 @@ one minute or less per session, and gave:
      - result
    * - LEF (OpenROAD, fresh database with the technology LEF)
      - 198.99 x 159.30 um, 136 pins (134 ports, VDD, VSS), 24 M9 supply
-       pin shapes at the 24 feed points, obstructions on M1 to M7
+       pin shapes at the 24 feed points, the die obstructed on M1 to M7
    * - Liberty (OpenROAD)
      - each of the four models: the 134 ports with VDD and VSS, 218 arc sets
        (48 clock-to-output, 83 setup, 83 hold, 4 clock-tree paths)

@@ -49,8 +49,8 @@ $(VIEWS_WORK)/sources.txt: $(SIGNOFF_CONFIG) flow/views_sources.py
 
 $(VIEWS_LAYOUT) &: $(VIEWS_ODB) $(VIEWS_WORK)/sources.txt flow/views_layout.tcl
 	@mkdir -p $(@D)
-	$(call views_logged,VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SOURCES=$(VIEWS_WORK)/sources.txt \
-	  $(VIEWS_OPENROAD) flow/views_layout.tcl,$(VIEWS_WORK)/layout.log)
+	$(call views_logged,VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	  VIEWS_SOURCES=$(VIEWS_WORK)/sources.txt $(VIEWS_OPENROAD) flow/views_layout.tcl,$(VIEWS_WORK)/layout.log)
 
 # PARASITICS
 $(VIEWS_DIR)/goldenrod_cfr_%.spef: $(VIEWS_ODB) $(VIEWS_KIT) $(TECH_DIR)/rc.tcl flow/views_extract.tcl
@@ -90,7 +90,7 @@ $(VIEWS_DIR)/goldenrod_cfr_%.sdc: $(VIEWS_WORK)/%_SS.sdc $(VIEWS_WORK)/%_FF.sdc
 # whose worst slacks must equal those of the session that wrote the SDC. Both handed-off SDCs are
 # read at SS, and the fast SPEF with the FF session's own SDC.
 $(VIEWS_WORK)/ports.txt: $(VIEWS_LAYOUT)
-	sed -n 's/^pin //p' $(VIEWS_DIR)/goldenrod_cfr.lef.expect | grep -vx 'VDD\|VSS' > $@
+	sed -n 's/^pin //p' $(VIEWS_WORK)/goldenrod_cfr.lef.expect | grep -vx 'VDD\|VSS' > $@
 
 views_sta_check = $(call views_logged,VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_KIT=$(VIEWS_KIT) \
   VIEWS_NETLIST=$(VIEWS_DIR)/$(3) VIEWS_SPEF=$(VIEWS_DIR)/goldenrod_cfr_$(1).spef VIEWS_SDC=$(4) \
@@ -100,7 +100,7 @@ $(VIEWS_WORK)/readback.txt: $(VIEWS_DIR)/goldenrod_cfr.gds $(VIEWS_LAYOUT) $(VIE
   $(VIEWS_WORK)/ports.txt flow/views_lef_check.tcl flow/views_lib_check.tcl flow/views_sta_check.tcl
 	cmp $(VIEWS_GDS) $(VIEWS_DIR)/goldenrod_cfr.gds
 	$(call views_logged,VIEWS_KIT=$(VIEWS_KIT) VIEWS_LEF=$(VIEWS_DIR)/goldenrod_cfr.lef \
-	  $(VIEWS_OPENROAD) flow/views_lef_check.tcl,$(VIEWS_WORK)/check_lef.log)
+	  VIEWS_EXPECT=$(VIEWS_WORK)/goldenrod_cfr.lef.expect $(VIEWS_OPENROAD) flow/views_lef_check.tcl,$(VIEWS_WORK)/check_lef.log)
 	$(call views_logged,VIEWS_LIBS="$(VIEWS_LIBS)" VIEWS_PORTS=$(VIEWS_WORK)/ports.txt \
 	  $(VIEWS_OPENROAD) flow/views_lib_check.tcl,$(VIEWS_WORK)/check_lib.log)
 	$(call views_sta_check,SS,func,goldenrod_cfr.v,$(VIEWS_DIR)/goldenrod_cfr_func.sdc)
@@ -111,21 +111,23 @@ $(VIEWS_WORK)/readback.txt: $(VIEWS_DIR)/goldenrod_cfr.gds $(VIEWS_LAYOUT) $(VIE
 
 # BAD INPUTS
 # Each must fail, and for the reason it was made for: a session that exits cleanly but prints an
-# error line, a feed point off its strap, a LEF short of one supply pin, a truncated timing model,
-# and slacks that don't match the writing session.
+# error line, a feed point off its strap, a LEF short of one supply pin or with an obstruction
+# short of the die, a truncated timing model, and slacks that don't match the writing session.
 VIEWS_FAIL_DIR = $(OWN_FAIL_DIR)/views
 
 views-fail: views
 	mkdir -p $(VIEWS_FAIL_DIR)
 	! ( $(call views_logged,printf 'views: session ran\n[ERROR TST-0001] made-up error\n',$(VIEWS_FAIL_DIR)/error_line.log) )
 	python3 flow/views_sources.py tests/cases/views/feed_off_strap.toml $(VIEWS_FAIL_DIR)/sources.txt
-	$(call expect_fail,VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_FAIL_DIR) VIEWS_SOURCES=$(VIEWS_FAIL_DIR)/sources.txt \
+	$(call expect_fail,VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_FAIL_DIR) VIEWS_WORK=$(VIEWS_FAIL_DIR) VIEWS_SOURCES=$(VIEWS_FAIL_DIR)/sources.txt \
 	  $(VIEWS_OPENROAD) flow/views_layout.tcl,views_feed_off_strap,feed point VDD (73.0800$(comma) 25.0000) is on no M9 wire)
 	awk '/^  PIN VSS/ { in_pin = 1 } in_pin && /^    PORT/ && !dropped { skip = 1 } \
 	  !skip { print } skip && /^    END/ { skip = 0; dropped = 1 }' $(VIEWS_DIR)/goldenrod_cfr.lef > $(VIEWS_FAIL_DIR)/goldenrod_cfr.lef
-	cp $(VIEWS_DIR)/goldenrod_cfr.lef.expect $(VIEWS_FAIL_DIR)/goldenrod_cfr.lef.expect
-	$(call expect_fail,VIEWS_KIT=$(VIEWS_KIT) VIEWS_LEF=$(VIEWS_FAIL_DIR)/goldenrod_cfr.lef \
+	$(call expect_fail,VIEWS_KIT=$(VIEWS_KIT) VIEWS_LEF=$(VIEWS_FAIL_DIR)/goldenrod_cfr.lef VIEWS_EXPECT=$(VIEWS_WORK)/goldenrod_cfr.lef.expect \
 	  $(VIEWS_OPENROAD) flow/views_lef_check.tcl,views_lef_no_vss,23 supply pin shapes for 24 feed points)
+	sed '0,/RECT  0 0 /s//RECT  0 0.133 /' $(VIEWS_DIR)/goldenrod_cfr.lef > $(VIEWS_FAIL_DIR)/goldenrod_cfr_short_obs.lef
+	$(call expect_fail,VIEWS_KIT=$(VIEWS_KIT) VIEWS_LEF=$(VIEWS_FAIL_DIR)/goldenrod_cfr_short_obs.lef VIEWS_EXPECT=$(VIEWS_WORK)/goldenrod_cfr.lef.expect \
+	  $(VIEWS_OPENROAD) flow/views_lef_check.tcl,views_lef_short_obs,obstruction on M1 does not cover the block)
 	head -c 20000 $(VIEWS_DIR)/goldenrod_cfr_SS_func.lib > $(VIEWS_FAIL_DIR)/goldenrod_cfr_SS_func.lib
 	$(call expect_fail,VIEWS_LIBS=$(VIEWS_FAIL_DIR)/goldenrod_cfr_SS_func.lib VIEWS_PORTS=$(VIEWS_WORK)/ports.txt \
 	  $(VIEWS_OPENROAD) flow/views_lib_check.tcl,views_lib_truncated,goldenrod_cfr_SS_func.lib line [0-9]*$(comma) syntax error)

@@ -75,26 +75,33 @@ foreach line $sources {
 }
 
 # ABSTRACT
-# The writer covers every layer that holds a shape. The block routes signals up to M7, and M8 and
-# M9 carry only the supply mesh, so the obstructions are kept for M1 to M7 alone.
-set raw $out/goldenrod_cfr.raw.lef
+# The writer obstructs every layer that holds a shape, implants and M8 and M9 included, from the
+# shapes' outline, which starts 0.133 um above the die's lower edge. The block routes signals up
+# to M7 and M8 and M9 carry only the supply mesh, so its own obstructions are replaced by the
+# whole die on M1 to M7.
+set raw $::env(VIEWS_WORK)/goldenrod_cfr.raw.lef
 write_abstract_lef -bloat_occupied_layers $raw
 set channel [open $raw]
 set text [read $channel]
 close $channel
-file delete $raw
 
 set kept_layers {M1 M2 M3 M4 M5 M6 M7}
+set die [$block getDieArea]
+set die_rect [format "%g %g %g %g" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 set lines {}
 set in_obs 0
-set keep 1
 foreach line [split $text \n] {
-  if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
-  if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer_name]} {
-    set keep [expr {$layer_name in $kept_layers}]
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+    lappend lines $line
+    foreach layer_name $kept_layers {
+      lappend lines "    LAYER $layer_name ;" "     RECT  $die_rect ;"
+    }
+    continue
   }
-  if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0; set keep 1 }
-  if {$keep} { lappend lines $line }
+  if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+  if {!$in_obs} { lappend lines $line }
 }
 set channel [open $out/goldenrod_cfr.lef w]
 puts -nonewline $channel [join $lines \n]
@@ -102,7 +109,7 @@ close $channel
 
 # EXPECTED CONTENT
 # The read-back compares the LEF with these lists: every port of the block, and the feed points.
-set channel [open $out/goldenrod_cfr.lef.expect w]
+set channel [open $::env(VIEWS_WORK)/goldenrod_cfr.lef.expect w]
 foreach bterm [$block getBTerms] {
   puts $channel "pin [$bterm getName]"
 }

@@ -12,7 +12,7 @@ foreach lib [$db getLibs] {
 if {$master eq ""} { error "views: no macro goldenrod_cfr in $::env(VIEWS_LEF)" }
 set dbu [[$db getTech] getDbUnitsPerMicron]
 
-set channel [open $::env(VIEWS_LEF).expect]
+set channel [open $::env(VIEWS_EXPECT)]
 set expected [split [string trim [read $channel]] \n]
 close $channel
 
@@ -65,7 +65,7 @@ set obs_layers {}
 foreach box [$master getObstructions] {
   set name [[$box getTechLayer] getName]
   if {$name ni $obs_layers} { lappend obs_layers $name }
-  if {[$box getDX] < [$master getWidth] - $dbu || [$box getDY] < [$master getHeight] - $dbu} {
+  if {[$box xMin] > 0 || [$box yMin] > 0 || [$box xMax] < [$master getWidth] || [$box yMax] < [$master getHeight]} {
     lappend misses "obstruction on $name does not cover the block"
   }
 }
