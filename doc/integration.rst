@@ -190,14 +190,15 @@ Notes for the chip:
   sign-off's own extraction, headers aside.
 
 Each view is read back once by the tool that takes it, and the make target
-fails on a failed read or an error line. ``make views-fail`` runs six bad
-inputs, each of which must fail for its own reason: a feed point off its
-strap, a LEF short of one VSS pin, a LEF obstruction short of the die, a
+fails on a failed read or an error line. ``make views-fail`` runs seven bad
+inputs, each of which must fail for its own reason: a feed-point table that is
+not a list of points, a feed point off its strap, a LEF short of one VSS pin, a LEF obstruction short of the die, a
 truncated model, slacks that don't match the writing session, and a session
 that exits cleanly but prints an error line.
 
-On a copy of run 05's database, ``make views`` took 9 min 42 s at four threads,
-one minute or less per session, and gave:
+On a copy of run 05's database, ``make views`` took 9 min 42 s and 10 min 41 s
+in two fresh runs at four threads (about a minute a session, the machine
+shared), and gave:
 
 .. list-table::
    :header-rows: 1

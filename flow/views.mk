@@ -111,13 +111,15 @@ $(VIEWS_WORK)/readback.txt: $(VIEWS_DIR)/goldenrod_cfr.gds $(VIEWS_LAYOUT) $(VIE
 
 # BAD INPUTS
 # Each must fail, and for the reason it was made for: a session that exits cleanly but prints an
-# error line, a feed point off its strap, a LEF short of one supply pin or with an obstruction
-# short of the die, a truncated timing model, and slacks that don't match the writing session.
+# error line, a feed-point table that is not a list of points, a feed point off its strap, a LEF
+# short of one supply pin or with an obstruction short of the die, a truncated timing model, and
+# slacks that don't match the writing session.
 VIEWS_FAIL_DIR = $(OWN_FAIL_DIR)/views
 
 views-fail: views
 	mkdir -p $(VIEWS_FAIL_DIR)
 	! ( $(call views_logged,printf 'views: session ran\n[ERROR TST-0001] made-up error\n',$(VIEWS_FAIL_DIR)/error_line.log) )
+	$(call expect_fail,python3 flow/views_sources.py tests/cases/views/sources_not_points.toml $(VIEWS_FAIL_DIR)/bad_sources.txt,views_sources_not_points,VSS entry .M9. is not \[layer)
 	python3 flow/views_sources.py tests/cases/views/feed_off_strap.toml $(VIEWS_FAIL_DIR)/sources.txt
 	$(call expect_fail,VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_FAIL_DIR) VIEWS_WORK=$(VIEWS_FAIL_DIR) VIEWS_SOURCES=$(VIEWS_FAIL_DIR)/sources.txt \
 	  $(VIEWS_OPENROAD) flow/views_layout.tcl,views_feed_off_strap,feed point VDD (73.0800$(comma) 25.0000) is on no M9 wire)

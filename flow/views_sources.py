@@ -4,28 +4,35 @@ import tomllib
 from pathlib import Path
 
 
-def sources_of(path, seen=()):
+# Included files add up, so the table may be split over the configuration and its includes, whose
+# paths count from the project root.
+def sources_of(path, seen):
     with open(path, "rb") as handle:
         config = tomllib.load(handle)
-    table = config.get("power", {}).get("sources")
-    if table is not None:
-        return table, path
-    # The table may sit in an included file, whose path counts from the project root.
-    include = config.get("include")
-    if include and include not in seen:
-        return sources_of(Path(include), seen + (include,))
-    return None, path
+    found = {}
+    for net, points in config.get("power", {}).get("sources", {}).items():
+        found[net] = (points, path)
+    includes = config.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        if include in seen:
+            continue
+        seen.add(include)
+        for net, entry in sources_of(Path(include), seen).items():
+            if net in found:
+                sys.exit(f"views_sources: power.sources.{net} is set in {found[net][1]} and {entry[1]}")
+            found[net] = entry
+    return found
 
 
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: views_sources.py CONFIG.toml OUTPUT.txt")
-    table, origin = sources_of(Path(sys.argv[1]))
+    table = sources_of(Path(sys.argv[1]), set())
     if not table:
-        sys.exit(f"views_sources: no [power.sources] table in {sys.argv[1]} or its include")
+        sys.exit(f"views_sources: no [power.sources] table in {sys.argv[1]} or its includes")
 
     lines = []
-    for net, points in table.items():
+    for net, (points, origin) in table.items():
         if not isinstance(points, list) or not points:
             sys.exit(f"views_sources: {origin}: power.sources.{net} is not a list of points")
         for point in points:
@@ -36,8 +43,8 @@ def main():
             lines.append(f"{net} {layer} {x:.4f} {y:.4f}")
 
     Path(sys.argv[2]).write_text("\n".join(lines) + "\n")
-    counts = ", ".join(f"{net} {len(points)}" for net, points in table.items())
-    print(f"views: {len(lines)} feed points from {origin} ({counts})")
+    counts = ", ".join(f"{net} {len(points)}" for net, (points, origin) in table.items())
+    print(f"views: {len(lines)} feed points from {sys.argv[1]} ({counts})")
 
 
 if __name__ == "__main__":
