@@ -242,6 +242,8 @@ Bundle
 The target fails if the generated set-up differs from the one the flow is
 using in ``build/tech``, if the generator read no kit file, or if the
 manifest doesn't verify at once. The kit itself is never copied.
+``make flow-release-fail`` checks a manifest with one changed checksum
+(``tests/cases/flow_release/moved_kit.sha256``), which must fail on that file.
 
 Taking the release
 ------------------
