@@ -67,8 +67,14 @@
       "+test=config",
       "+test=strobes",
       "+test=underflow_full",
-      "+test=reset_mod",
-      "+test=reset_frm",
+      {
+        "name": "test=reset_mod",
+        "plusargs": "+test=reset_mod +verilator+rand+reset+2 +verilator+seed+11"
+      },
+      {
+        "name": "test=reset_frm",
+        "plusargs": "+test=reset_frm +verilator+rand+reset+2 +verilator+seed+12"
+      },
       {
         "name": "test=reset_both",
         "plusargs": "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
@@ -77,7 +83,10 @@
       "+test=slot_reload",
       "+test=fold_flag",
       "+test=one_context",
-      "+test=boundaries"
+      {
+        "name": "test=boundaries",
+        "plusargs": "+test=boundaries +verilator+rand+reset+2 +verilator+seed+13"
+      }
     ],
     "timescale": "1ns/1ps"
   },

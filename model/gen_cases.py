@@ -637,8 +637,8 @@ class Case:
         self.labels_taken = 0
         self.reset_end = self.cycle
 
-    def mod_reset(self, with_frm=False):
-        if self.segment_sent and not with_frm:
+    def mod_reset(self, with_frm=False, sweep=False):
+        if self.segment_sent and not (with_frm or sweep):
             raise CaseError(f"{self.name}: clk_frm stream not idle around a clk_mod reset")
         self.hold = False
         self.mod.append(["reset", RESET_CYCLES])
@@ -857,6 +857,64 @@ def run_reset_mod(signals, span):
         case.enqueue_packet("control", control(setup, 0, rolloff))
         case.enqueue_words(traffic.words(50))
         case.play(200, spacing)
+
+    # STROBE IN THE SECOND CYCLE
+    # The strobe of the first cycle after the reset is ignored, so one in the second cycle is the
+    # first that takes a symbol.
+    case.quiet(40)
+    case.play(40)
+    case.mod_reset()
+    case.idle(1)
+    case.fills(case.half + 8)
+
+    # BEATS IN THE FIRST CYCLE
+    # The barrier right behind the reset lets the clk_frm stream offer a control packet and
+    # labels in the first clk_frm cycle after rst_mod_n rises. frm_tready holds them off until
+    # the clk_mod side is out of reset, and every one of them must then be kept.
+    case.queue.clear()
+    case.mod_reset()
+    case.barrier(feed=False)
+    case.send(control(setup, 0, 3))
+    for word in traffic.words(30):
+        case.send([label_beat(word)])
+    case.play(30 * 8)
+
+    # SWEEP ACROSS ONE PACKET HANDSHAKE
+    # The reset starts in each clk_mod cycle from 10 to 49 after the last beat of a points packet,
+    # which the model cannot place any closer. Each packet writes the words that the store
+    # already holds, so a packet cut, applied or applied after the reset leaves the same store,
+    # and a damaged word shows in the labels that follow.
+    case.idle(100)
+    case.hold = True
+    for offset in range(40):
+        case.queue.clear()
+        case.barrier(feed=False)
+        labels = [3 * (offset % 20) + word for word in range(3)]
+        words = [signals.points_word(label) for label in labels]
+        beats = config_beats(points_packet(labels[0], words))
+        case.sweep_records.extend(case.send(beats))
+        case.idle(math.ceil(FRM_PERIOD * len(beats)) + 10 + offset)
+        case.mod_reset(sweep=True)
+        case.idle(100)
+
+    # SWEEP ACROSS THE READ POINTER
+    # The reset starts in each cycle from 1 to 16 after the strobe that takes the last label of
+    # a word, while the read pointer is on its way to the clk_frm side.
+    case.hold = False
+    case.queue.clear()
+    for offset in range(1, 17):
+        case.enqueue_words(traffic.words(1))
+        case.quiet(8)
+        case.play(7)
+        case.take(offset)
+        case.mod_reset()
+        case.idle(60)
+        case.hold = False
+        case.queue.clear()
+
+    case.enqueue_packet("control", control(setup, 0, 3))
+    case.enqueue_words(traffic.words(50))
+    case.play(400)
     case.finish()
     return case
 
@@ -922,6 +980,22 @@ def run_reset_frm(signals, span):
     case.hold = False
     case.enqueue_words(traffic.words(60))
     case.play(400)
+
+    # BEATS IN THE FIRST CYCLE
+    # A control packet and labels are offered from the first clk_frm cycle after rst_frm_n rises.
+    # The fill symbols before the reset stand for the ones the alignment needs after it.
+    remaining = sum(1 for entry in case.store if entry[0] == "label")
+    remaining += 8 * sum(1 for item in case.queue if item.kind == "word")
+    case.play(remaining)
+    case.queue.clear()
+    case.fills(3 * span // 2 + 6)
+    case.barrier(feed=False)
+    case.gap(10)
+    case.frm.append(["reset", RESET_CYCLES])
+    case.send(control(setup, 0, 5))
+    for word in traffic.words(30):
+        case.send([label_beat(word)])
+    case.play(30 * 8)
 
     # ADAPTATION ENABLED BEHIND A BOUNDARY
     # The reset drops the rest of a partly read word, which puts the next counted boundary on the

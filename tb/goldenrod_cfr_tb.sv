@@ -37,8 +37,8 @@ module goldenrod_cfr_tb;
   localparam longint FULL_RATE_SPACING = 2;
   localparam int HISTORY = 1024;            // taken symbols kept per epoch
 
-  // The clk_mod reset state reaches frm_tready through a synchronizer, so frm_tready
-  // is given this many clk_frm cycles to fall after the clk_mod logic enters reset.
+  // The clk_mod reset state reaches frm_tready through a synchronizer, so frm_tready may stay
+  // high for this many clk_frm cycles after rst_mod_n falls, the one it falls in included.
   localparam int READY_FALL_CYCLES = 5;
 
   // RUN CONTROL
@@ -137,6 +137,7 @@ module goldenrod_cfr_tb;
   longint     mod_cycle;
   logic [4:0] mod_port_history;             // bit j: rst_mod_n j cycles ago
   bit         mod_logic_reset;
+  real        mod_port_fall_ns;             // latest fall of rst_mod_n
   real        mod_reset_enter_ns;
   real        mod_reset_leave_ns;
   bit         strobe_taken_last;
@@ -716,8 +717,8 @@ module goldenrod_cfr_tb;
       end else if ($isunknown(status)) begin
         fail($sformatf("clk_frm cycle %0d: frm_tready %b sts_cfg_error %b, not both known", cycle, frm_tready, sts_cfg_error));
       end
-      if (start_ns >= mod_reset_enter_ns + READY_FALL_CYCLES * frm_period_ns && start_ns < mod_reset_leave_ns
-          && frm_tready !== 1'b0) begin
+      if (start_ns > mod_port_fall_ns + (READY_FALL_CYCLES - 1) * frm_period_ns && start_ns >= mod_reset_enter_ns
+          && start_ns < mod_reset_leave_ns && frm_tready !== 1'b0) begin
         fail($sformatf("frm_tready %b in clk_frm cycle %0d while the clk_mod logic is in reset", frm_tready, cycle));
       end
       if (sts_cfg_error === 1'b1) begin
@@ -833,6 +834,7 @@ module goldenrod_cfr_tb;
   // CLK_MOD STREAM
   task automatic reset_mod(input int cycles, input bit marked);
     rst_mod_n = 1'b0;
+    mod_port_fall_ns = $realtime;
     sym_strobe = 1'b0;
     repeat (cycles) begin
       next_mod_cycle();
@@ -991,6 +993,7 @@ module goldenrod_cfr_tb;
     mod_cycle = -1;
     mod_port_history = '0;
     mod_logic_reset = 1'b0;
+    mod_port_fall_ns = NEVER;
     mod_reset_enter_ns = NEVER;
     mod_reset_leave_ns = NEVER;
     strobe_taken_last = 1'b0;
