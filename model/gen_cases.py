@@ -866,6 +866,7 @@ def run_reset_mod(signals, span):
     case.mod_reset()
     case.idle(1)
     case.fills(case.half + 8)
+    case.idle(20)
 
     # BEATS IN THE FIRST CYCLE
     # The barrier right behind the reset lets the clk_frm stream offer a control packet and

@@ -1,0 +1,19 @@
+// Latch-based model of the kit's clock-gating cell for the proofs.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enabled;
+
+  always_latch begin
+    if (!CLK) begin
+      enabled = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enabled;
+
+endmodule
