@@ -465,3 +465,175 @@ therefore placed at the east edge, of the fastest flop type, and drive their
 pins through one buffer. The strobe arrives with 350 ps left and goes into one
 flop at the edge. Port flops are clocked within 30 ps of the mean arrival, on
 leaf branches balanced with the rest of the tree.
+
+Verification
+------------
+
+The testbench ``tb/goldenrod_cfr_tb.sv`` drives both clocks from the case files
+in ``tests/cases/``, which ``model/gen_cases.py`` writes from the reference
+model, and compares every sample that the model fixes. It also counts the
+status pulses and holds the handshakes to ``interface.rst`` in every cycle:
+``frm_tready`` and ``sts_cfg_error`` low while the clk_frm logic is in reset,
+``frm_tready`` low from the fifth ``clk_frm`` cycle after ``rst_mod_n`` falls
+until the clk_mod logic has left reset, ``smp_valid`` and the clk_mod status
+low in reset and known after it, the ``sts_underflow`` pulse four cycles after
+each strobe that makes a fill symbol, and one latency for every symbol taken
+at the full rate. The latency is measured, never held to a figure, so a deeper
+pipeline needs no change in the bench. Sign-off runs the bench as twelve runs,
+the most it accepts, so new cases go into the existing runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - 7,400 symbols with adaptation, roll-off and threshold changes, a taps
+       packet, boundaries at strobe spacings 3, 4 and 5; throughput and latency
+   * - ``config``
+     - eight bad packets (length, CRC, type, payload count), a dropped and an
+       applied corrections packet, labels inside packets
+   * - ``strobes``
+     - spacings 2, 3, random 2 to 9, and strobes one cycle apart
+   * - ``underflow_full``
+     - fill symbols from an empty store, back-pressure from a full one
+   * - ``reset_mod``
+     - ``rst_mod_n`` alone, see below; random start (seed 11)
+   * - ``reset_frm``
+     - ``rst_frm_n`` alone, see below; random start (seed 12)
+   * - ``reset_both``
+     - both resets, see below; random start (seed 5)
+   * - ``rolloff``
+     - roll-off changes, two control packets back to back
+   * - ``slot_reload``
+     - points packets fenced between labels of one slot
+   * - ``fold_flag``
+     - boundaries forced by ``frm_tuser[3]``, adaptation stopped and started,
+       corrections packets dropped and applied
+   * - ``one_context``
+     - one context across two boundaries, bypass at spacings 3 and 4
+   * - ``boundaries``
+     - ``rst_mod_n`` mid-block, boundaries at spacings 5 and 2; random start
+       (seed 13)
+
+A random start sets every flop and memory bit of the Verilator model from its
+seed (``+verilator+rand+reset+2``). The other runs start from zeros.
+
+Resets
+~~~~~~
+
+Every reset in every case is held low for exactly the specified minimum of 16
+cycles of its own clock, and the bench refuses a case with a shorter one. The
+first reset of every run applies both at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - requirement
+     - bench run
+     - what it checks
+   * - a reset of one domain alone
+     - ``reset_mod``, ``reset_frm``
+     - samples against the model after each reset: pipelines and store
+       emptied, a held packet kept (``rst_mod_n``) or dropped (``rst_frm_n``),
+       banks loaded again by a control packet
+   * - no port accepts a transfer in reset
+     - every run
+     - the ``frm_tready`` and status windows above, a strobe in the first
+       cycle after ``rst_mod_n`` ignored
+   * - each reset alone in mid-traffic
+     - ``reset_mod``, ``reset_frm``
+     - strobes at spacings 2 and 3 and label beats flowing when the reset
+       comes
+   * - an access in the first cycle after the reset
+     - ``reset_mod``, ``reset_frm``, ``reset_both``, ``boundaries``
+     - after ``rst_mod_n``: a strobe in the first cycle (ignored), a strobe in
+       the second cycle (taken), a control packet and labels offered in the
+       first ``clk_frm`` cycle; after ``rst_frm_n``: a taps packet, and a
+       control packet and labels, offered in the first cycle. The control
+       packets change the roll-off of the samples that follow, so a lost or
+       early beat shows.
+   * - minimum length, alone and together
+     - every run
+     - 16 cycles throughout; both together at the start of each run and in
+       ``reset_both``
+   * - random start state
+     - ``reset_mod``, ``reset_frm``, ``reset_both``, ``boundaries``
+     - four seeds, each run from reset to its end
+   * - each cycle of a transfer between clocks
+     - ``reset_frm``, ``reset_both``, ``reset_mod``
+     - ``rst_frm_n`` at 16 offsets across a points packet's application;
+       both resets at 16 offsets across a packet handshake; ``rst_mod_n`` at
+       each clk_mod cycle from 10 to 49 after a points packet's last beat, and
+       from 1 to 16 after the strobe that takes a word's last label (the read
+       pointer's crossing). Each swept packet rewrites words that the store
+       holds, so a cut or repeated write is harmless and a damaged word shows.
+
+Known gaps:
+
+* ``rst_mod_n`` never starts within 10 cycles of a beat. The model cannot
+  tell whether such a beat lands before or after the reset, so the write
+  pointer's crossing to clk_mod is not swept under ``rst_mod_n`` alone, and the
+  packet sweep starts 10 cycles after the last beat.
+* No beat is offered while ``rst_mod_n`` is low.
+* The sweeps step in whole clk_mod cycles from a barrier, and the two streams
+  meet a barrier up to a cycle or two apart, so an offset is not tied to one
+  phase of ``clk_frm``.
+
+The bench's own checks have bad inputs in ``tests/bench_faults/``: each patch
+breaks one rule of ``interface.rst`` in a copy of the RTL, and
+``tests/bench_faults/run.sh PATCH +test=NAME`` passes only when the bench fails
+on it. ``slow_ready_fall.patch`` (one more synchronizer stage on the clk_mod
+reset state) fails ``reset_mod`` on the ``frm_tready`` window.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check leaves two survivors. Each has a proof in
+``tests/formal/``, run by ``tests/formal/run.sh`` with SymbiYosys. A proof
+builds the mutant from the RTL as sign-off draws it, runs it beside the
+original unit on the same inputs, and has a bad variant that must fail. The
+proofs are on the unit alone. That the clk_mod side reads the held packet only
+during its handshake follows from *Requests on one resource* in
+``interface.rst`` and the handshake in
+``cfr_cfg_apply``, and is not part of the proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - outcome
+   * - ``cfr_cfg_check``: ``~rst`` stuck at 1 in ``config_ready``
+     - Proved to change no output of the packet check, so no port can show
+       it. In the first cycle of a reset the mutant takes a configuration beat
+       that still sits in the port flops and writes it into the packet buffer
+       when no packet is held. The reset drops the packet it belongs to, and
+       the next good packet writes every word that it uses before it raises
+       its request. The proof ``ready_reset`` runs the ingress and the packet
+       check twice, original and mutant, from any state through a 16-cycle
+       reset, with every input free but changing only at a ``clk_frm`` edge
+       and the reset held for its minimum: ``frm_tready``, the label words,
+       the request, the error pulse
+       and the buffer state are equal in every cycle, the held packet is equal
+       while its request is up, and the mutant never changes a held packet.
+       It is a k-induction (depth 8, Yices) with invariants that relate the
+       two copies. Its bad variant, whose ready also ignores a held buffer,
+       fails on ``frm_tready``.
+   * - ``cfr_centroid``: ``active_pair`` stuck at 0 in the stage-1 compare of
+       ``old_pair_busy``
+     - Kept as a survivor. The mutant sees the unit busy while stage 1 holds a
+       symbol of pair B. When a boundary into pair B finds the old pair
+       already drained (strobe spacing 4 or more before it), the fold starts
+       one cycle late. The proof ``fold_start`` shows that the mutant starts
+       every fold in the same cycle as the design or one cycle later, never
+       earlier, and that ``pair_busy`` differs only in that cycle, so no fold
+       reads a sum before its last write (ABC PDR, read data of the pair
+       macros free, symbols two cycles apart). Its bad variant forgets stage 3 of
+       the drain, starts early and fails. The delay can reach a port only
+       through a boundary that reads the corrections store in the very cycle
+       that the fold ends. The fold's length is left open here (about 1,300
+       cycles), so the model cannot place such a boundary and no case can
+       catch the mutant.
