@@ -537,16 +537,18 @@ first reset of every run applies both at once.
    * - a reset of one domain alone
      - ``reset_mod``, ``reset_frm``
      - samples against the model after each reset: pipelines and store
-       emptied, a held packet kept (``rst_mod_n``) or dropped (``rst_frm_n``),
-       banks loaded again by a control packet
+       emptied, tap banks loaded again by a control packet, and a packet caught
+       by the reset applied whole, cut or dropped without harm to the words
+       that later labels read
    * - no port accepts a transfer in reset
      - every run
      - the ``frm_tready`` and status windows above, a strobe in the first
        cycle after ``rst_mod_n`` ignored
    * - each reset alone in mid-traffic
      - ``reset_mod``, ``reset_frm``
-     - strobes at spacings 2 and 3 and label beats flowing when the reset
-       comes
+     - ``rst_mod_n`` while strobes at spacings 2 and 3 take labels;
+       ``rst_frm_n`` while label beats flow and strobes at spacings 2 and 3
+       run
    * - an access in the first cycle after the reset
      - ``reset_mod``, ``reset_frm``, ``reset_both``, ``boundaries``
      - after ``rst_mod_n``: a strobe in the first cycle (ignored), a strobe in
@@ -577,7 +579,8 @@ Known gaps:
   tell whether such a beat lands before or after the reset, so the write
   pointer's crossing to clk_mod is not swept under ``rst_mod_n`` alone, and the
   packet sweep starts 10 cycles after the last beat.
-* No beat is offered while ``rst_mod_n`` is low.
+* No beat is offered while ``rst_mod_n`` is low, and apart from the packet
+  sweep the clk_frm stream is idle around every ``rst_mod_n`` alone.
 * The sweeps step in whole clk_mod cycles from a barrier, and the two streams
   meet a barrier up to a cycle or two apart, so an offset is not tied to one
   phase of ``clk_frm``.
@@ -585,8 +588,27 @@ Known gaps:
 The bench's own checks have bad inputs in ``tests/bench_faults/``: each patch
 breaks one rule of ``interface.rst`` in a copy of the RTL, and
 ``tests/bench_faults/run.sh PATCH +test=NAME`` passes only when the bench fails
-on it. ``slow_ready_fall.patch`` (one more synchronizer stage on the clk_mod
-reset state) fails ``reset_mod`` on the ``frm_tready`` window.
+on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - patch
+     - run
+     - what fails
+   * - ``slow_ready_fall.patch``
+     - ``reset_mod``
+     - one more synchronizer stage on the clk_mod reset state keeps
+       ``frm_tready`` high past the window after ``rst_mod_n`` falls (the
+       window before this bench allowed it)
+   * - ``late_first_strobe.patch``
+     - ``reset_mod``
+     - the symbol source ignores the strobe sampled in the second cycle after
+       ``rst_mod_n``; one ``sts_underflow`` pulse is missing
+   * - ``ready_in_frm_reset.patch``
+     - ``reset_frm``
+     - ``frm_tready`` follows the ingress in reset unless a beat waits
 
 Mutants
 ~~~~~~~
