@@ -42,7 +42,7 @@ prove() {
   local tasks
   tasks=$(sed -n '/^\[tasks\]/,/^$/p' "$name.sby" | sed '1d;/^$/d' | awk '{print $1}')
 
-  # The tasks run side by side, at most three, with the bad task last. Each gets its own copy
+  # The prove tasks run side by side, then the bad task. Each task gets its own copy
   # of the .sby file, because tasks of one file share a status database.
   for task in $tasks; do
     cp "${name}_run.sby" "${name}_$task.sby"
