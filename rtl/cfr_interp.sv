@@ -40,10 +40,8 @@ module cfr_interp
 
   localparam int LANES = HALF_SPAN + 1;
   localparam int PRE_WIDTH = SAMPLE_WIDTH + 1;
-  localparam int PRODUCT_WIDTH = PRE_WIDTH + TAP_WIDTH;
   localparam int TOTAL_WIDTH = SAMPLE_WIDTH + TAP_WIDTH - 1 + $clog2(SPAN + 1);
   localparam int ROUND_SHIFT = TAP_WIDTH - 1;
-  localparam int LOW_LANES = (LANES < 4) ? LANES : 4;
 
   // The final filter keeps only the bank bit of each symbol.
   localparam int KEPT_WIDTH = FINAL ? 1 : SIDE_WIDTH;
@@ -165,35 +163,63 @@ module cfr_interp
   logic                           bank;
   logic signed [SAMPLE_WIDTH-1:0] later_i [LANES];
   logic signed [SAMPLE_WIDTH-1:0] later_q [LANES];
-  logic signed [SAMPLE_WIDTH-1:0] earlier_i [LANES];
-  logic signed [SAMPLE_WIDTH-1:0] earlier_q [LANES];
+  logic signed [SAMPLE_WIDTH-1:0] earlier0_i [LANES];
+  logic signed [SAMPLE_WIDTH-1:0] earlier0_q [LANES];
+  logic signed [SAMPLE_WIDTH-1:0] earlier1_i [LANES];
+  logic signed [SAMPLE_WIDTH-1:0] earlier1_q [LANES];
   logic        [TAP_WIDTH-1:0]    lane_tap [LANES];
 
   assign bank = beat1 ? p_carry[CARRY_BANK] : line_side[HALF_SPAN-1][KEPT_BANK];
 
   // Lane k pairs a(m+k) with a(m-k) on tap 2k in phase 0, and a(m+1+k)
   // with a(m-k) on tap 2k+1 in phase 1. The last lane idles in phase 1.
+  // Both phases are added and beat1 picks a sum, so the phase select stays
+  // out of the carry chain.
   always_comb begin
     for (int lane = 0; lane < HALF_SPAN; lane++) begin
       later_i[lane] = line_i[HALF_SPAN-1-lane];
       later_q[lane] = line_q[HALF_SPAN-1-lane];
     end
-    later_i[HALF_SPAN] = beat1 ? '0 : cs_i;
-    later_q[HALF_SPAN] = beat1 ? '0 : cs_q;
+    later_i[HALF_SPAN] = cs_i;
+    later_q[HALF_SPAN] = cs_q;
 
-    earlier_i[0] = beat1 ? line_i[HALF_SPAN] : '0;
-    earlier_q[0] = beat1 ? line_q[HALF_SPAN] : '0;
+    earlier0_i[0] = '0;
+    earlier0_q[0] = '0;
+    earlier1_i[0] = line_i[HALF_SPAN];
+    earlier1_q[0] = line_q[HALF_SPAN];
     for (int lane = 1; lane < HALF_SPAN; lane++) begin
-      earlier_i[lane] = beat1 ? line_i[HALF_SPAN+lane] : line_i[HALF_SPAN-1+lane];
-      earlier_q[lane] = beat1 ? line_q[HALF_SPAN+lane] : line_q[HALF_SPAN-1+lane];
+      earlier0_i[lane] = line_i[HALF_SPAN-1+lane];
+      earlier0_q[lane] = line_q[HALF_SPAN-1+lane];
+      earlier1_i[lane] = line_i[HALF_SPAN+lane];
+      earlier1_q[lane] = line_q[HALF_SPAN+lane];
     end
-    earlier_i[HALF_SPAN] = beat1 ? '0 : line_i[SPAN-1];
-    earlier_q[HALF_SPAN] = beat1 ? '0 : line_q[SPAN-1];
+    earlier0_i[HALF_SPAN] = line_i[SPAN-1];
+    earlier0_q[HALF_SPAN] = line_q[SPAN-1];
+    earlier1_i[HALF_SPAN] = '0;
+    earlier1_q[HALF_SPAN] = '0;
 
     for (int lane = 0; lane < HALF_SPAN; lane++) begin
       lane_tap[lane] = taps[bank][2*lane+int'(beat1)];
     end
     lane_tap[HALF_SPAN] = taps[bank][SPAN];
+  end
+
+  logic signed [PRE_WIDTH-1:0] sum0_i [LANES];
+  logic signed [PRE_WIDTH-1:0] sum0_q [LANES];
+  logic signed [PRE_WIDTH-1:0] sum1_i [LANES];
+  logic signed [PRE_WIDTH-1:0] sum1_q [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum0_i[lane] = PRE_WIDTH'(later_i[lane]) + PRE_WIDTH'(earlier0_i[lane]);
+      sum0_q[lane] = PRE_WIDTH'(later_q[lane]) + PRE_WIDTH'(earlier0_q[lane]);
+      sum1_i[lane] = PRE_WIDTH'(earlier1_i[lane]);
+      sum1_q[lane] = PRE_WIDTH'(earlier1_q[lane]);
+      if (lane < HALF_SPAN) begin
+        sum1_i[lane] = PRE_WIDTH'(later_i[lane]) + PRE_WIDTH'(earlier1_i[lane]);
+        sum1_q[lane] = PRE_WIDTH'(later_q[lane]) + PRE_WIDTH'(earlier1_q[lane]);
+      end
+    end
   end
 
   logic                        p_clk;
@@ -228,8 +254,8 @@ module cfr_interp
       p_phase <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        p_sum_i[lane] <= PRE_WIDTH'(later_i[lane]) + PRE_WIDTH'(earlier_i[lane]);
-        p_sum_q[lane] <= PRE_WIDTH'(later_q[lane]) + PRE_WIDTH'(earlier_q[lane]);
+        p_sum_i[lane] <= beat1 ? sum1_i[lane] : sum0_i[lane];
+        p_sum_q[lane] <= beat1 ? sum1_q[lane] : sum0_q[lane];
         p_tap[lane] <= lane_tap[lane];
       end
       p_phase <= beat1;
@@ -237,12 +263,25 @@ module cfr_interp
   end
 
   // MULTIPLY
-  logic                            m_clk;
-  logic                            m_valid;
-  logic                            m_phase;
-  logic signed [PRODUCT_WIDTH-1:0] m_product_i [LANES];
-  logic signed [PRODUCT_WIDTH-1:0] m_product_q [LANES];
-  logic        [CARRY_WIDTH-1:0]   m_carry;
+  // Products stay in carry-save form (sum and carry rows) until the rounding.
+  // The rounding constant is added in lane 0.
+  // Only the low bits of each row are kept.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2*CS_WIDTH-1:0] product_i [LANES];
+  logic [2*CS_WIDTH-1:0] product_q [LANES];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_product
+    assign product_i[lane] = product14(CS_WIDTH'(p_sum_i[lane]), p_tap[lane], lane == 0);
+    assign product_q[lane] = product14(CS_WIDTH'(p_sum_q[lane]), p_tap[lane], lane == 0);
+  end
+
+  logic                          m_clk;
+  logic                          m_valid;
+  logic                          m_phase;
+  logic        [TOTAL_WIDTH-1:0] m_product_i [LANES][2];
+  logic        [TOTAL_WIDTH-1:0] m_product_q [LANES][2];
+  logic        [CARRY_WIDTH-1:0] m_carry;
 
   cfr_clock_gate m_gate (
     .clk         (clk),
@@ -262,15 +301,19 @@ module cfr_interp
   always_ff @(posedge m_clk) begin
     if (rst) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        m_product_i[lane] <= '0;
-        m_product_q[lane] <= '0;
+        for (int row = 0; row < 2; row++) begin
+          m_product_i[lane][row] <= '0;
+          m_product_q[lane][row] <= '0;
+        end
       end
       m_phase <= 1'b0;
       m_carry <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        m_product_i[lane] <= p_sum_i[lane] * p_tap[lane];
-        m_product_q[lane] <= p_sum_q[lane] * p_tap[lane];
+        m_product_i[lane][0] <= product_i[lane][TOTAL_WIDTH-1:0];
+        m_product_i[lane][1] <= product_i[lane][CS_WIDTH +: TOTAL_WIDTH];
+        m_product_q[lane][0] <= product_q[lane][TOTAL_WIDTH-1:0];
+        m_product_q[lane][1] <= product_q[lane][CS_WIDTH +: TOTAL_WIDTH];
       end
       m_phase <= p_phase;
       m_carry <= p_carry;
@@ -278,34 +321,47 @@ module cfr_interp
   end
 
   // ADDER TREE
-  logic signed [TOTAL_WIDTH-1:0] low_i;
-  logic signed [TOTAL_WIDTH-1:0] low_q;
-  logic signed [TOTAL_WIDTH-1:0] high_i;
-  logic signed [TOTAL_WIDTH-1:0] high_q;
-
-  // The rounding constant rides in the upper partial sum.
-  always_comb begin
-    low_i = '0;
-    low_q = '0;
-    for (int lane = 0; lane < LOW_LANES; lane++) begin
-      low_i = low_i + TOTAL_WIDTH'(m_product_i[lane]);
-      low_q = low_q + TOTAL_WIDTH'(m_product_q[lane]);
+  // Lanes are merged in pairs, two full-adder levels per step.
+  function automatic logic [2*CS_WIDTH-1:0] lane_tree(input logic [2*LANES*TOTAL_WIDTH-1:0] products);
+    cs_row_t tree [LANES][2];
+    for (int lane = 0; lane < LANES; lane++) begin
+      tree[lane][0] = cs_row_t'(products[2*lane*TOTAL_WIDTH +: TOTAL_WIDTH]);
+      tree[lane][1] = cs_row_t'(products[(2*lane+1)*TOTAL_WIDTH +: TOTAL_WIDTH]);
     end
-    high_i = TOTAL_WIDTH'(1 << (ROUND_SHIFT - 1));
-    high_q = TOTAL_WIDTH'(1 << (ROUND_SHIFT - 1));
-    for (int lane = LOW_LANES; lane < LANES; lane++) begin
-      high_i = high_i + TOTAL_WIDTH'(m_product_i[lane]);
-      high_q = high_q + TOTAL_WIDTH'(m_product_q[lane]);
+    for (int level = 0; level < $clog2(LANES); level++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane % (2 << level) == 0 && lane + (1 << level) < LANES) begin
+          {tree[lane][1], tree[lane][0]} = compress(tree[lane][0], tree[lane][1], tree[lane+(1<<level)][0], tree[lane+(1<<level)][1]);
+        end
+      end
+    end
+    return {tree[0][1], tree[0][0]};
+  endfunction
+
+  // Only the low bits of each row are kept.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2*CS_WIDTH-1:0] tree_i;
+  logic [2*CS_WIDTH-1:0] tree_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [2*LANES*TOTAL_WIDTH-1:0] products_i;
+  logic [2*LANES*TOTAL_WIDTH-1:0] products_q;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rows
+    for (genvar row = 0; row < 2; row++) begin : g_row
+      assign products_i[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_i[lane][row];
+      assign products_q[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_q[lane][row];
     end
   end
+
+  assign tree_i = lane_tree(products_i);
+  assign tree_q = lane_tree(products_q);
 
   logic                          t_clk;
   logic                          t_valid;
   logic                          t_phase;
-  logic signed [TOTAL_WIDTH-1:0] t_low_i;
-  logic signed [TOTAL_WIDTH-1:0] t_low_q;
-  logic signed [TOTAL_WIDTH-1:0] t_high_i;
-  logic signed [TOTAL_WIDTH-1:0] t_high_q;
+  logic        [TOTAL_WIDTH-1:0] t_tree_i [2];
+  logic        [TOTAL_WIDTH-1:0] t_tree_q [2];
   logic        [CARRY_WIDTH-1:0] t_carry;
 
   cfr_clock_gate t_gate (
@@ -325,37 +381,76 @@ module cfr_interp
 
   always_ff @(posedge t_clk) begin
     if (rst) begin
-      t_low_i <= '0;
-      t_low_q <= '0;
-      t_high_i <= '0;
-      t_high_q <= '0;
+      for (int row = 0; row < 2; row++) begin
+        t_tree_i[row] <= '0;
+        t_tree_q[row] <= '0;
+      end
       t_phase <= 1'b0;
       t_carry <= '0;
     end else begin
-      t_low_i <= low_i;
-      t_low_q <= low_q;
-      t_high_i <= high_i;
-      t_high_q <= high_q;
+      t_tree_i[0] <= tree_i[TOTAL_WIDTH-1:0];
+      t_tree_i[1] <= tree_i[CS_WIDTH +: TOTAL_WIDTH];
+      t_tree_q[0] <= tree_q[TOTAL_WIDTH-1:0];
+      t_tree_q[1] <= tree_q[CS_WIDTH +: TOTAL_WIDTH];
       t_phase <= m_phase;
       t_carry <= m_carry;
     end
   end
 
-  // ROUND AND SATURATE
+  // FULL SUM AND ROUNDING
+  // Only the bits above the rounding point are kept.
   localparam int ROUNDED_WIDTH = TOTAL_WIDTH - ROUND_SHIFT;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  cs_row_t                         total_i;
+  cs_row_t                         total_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                            s_clk;
+  logic                            s_valid;
+  logic                            s_phase;
+  logic signed [ROUNDED_WIDTH-1:0] s_rounded_i;
+  logic signed [ROUNDED_WIDTH-1:0] s_rounded_q;
+  logic        [CARRY_WIDTH-1:0]   s_carry;
+
+  assign total_i = add_select(cs_row_t'(t_tree_i[0]), cs_row_t'(t_tree_i[1]), ROUND_SHIFT);
+  assign total_q = add_select(cs_row_t'(t_tree_q[0]), cs_row_t'(t_tree_q[1]), ROUND_SHIFT);
+
+  cfr_clock_gate s_gate (
+    .clk         (clk),
+    .enable      (t_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (s_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_valid <= 1'b0;
+    end else begin
+      s_valid <= t_valid;
+    end
+  end
+
+  always_ff @(posedge s_clk) begin
+    if (rst) begin
+      s_rounded_i <= '0;
+      s_rounded_q <= '0;
+      s_phase <= 1'b0;
+      s_carry <= '0;
+    end else begin
+      s_rounded_i <= total_i[TOTAL_WIDTH-1:ROUND_SHIFT];
+      s_rounded_q <= total_q[TOTAL_WIDTH-1:ROUND_SHIFT];
+      s_phase <= t_phase;
+      s_carry <= t_carry;
+    end
+  end
+
+  // SATURATE
   function automatic logic [SAMPLE_WIDTH-1:0] saturate(input logic [ROUNDED_WIDTH-1:0] value);
     if (value[ROUNDED_WIDTH-1:SAMPLE_WIDTH-1] == {(ROUNDED_WIDTH-SAMPLE_WIDTH+1){value[ROUNDED_WIDTH-1]}}) begin
       return value[SAMPLE_WIDTH-1:0];
     end
     return value[ROUNDED_WIDTH-1] ? {1'b1, {(SAMPLE_WIDTH-1){1'b0}}} : {1'b0, {(SAMPLE_WIDTH-1){1'b1}}};
   endfunction
-
-  logic signed [TOTAL_WIDTH-1:0] total_i;
-  logic signed [TOTAL_WIDTH-1:0] total_q;
-
-  assign total_i = t_low_i + t_high_i;
-  assign total_q = t_low_q + t_high_q;
 
   // OUTPUT REGISTERS
   // In the final filter these are the smp_ port flops.
@@ -364,7 +459,7 @@ module cfr_interp
 
   cfr_clock_gate y_gate (
     .clk         (clk),
-    .enable      (t_valid | rst),
+    .enable      (s_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (y_clk)
   );
@@ -374,8 +469,8 @@ module cfr_interp
       smp_valid <= 1'b0;
       final_bank_valid <= 1'b0;
     end else begin
-      smp_valid <= t_valid;
-      final_bank_valid <= t_valid & ~t_phase;
+      smp_valid <= s_valid;
+      final_bank_valid <= s_valid & ~s_phase;
     end
   end
 
@@ -386,10 +481,10 @@ module cfr_interp
       smp_phase <= 1'b0;
       y_carry <= '0;
     end else begin
-      smp_i <= saturate(ROUNDED_WIDTH'(total_i >>> ROUND_SHIFT));
-      smp_q <= saturate(ROUNDED_WIDTH'(total_q >>> ROUND_SHIFT));
-      smp_phase <= t_phase;
-      y_carry <= t_carry;
+      smp_i <= saturate(s_rounded_i);
+      smp_q <= saturate(s_rounded_q);
+      smp_phase <= s_phase;
+      y_carry <= s_carry;
     end
   end
 

@@ -34,10 +34,8 @@ module cfr_matched
 
   localparam int LANES = HALF_SPAN + 1;
   localparam int PRE_WIDTH = SAMPLE_WIDTH + 1;
-  localparam int PRODUCT_WIDTH = PRE_WIDTH + TAP_WIDTH;
   localparam int TOTAL_WIDTH = SAMPLE_WIDTH + TAP_WIDTH - 1 + $clog2(2 * SPAN + 1);
   localparam int ROUND_SHIFT = TAP_WIDTH - 1;
-  localparam int LOW_LANES = (LANES < 4) ? LANES : 4;
   localparam int CENTRE_WIDTH = 2 * SAMPLE_WIDTH + SIDE_WIDTH;
 
   // TAP BANKS
@@ -158,37 +156,67 @@ module cfr_matched
 
   // PRE-ADD AND TAP SELECT
   logic                           bank;
-  logic signed [SAMPLE_WIDTH-1:0] later_i [LANES];
-  logic signed [SAMPLE_WIDTH-1:0] later_q [LANES];
-  logic signed [SAMPLE_WIDTH-1:0] earlier_i [LANES];
-  logic signed [SAMPLE_WIDTH-1:0] earlier_q [LANES];
+  logic signed [SAMPLE_WIDTH-1:0] later0_i [LANES];
+  logic signed [SAMPLE_WIDTH-1:0] later0_q [LANES];
+  logic signed [SAMPLE_WIDTH-1:0] earlier0_i [LANES];
+  logic signed [SAMPLE_WIDTH-1:0] earlier0_q [LANES];
+  logic signed [SAMPLE_WIDTH-1:0] later1_i [LANES];
+  logic signed [SAMPLE_WIDTH-1:0] later1_q [LANES];
+  logic signed [SAMPLE_WIDTH-1:0] earlier1_i [LANES];
+  logic signed [SAMPLE_WIDTH-1:0] earlier1_q [LANES];
   logic        [TAP_WIDTH-1:0]    lane_tap [LANES];
 
   assign bank = beat1 ? p_carry[SIDE_BANK] : symbol_line[HALF_SPAN-1][SIDE_BANK];
 
   // In the first beat lane k pairs e(2m+j) with e(2m-j) for j = SPAN/2 + k,
-  // in the second for j = k. The last lane idles in the second beat.
+  // in the second for j = k. The last lane idles in the second beat. Both
+  // beats are added and beat1 picks a sum, so the beat select stays out of
+  // the carry chain.
   always_comb begin
     for (int lane = 0; lane < HALF_SPAN; lane++) begin
-      later_i[lane] = beat1 ? error_i[SPAN-lane] : error_i[HALF_SPAN-1-lane];
-      later_q[lane] = beat1 ? error_q[SPAN-lane] : error_q[HALF_SPAN-1-lane];
+      later0_i[lane] = error_i[HALF_SPAN-1-lane];
+      later0_q[lane] = error_q[HALF_SPAN-1-lane];
+      later1_i[lane] = error_i[SPAN-lane];
+      later1_q[lane] = error_q[SPAN-lane];
     end
-    later_i[HALF_SPAN] = beat1 ? '0 : clip_i;
-    later_q[HALF_SPAN] = beat1 ? '0 : clip_q;
+    later0_i[HALF_SPAN] = clip_i;
+    later0_q[HALF_SPAN] = clip_q;
+    later1_i[HALF_SPAN] = '0;
+    later1_q[HALF_SPAN] = '0;
 
-    earlier_i[0] = beat1 ? '0 : error_i[SPAN+HALF_SPAN-1];
-    earlier_q[0] = beat1 ? '0 : error_q[SPAN+HALF_SPAN-1];
+    earlier0_i[0] = error_i[SPAN+HALF_SPAN-1];
+    earlier0_q[0] = error_q[SPAN+HALF_SPAN-1];
+    earlier1_i[0] = '0;
+    earlier1_q[0] = '0;
     for (int lane = 1; lane < HALF_SPAN; lane++) begin
-      earlier_i[lane] = beat1 ? error_i[SPAN+lane] : error_i[SPAN+HALF_SPAN-1+lane];
-      earlier_q[lane] = beat1 ? error_q[SPAN+lane] : error_q[SPAN+HALF_SPAN-1+lane];
+      earlier0_i[lane] = error_i[SPAN+HALF_SPAN-1+lane];
+      earlier0_q[lane] = error_q[SPAN+HALF_SPAN-1+lane];
+      earlier1_i[lane] = error_i[SPAN+lane];
+      earlier1_q[lane] = error_q[SPAN+lane];
     end
-    earlier_i[HALF_SPAN] = beat1 ? '0 : error_i[2*SPAN-1];
-    earlier_q[HALF_SPAN] = beat1 ? '0 : error_q[2*SPAN-1];
+    earlier0_i[HALF_SPAN] = error_i[2*SPAN-1];
+    earlier0_q[HALF_SPAN] = error_q[2*SPAN-1];
+    earlier1_i[HALF_SPAN] = '0;
+    earlier1_q[HALF_SPAN] = '0;
 
     for (int lane = 0; lane < HALF_SPAN; lane++) begin
       lane_tap[lane] = beat1 ? taps[bank][lane] : taps[bank][HALF_SPAN+lane];
     end
     lane_tap[HALF_SPAN] = taps[bank][SPAN];
+  end
+
+  logic signed [PRE_WIDTH-1:0] sum0_i [LANES];
+  logic signed [PRE_WIDTH-1:0] sum0_q [LANES];
+  logic signed [PRE_WIDTH-1:0] sum1_i [LANES];
+  logic signed [PRE_WIDTH-1:0] sum1_q [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum0_i[lane] = PRE_WIDTH'(later0_i[lane]) + PRE_WIDTH'(earlier0_i[lane]);
+      sum0_q[lane] = PRE_WIDTH'(later0_q[lane]) + PRE_WIDTH'(earlier0_q[lane]);
+      sum1_i[lane] = PRE_WIDTH'(later1_i[lane]) + PRE_WIDTH'(earlier1_i[lane]);
+      sum1_q[lane] = PRE_WIDTH'(later1_q[lane]) + PRE_WIDTH'(earlier1_q[lane]);
+    end
   end
 
   logic                        p_clk;
@@ -223,8 +251,8 @@ module cfr_matched
       p_group <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        p_sum_i[lane] <= PRE_WIDTH'(later_i[lane]) + PRE_WIDTH'(earlier_i[lane]);
-        p_sum_q[lane] <= PRE_WIDTH'(later_q[lane]) + PRE_WIDTH'(earlier_q[lane]);
+        p_sum_i[lane] <= beat1 ? sum1_i[lane] : sum0_i[lane];
+        p_sum_q[lane] <= beat1 ? sum1_q[lane] : sum0_q[lane];
         p_tap[lane] <= lane_tap[lane];
       end
       p_group <= beat1;
@@ -232,12 +260,25 @@ module cfr_matched
   end
 
   // MULTIPLY
-  logic                            m_clk;
-  logic                            m_valid;
-  logic                            m_group;
-  logic signed [PRODUCT_WIDTH-1:0] m_product_i [LANES];
-  logic signed [PRODUCT_WIDTH-1:0] m_product_q [LANES];
-  logic        [CENTRE_WIDTH-1:0]  m_carry;
+  // Products stay in carry-save form (sum and carry rows) until the rounding.
+  // The rounding constant is added once, in lane 0 of the outer taps.
+  // Only the low bits of each row are kept.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2*CS_WIDTH-1:0] product_i [LANES];
+  logic [2*CS_WIDTH-1:0] product_q [LANES];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_product
+    assign product_i[lane] = product14(CS_WIDTH'(p_sum_i[lane]), p_tap[lane], lane == 0 && !p_group);
+    assign product_q[lane] = product14(CS_WIDTH'(p_sum_q[lane]), p_tap[lane], lane == 0 && !p_group);
+  end
+
+  logic                          m_clk;
+  logic                          m_valid;
+  logic                          m_group;
+  logic        [TOTAL_WIDTH-1:0] m_product_i [LANES][2];
+  logic        [TOTAL_WIDTH-1:0] m_product_q [LANES][2];
+  logic [CENTRE_WIDTH-1:0]       m_carry;
 
   cfr_clock_gate m_gate (
     .clk         (clk),
@@ -257,15 +298,19 @@ module cfr_matched
   always_ff @(posedge m_clk) begin
     if (rst) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        m_product_i[lane] <= '0;
-        m_product_q[lane] <= '0;
+        for (int row = 0; row < 2; row++) begin
+          m_product_i[lane][row] <= '0;
+          m_product_q[lane][row] <= '0;
+        end
       end
       m_group <= 1'b0;
       m_carry <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        m_product_i[lane] <= p_sum_i[lane] * p_tap[lane];
-        m_product_q[lane] <= p_sum_q[lane] * p_tap[lane];
+        m_product_i[lane][0] <= product_i[lane][TOTAL_WIDTH-1:0];
+        m_product_i[lane][1] <= product_i[lane][CS_WIDTH +: TOTAL_WIDTH];
+        m_product_q[lane][0] <= product_q[lane][TOTAL_WIDTH-1:0];
+        m_product_q[lane][1] <= product_q[lane][CS_WIDTH +: TOTAL_WIDTH];
       end
       m_group <= p_group;
       m_carry <= p_carry;
@@ -273,34 +318,47 @@ module cfr_matched
   end
 
   // ADDER TREE
-  logic signed [TOTAL_WIDTH-1:0] low_i;
-  logic signed [TOTAL_WIDTH-1:0] low_q;
-  logic signed [TOTAL_WIDTH-1:0] high_i;
-  logic signed [TOTAL_WIDTH-1:0] high_q;
-
-  // The rounding constant is added once, with the outer taps.
-  always_comb begin
-    low_i = '0;
-    low_q = '0;
-    for (int lane = 0; lane < LOW_LANES; lane++) begin
-      low_i = low_i + TOTAL_WIDTH'(m_product_i[lane]);
-      low_q = low_q + TOTAL_WIDTH'(m_product_q[lane]);
+  // Lanes are merged in pairs, two full-adder levels per step.
+  function automatic logic [2*CS_WIDTH-1:0] lane_tree(input logic [2*LANES*TOTAL_WIDTH-1:0] products);
+    cs_row_t tree [LANES][2];
+    for (int lane = 0; lane < LANES; lane++) begin
+      tree[lane][0] = cs_row_t'(products[2*lane*TOTAL_WIDTH +: TOTAL_WIDTH]);
+      tree[lane][1] = cs_row_t'(products[(2*lane+1)*TOTAL_WIDTH +: TOTAL_WIDTH]);
     end
-    high_i = m_group ? '0 : TOTAL_WIDTH'(1 << (ROUND_SHIFT - 1));
-    high_q = m_group ? '0 : TOTAL_WIDTH'(1 << (ROUND_SHIFT - 1));
-    for (int lane = LOW_LANES; lane < LANES; lane++) begin
-      high_i = high_i + TOTAL_WIDTH'(m_product_i[lane]);
-      high_q = high_q + TOTAL_WIDTH'(m_product_q[lane]);
+    for (int level = 0; level < $clog2(LANES); level++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane % (2 << level) == 0 && lane + (1 << level) < LANES) begin
+          {tree[lane][1], tree[lane][0]} = compress(tree[lane][0], tree[lane][1], tree[lane+(1<<level)][0], tree[lane+(1<<level)][1]);
+        end
+      end
+    end
+    return {tree[0][1], tree[0][0]};
+  endfunction
+
+  // Only the low bits of each row are kept.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2*CS_WIDTH-1:0] tree_i;
+  logic [2*CS_WIDTH-1:0] tree_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [2*LANES*TOTAL_WIDTH-1:0] products_i;
+  logic [2*LANES*TOTAL_WIDTH-1:0] products_q;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rows
+    for (genvar row = 0; row < 2; row++) begin : g_row
+      assign products_i[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_i[lane][row];
+      assign products_q[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_q[lane][row];
     end
   end
+
+  assign tree_i = lane_tree(products_i);
+  assign tree_q = lane_tree(products_q);
 
   logic                          t_clk;
   logic                          t_valid;
   logic                          t_group;
-  logic signed [TOTAL_WIDTH-1:0] t_low_i;
-  logic signed [TOTAL_WIDTH-1:0] t_low_q;
-  logic signed [TOTAL_WIDTH-1:0] t_high_i;
-  logic signed [TOTAL_WIDTH-1:0] t_high_q;
+  logic        [TOTAL_WIDTH-1:0] t_tree_i [2];
+  logic        [TOTAL_WIDTH-1:0] t_tree_q [2];
   logic [CENTRE_WIDTH-1:0]       t_carry;
 
   cfr_clock_gate t_gate (
@@ -320,17 +378,17 @@ module cfr_matched
 
   always_ff @(posedge t_clk) begin
     if (rst) begin
-      t_low_i <= '0;
-      t_low_q <= '0;
-      t_high_i <= '0;
-      t_high_q <= '0;
+      for (int row = 0; row < 2; row++) begin
+        t_tree_i[row] <= '0;
+        t_tree_q[row] <= '0;
+      end
       t_group <= 1'b0;
       t_carry <= '0;
     end else begin
-      t_low_i <= low_i;
-      t_low_q <= low_q;
-      t_high_i <= high_i;
-      t_high_q <= high_q;
+      t_tree_i[0] <= tree_i[TOTAL_WIDTH-1:0];
+      t_tree_i[1] <= tree_i[CS_WIDTH +: TOTAL_WIDTH];
+      t_tree_q[0] <= tree_q[TOTAL_WIDTH-1:0];
+      t_tree_q[1] <= tree_q[CS_WIDTH +: TOTAL_WIDTH];
       t_group <= m_group;
       t_carry <= m_carry;
     end
@@ -339,8 +397,8 @@ module cfr_matched
   // OUTER SUM
   logic                          outer_enable;
   logic                          outer_clk;
-  logic signed [TOTAL_WIDTH-1:0] outer_i;
-  logic signed [TOTAL_WIDTH-1:0] outer_q;
+  logic        [TOTAL_WIDTH-1:0] outer_i [2];
+  logic        [TOTAL_WIDTH-1:0] outer_q [2];
 
   assign outer_enable = t_valid & ~t_group;
 
@@ -353,22 +411,33 @@ module cfr_matched
 
   always_ff @(posedge outer_clk) begin
     if (rst) begin
-      outer_i <= '0;
-      outer_q <= '0;
+      for (int row = 0; row < 2; row++) begin
+        outer_i[row] <= '0;
+        outer_q[row] <= '0;
+      end
     end else begin
-      outer_i <= t_low_i + t_high_i;
-      outer_q <= t_low_q + t_high_q;
+      for (int row = 0; row < 2; row++) begin
+        outer_i[row] <= t_tree_i[row];
+        outer_q[row] <= t_tree_q[row];
+      end
     end
   end
 
   // FULL SUM
+  // Only the low bits of each row are kept.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2*CS_WIDTH-1:0]         full_i;
+  logic [2*CS_WIDTH-1:0]         full_q;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                          total_enable;
   logic                          total_clk;
   logic                          total_valid;
-  logic signed [TOTAL_WIDTH-1:0] total_i;
-  logic signed [TOTAL_WIDTH-1:0] total_q;
+  logic        [TOTAL_WIDTH-1:0] total_i [2];
+  logic        [TOTAL_WIDTH-1:0] total_q [2];
   logic [CENTRE_WIDTH-1:0]       total_carry;
 
+  assign full_i = compress(cs_row_t'(outer_i[0]), cs_row_t'(outer_i[1]), cs_row_t'(t_tree_i[0]), cs_row_t'(t_tree_i[1]));
+  assign full_q = compress(cs_row_t'(outer_q[0]), cs_row_t'(outer_q[1]), cs_row_t'(t_tree_q[0]), cs_row_t'(t_tree_q[1]));
   assign total_enable = t_valid & t_group;
 
   cfr_clock_gate total_gate (
@@ -388,12 +457,16 @@ module cfr_matched
 
   always_ff @(posedge total_clk) begin
     if (rst) begin
-      total_i <= '0;
-      total_q <= '0;
+      for (int row = 0; row < 2; row++) begin
+        total_i[row] <= '0;
+        total_q[row] <= '0;
+      end
       total_carry <= '0;
     end else begin
-      total_i <= outer_i + t_low_i + t_high_i;
-      total_q <= outer_q + t_low_q + t_high_q;
+      total_i[0] <= full_i[TOTAL_WIDTH-1:0];
+      total_i[1] <= full_i[CS_WIDTH +: TOTAL_WIDTH];
+      total_q[0] <= full_q[TOTAL_WIDTH-1:0];
+      total_q[1] <= full_q[CS_WIDTH +: TOTAL_WIDTH];
       total_carry <= t_carry;
     end
   end
@@ -408,8 +481,16 @@ module cfr_matched
     return value[ROUNDED_WIDTH-1] ? {1'b1, {(SAMPLE_WIDTH-1){1'b0}}} : {1'b0, {(SAMPLE_WIDTH-1){1'b1}}};
   endfunction
 
+  // Only the bits from the rounding point up are used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  cs_row_t                 rounded_i;
+  cs_row_t                 rounded_q;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                    z_clk;
   logic [CENTRE_WIDTH-1:0] z_carry;
+
+  assign rounded_i = add_select(cs_row_t'(total_i[0]), cs_row_t'(total_i[1]), TOTAL_WIDTH / 2);
+  assign rounded_q = add_select(cs_row_t'(total_q[0]), cs_row_t'(total_q[1]), TOTAL_WIDTH / 2);
 
   cfr_clock_gate z_gate (
     .clk         (clk),
@@ -432,8 +513,8 @@ module cfr_matched
       proj_q <= '0;
       z_carry <= '0;
     end else begin
-      proj_i <= saturate(ROUNDED_WIDTH'(total_i >>> ROUND_SHIFT));
-      proj_q <= saturate(ROUNDED_WIDTH'(total_q >>> ROUND_SHIFT));
+      proj_i <= saturate(rounded_i[TOTAL_WIDTH-1:ROUND_SHIFT]);
+      proj_q <= saturate(rounded_q[TOTAL_WIDTH-1:ROUND_SHIFT]);
       z_carry <= total_carry;
     end
   end
