@@ -72,11 +72,11 @@ module cfr_clip
   localparam logic [128*RECIPROCAL_WIDTH-1:0] RECIPROCAL = reciprocal_table();
 
   // STAGE VALIDS AND CLOCKS
-  logic [7:1] valid;
-  logic [7:1] stage_enable;
-  logic [7:1] stage_clk;
+  logic [9:1] valid;
+  logic [9:1] stage_enable;
+  logic [9:1] stage_clk;
 
-  assign stage_enable = {valid[6:1], trial_valid};
+  assign stage_enable = {valid[8:1], trial_valid};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,7 +86,7 @@ module cfr_clip
     end
   end
 
-  for (genvar stage = 1; stage <= 7; stage++) begin : g_stage_gate
+  for (genvar stage = 1; stage <= 9; stage++) begin : g_stage_gate
     cfr_clock_gate gate (
       .clk         (clk),
       .enable      (stage_enable[stage] | rst),
@@ -95,7 +95,7 @@ module cfr_clip
     );
   end
 
-  assign clip_valid = valid[7];
+  assign clip_valid = valid[9];
 
   // PASS-ALONG REGISTERS
   logic [PASS_WIDTH-1:0] trial_pass;
@@ -105,6 +105,8 @@ module cfr_clip
   logic [PASS_WIDTH-1:0] s4_pass;
   logic [PASS_WIDTH-1:0] s5_pass;
   logic [PASS_WIDTH-1:0] s6_pass;
+  logic [PASS_WIDTH-1:0] s7_pass;
+  logic [PASS_WIDTH-1:0] s8_pass;
 
   assign trial_pass = {trial_phase, trial_i, trial_q, trial_centre_i, trial_centre_q, trial_centre_side};
 
@@ -125,27 +127,27 @@ module cfr_clip
   end
 
   // 2: MAGNITUDE
-  // Both orderings are summed while the comparison settles.
-  logic                       i_larger;
-  logic [MAGNITUDE_WIDTH-1:0] i_major;
-  logic [MAGNITUDE_WIDTH-1:0] q_major;
-  logic [MAGNITUDE_WIDTH-1:0] s2_magnitude;
-
-  assign i_larger = s1_abs_i >= s1_abs_q;
-  assign i_major = s1_abs_i + (s1_abs_q >> 2) + (s1_abs_q >> 3);
-  assign q_major = s1_abs_q + (s1_abs_i >> 2) + (s1_abs_i >> 3);
+  // Both orderings are summed while the comparison settles, and stage 3 picks one.
+  logic                       s2_i_larger;
+  logic [MAGNITUDE_WIDTH-1:0] s2_i_major;
+  logic [MAGNITUDE_WIDTH-1:0] s2_q_major;
 
   always_ff @(posedge stage_clk[2]) begin
     if (rst) begin
-      s2_magnitude <= '0;
+      s2_i_larger <= 1'b0;
+      s2_i_major <= '0;
+      s2_q_major <= '0;
       s2_pass <= '0;
     end else begin
-      s2_magnitude <= i_larger ? i_major : q_major;
+      s2_i_larger <= s1_abs_i >= s1_abs_q;
+      s2_i_major <= s1_abs_i + (s1_abs_q >> 2) + (s1_abs_q >> 3);
+      s2_q_major <= s1_abs_q + (s1_abs_i >> 2) + (s1_abs_i >> 3);
       s2_pass <= s1_pass;
     end
   end
 
   // 3: THRESHOLD AND NORMALIZE
+  logic [MAGNITUDE_WIDTH-1:0] s2_magnitude;
   logic [MAGNITUDE_WIDTH-1:0] s2_threshold;
   logic [MAGNITUDE_WIDTH-1:0] normalized;
   logic [3:0]                 leading_zeros;
@@ -153,6 +155,7 @@ module cfr_clip
   logic [3:0]                 s3_leading;
   logic [6:0]                 s3_index;
 
+  assign s2_magnitude = s2_i_larger ? s2_i_major : s2_q_major;
   assign s2_threshold = threshold[s2_pass[PASS_BANK]];
 
   always_comb begin
@@ -212,83 +215,136 @@ module cfr_clip
     end
   end
 
-  // 5: THRESHOLD TIMES RECIPROCAL
-  logic [PRODUCT_WIDTH-1:0] s5_product;
+  // 5: THRESHOLD TIMES RECIPROCAL, CARRY-SAVE
+  // The Booth rows take bits 15:0 of the reciprocal as a signed number, and
+  // the extra row puts back 2^16 T when bit 15 or bit 16 is set (never both).
+  // Only the low bits of each row are kept.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2*CS_WIDTH-1:0]    threshold_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [PRODUCT_WIDTH-1:0] s5_product [2];
   logic                     s5_over;
   logic [3:0]               s5_leading;
 
+  assign threshold_product = product16(CS_WIDTH'(s4_threshold), s4_reciprocal[15:0],
+                                       (s4_reciprocal[16] | s4_reciprocal[15]) ? CS_WIDTH'(s4_threshold) << 16 : '0, 1'b0);
+
   always_ff @(posedge stage_clk[5]) begin
     if (rst) begin
-      s5_product <= '0;
+      s5_product[0] <= '0;
+      s5_product[1] <= '0;
       s5_over <= 1'b0;
       s5_leading <= '0;
       s5_pass <= '0;
     end else begin
-      s5_product <= s4_threshold * s4_reciprocal;
+      s5_product[0] <= threshold_product[PRODUCT_WIDTH-1:0];
+      s5_product[1] <= threshold_product[CS_WIDTH +: PRODUCT_WIDTH];
       s5_over <= s4_over;
       s5_leading <= s4_leading;
       s5_pass <= s4_pass;
     end
   end
 
-  // 6: GAIN
-  // The factor f = 32768 - g is kept as f - 1, the complement of g, and the
-  // missing x is added in the last multiply. Below threshold both are zero.
-  logic [PRODUCT_WIDTH-1:0] scaled;
-  logic                     gain_limited;
-  logic [GAIN_WIDTH-1:0]    s6_factor;
+  // 6: THRESHOLD TIMES RECIPROCAL
+  logic [PRODUCT_WIDTH-1:0] s6_product;
   logic                     s6_over;
-
-  assign scaled = (s5_product >> s5_leading) >> 1;
-  assign gain_limited = scaled[PRODUCT_WIDTH-1:GAIN_WIDTH] != '0;
+  logic [3:0]               s6_leading;
 
   always_ff @(posedge stage_clk[6]) begin
     if (rst) begin
-      s6_factor <= '0;
+      s6_product <= '0;
       s6_over <= 1'b0;
+      s6_leading <= '0;
       s6_pass <= '0;
     end else begin
-      s6_factor <= (s5_over && !gain_limited) ? ~scaled[GAIN_WIDTH-1:0] : '0;
+      s6_product <= PRODUCT_WIDTH'(add_select(cs_row_t'(s5_product[0]), cs_row_t'(s5_product[1]), PRODUCT_WIDTH / 2));
       s6_over <= s5_over;
+      s6_leading <= s5_leading;
       s6_pass <= s5_pass;
     end
   end
 
-  // 7: CLIP ERROR
-  logic signed [SAMPLE_WIDTH-1:0] x_i;
-  logic signed [SAMPLE_WIDTH-1:0] x_q;
-  logic signed [SAMPLE_WIDTH:0]   factor;
-  logic signed [ERROR_WIDTH-1:0]  error_i;
-  logic signed [ERROR_WIDTH-1:0]  error_q;
-  logic signed [ERROR_WIDTH-1:0]  extra_i;
-  logic signed [ERROR_WIDTH-1:0]  extra_q;
+  // 7: GAIN
+  // The factor f = 32768 - g is kept as f - 1, the complement of g, and the
+  // missing x is added in the last multiply. Below threshold both are zero.
+  logic [PRODUCT_WIDTH-1:0] scaled;
+  logic                     gain_limited;
+  logic [GAIN_WIDTH-1:0]    s7_factor;
+  logic                     s7_over;
 
-  assign x_i = s6_pass[PASS_WIDTH-2 -: SAMPLE_WIDTH];
-  assign x_q = s6_pass[PASS_WIDTH-2-SAMPLE_WIDTH -: SAMPLE_WIDTH];
-  assign factor = {2'b00, s6_factor};
-  assign extra_i = s6_over ? ERROR_WIDTH'(x_i) : '0;
-  assign extra_q = s6_over ? ERROR_WIDTH'(x_q) : '0;
-  assign error_i = x_i * factor + extra_i + ERROR_WIDTH'(1 << 14);
-  assign error_q = x_q * factor + extra_q + ERROR_WIDTH'(1 << 14);
-
-  logic                    s7_phase;
-  logic [CENTRE_WIDTH-1:0] s7_centre;
+  assign scaled = (s6_product >> s6_leading) >> 1;
+  assign gain_limited = scaled[PRODUCT_WIDTH-1:GAIN_WIDTH] != '0;
 
   always_ff @(posedge stage_clk[7]) begin
     if (rst) begin
-      clip_i <= '0;
-      clip_q <= '0;
-      s7_phase <= 1'b0;
-      s7_centre <= '0;
+      s7_factor <= '0;
+      s7_over <= 1'b0;
+      s7_pass <= '0;
     end else begin
-      clip_i <= SAMPLE_WIDTH'(error_i >>> 15);
-      clip_q <= SAMPLE_WIDTH'(error_q >>> 15);
-      s7_phase <= s6_pass[PASS_WIDTH-1];
-      s7_centre <= s6_pass[CENTRE_WIDTH-1:0];
+      s7_factor <= (s6_over && !gain_limited) ? ~scaled[GAIN_WIDTH-1:0] : '0;
+      s7_over <= s6_over;
+      s7_pass <= s6_pass;
     end
   end
 
-  assign clip_phase = s7_phase;
-  assign {clip_centre_i, clip_centre_q, clip_centre_side} = s7_centre;
+  // 8: CLIP ERROR, CARRY-SAVE
+  // The extra row adds the missing x and the correction row the rounding constant.
+  logic signed [SAMPLE_WIDTH-1:0] x_i;
+  logic signed [SAMPLE_WIDTH-1:0] x_q;
+  // Only the low bits of each row are kept.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2*CS_WIDTH-1:0]          error_product_i;
+  logic [2*CS_WIDTH-1:0]          error_product_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [ERROR_WIDTH-1:0]         s8_error_i [2];
+  logic [ERROR_WIDTH-1:0]         s8_error_q [2];
+
+  assign x_i = s7_pass[PASS_WIDTH-2 -: SAMPLE_WIDTH];
+  assign x_q = s7_pass[PASS_WIDTH-2-SAMPLE_WIDTH -: SAMPLE_WIDTH];
+  assign error_product_i = product16(CS_WIDTH'(x_i), {1'b0, s7_factor}, s7_over ? CS_WIDTH'(x_i) : '0, 1'b1);
+  assign error_product_q = product16(CS_WIDTH'(x_q), {1'b0, s7_factor}, s7_over ? CS_WIDTH'(x_q) : '0, 1'b1);
+
+  always_ff @(posedge stage_clk[8]) begin
+    if (rst) begin
+      for (int row = 0; row < 2; row++) begin
+        s8_error_i[row] <= '0;
+        s8_error_q[row] <= '0;
+      end
+      s8_pass <= '0;
+    end else begin
+      s8_error_i[0] <= error_product_i[ERROR_WIDTH-1:0];
+      s8_error_i[1] <= error_product_i[CS_WIDTH +: ERROR_WIDTH];
+      s8_error_q[0] <= error_product_q[ERROR_WIDTH-1:0];
+      s8_error_q[1] <= error_product_q[CS_WIDTH +: ERROR_WIDTH];
+      s8_pass <= s7_pass;
+    end
+  end
+
+  // 9: CLIP ERROR
+  logic signed [ERROR_WIDTH-1:0] error_i;
+  logic signed [ERROR_WIDTH-1:0] error_q;
+
+  assign error_i = ERROR_WIDTH'(add_select(cs_row_t'(s8_error_i[0]), cs_row_t'(s8_error_i[1]), 15));
+  assign error_q = ERROR_WIDTH'(add_select(cs_row_t'(s8_error_q[0]), cs_row_t'(s8_error_q[1]), 15));
+
+  logic                    s9_phase;
+  logic [CENTRE_WIDTH-1:0] s9_centre;
+
+  always_ff @(posedge stage_clk[9]) begin
+    if (rst) begin
+      clip_i <= '0;
+      clip_q <= '0;
+      s9_phase <= 1'b0;
+      s9_centre <= '0;
+    end else begin
+      clip_i <= SAMPLE_WIDTH'(error_i >>> 15);
+      clip_q <= SAMPLE_WIDTH'(error_q >>> 15);
+      s9_phase <= s8_pass[PASS_WIDTH-1];
+      s9_centre <= s8_pass[CENTRE_WIDTH-1:0];
+    end
+  end
+
+  assign clip_phase = s9_phase;
+  assign {clip_centre_i, clip_centre_q, clip_centre_side} = s9_centre;
 
 endmodule
