@@ -216,20 +216,26 @@ module cfr_fold
   end
 
   // Products
-  // The reciprocal is split in two 6-bit halves whose partial products are added a stage later,
-  // since the whole 25 x 13 product missed 1 ns at the slow corner after the clock tree (run 04).
+  // The product is kept in carry-save form for a stage and its carry chain runs in the next,
+  // since the whole 25 x 13 product missed 1 ns at the slow corner after the clock tree (run 04)
+  // and two 6-bit halves with their own carry chains still missed the placement margin (run 05).
   localparam int PRODUCT_WIDTH = SUM_WIDTH + 13;
-  localparam int PARTIAL_WIDTH = SUM_WIDTH + 7;
 
-  logic                            partial_valid;
-  logic [1:0]                      partial_lane;
-  logic                            partial_slot;
-  logic                            partial_nonzero;
-  logic [3:0]                      partial_exponent;
-  logic signed [PARTIAL_WIDTH-1:0] partial_high_i;
-  logic signed [PARTIAL_WIDTH-1:0] partial_high_q;
-  logic signed [PARTIAL_WIDTH-1:0] partial_low_i;
-  logic signed [PARTIAL_WIDTH-1:0] partial_low_q;
+  // Only the low bits of each row are kept.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2*CS_WIDTH-1:0]    mean_product_i;
+  logic [2*CS_WIDTH-1:0]    mean_product_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                     partial_valid;
+  logic [1:0]               partial_lane;
+  logic                     partial_slot;
+  logic                     partial_nonzero;
+  logic [3:0]               partial_exponent;
+  logic [PRODUCT_WIDTH-1:0] partial_i [2];
+  logic [PRODUCT_WIDTH-1:0] partial_q [2];
+
+  assign mean_product_i = product14(CS_WIDTH'($signed(table_sum_i)), {2'b00, table_reciprocal}, 1'b0);
+  assign mean_product_q = product14(CS_WIDTH'($signed(table_sum_q)), {2'b00, table_reciprocal}, 1'b0);
 
   always_ff @(posedge gated_clk) begin
     if (restart) begin
@@ -241,10 +247,10 @@ module cfr_fold
     partial_slot <= table_slot;
     partial_nonzero <= table_nonzero;
     partial_exponent <= table_exponent;
-    partial_high_i <= PARTIAL_WIDTH'($signed(table_sum_i) * $signed({1'b0, table_reciprocal[11:6]}));
-    partial_high_q <= PARTIAL_WIDTH'($signed(table_sum_q) * $signed({1'b0, table_reciprocal[11:6]}));
-    partial_low_i <= PARTIAL_WIDTH'($signed(table_sum_i) * $signed({1'b0, table_reciprocal[5:0]}));
-    partial_low_q <= PARTIAL_WIDTH'($signed(table_sum_q) * $signed({1'b0, table_reciprocal[5:0]}));
+    partial_i[0] <= mean_product_i[PRODUCT_WIDTH-1:0];
+    partial_i[1] <= mean_product_i[CS_WIDTH +: PRODUCT_WIDTH];
+    partial_q[0] <= mean_product_q[PRODUCT_WIDTH-1:0];
+    partial_q[1] <= mean_product_q[CS_WIDTH +: PRODUCT_WIDTH];
   end
 
   logic                            product_valid;
@@ -265,8 +271,8 @@ module cfr_fold
     product_slot <= partial_slot;
     product_nonzero <= partial_nonzero;
     product_exponent <= partial_exponent;
-    product_i <= (PRODUCT_WIDTH'(partial_high_i) <<< 6) + PRODUCT_WIDTH'(partial_low_i);
-    product_q <= (PRODUCT_WIDTH'(partial_high_q) <<< 6) + PRODUCT_WIDTH'(partial_low_q);
+    product_i <= partial_i[0] + partial_i[1];
+    product_q <= partial_q[0] + partial_q[1];
   end
 
   // Shift by 10 + e
