@@ -303,26 +303,32 @@ module cfr_context
   end
 
   // CORRECTION ADD
-  logic [31:0] correction;
-  logic [16:0] sum_i;
-  logic [16:0] sum_q;
+  // Every lane is added and saturated, and the context picks one afterwards, which keeps the
+  // lane select out of the carry chain into the cs_ flops.
+  function automatic logic [15:0] add_saturate(input logic [POINT_WIDTH-1:0] point,
+                                               input logic [15:0] correction);
+    logic [16:0] sum;
+    sum = 17'($signed(point)) + 17'($signed(correction));
+    if (sum[16] != sum[15]) begin
+      return sum[16] ? 16'h8000 : 16'h7fff;
+    end
+    return sum[15:0];
+  endfunction
+
+  logic [15:0] lane_i [4];
+  logic [15:0] lane_q [4];
   logic [15:0] corrected_i;
   logic [15:0] corrected_q;
 
-  assign correction = correction_word[32 * stage3_context[1:0] +: 32];
-  assign sum_i = 17'($signed(stage3_i)) + 17'($signed(correction[15:0]));
-  assign sum_q = 17'($signed(stage3_q)) + 17'($signed(correction[31:16]));
-
   always_comb begin
-    corrected_i = sum_i[15:0];
-    corrected_q = sum_q[15:0];
-    if (sum_i[16] != sum_i[15]) begin
-      corrected_i = sum_i[16] ? 16'h8000 : 16'h7fff;
-    end
-    if (sum_q[16] != sum_q[15]) begin
-      corrected_q = sum_q[16] ? 16'h8000 : 16'h7fff;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_i[lane] = add_saturate(stage3_i, correction_word[32 * lane +: 16]);
+      lane_q[lane] = add_saturate(stage3_q, correction_word[32 * lane + 16 +: 16]);
     end
   end
+
+  assign corrected_i = lane_i[stage3_context[1:0]];
+  assign corrected_q = lane_q[stage3_context[1:0]];
 
   always_ff @(posedge gated_clk) begin
     if (stage3_valid) begin
