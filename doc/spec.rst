@@ -145,8 +145,8 @@ The sample-rate stages put out phase 0 in one cycle and phase 1 in the next.
 Strobes are at least two cycles apart, so no cycle-rate stage ever holds two
 symbols' phase-0 samples.
 
-The latency budget at the full rate counts from the strobe at the port that
-takes a label to that symbol's phase-0 sample on the pins:
+The latency at the full rate counts from the strobe at the port that takes a
+label to that symbol's phase-0 sample on the pins:
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +164,11 @@ takes a label to that symbol's phase-0 sample on the pins:
      - 4
    * - trial filter: S to its centre, 5 pipeline
      - S + 5
-   * - clip (abs, magnitude, normalize, reciprocal, T R, f, x f, round)
-     - 8
-   * - matched filter: S to its centre, 5 pipeline
-     - S + 5
+   * - clip (abs, magnitude, normalize, reciprocal, T R, its sum, f, x f, its
+       sum and round)
+     - 9
+   * - matched filter: S to its centre, 6 pipeline over its two beats
+     - S + 6
    * - subtract
      - 1
    * - final filter: S to its centre, 5 pipeline
@@ -175,12 +176,21 @@ takes a label to that symbol's phase-0 sample on the pins:
    * - output flop
      - 1
    * - total
-     - 3S + 36
+     - 3S + 38
 
-The limit is 64 + 3(S - 8) cycles, which leaves 4 cycles of reserve at every
-span. The testbench measures the figure from its sustained workload. The RTL
-reaches 3S + 34 (52 cycles at S = 6), because the trial and final filters take
-S + 4 and the clip 7.
+The limit is 64 + 3(S - 8) cycles, which leaves 2 cycles of reserve at every
+span. The testbench measures the figure from its sustained workload (56 cycles
+at S = 6).
+
+Every multiply ends its stage in carry-save form, as a sum row and a carry row
+from radix-4 Booth rows and full adders, and the carry chain runs in a later
+stage. In each filter the stages are the pre-add, the lane products, the tree
+over the lanes and the rounding sum, then the saturation into the output flops
+(the matched filter merges its two beats in carry-save form before rounding).
+The clip keeps T R and x f in carry-save form for a stage each. Wide sums that
+end in a register split their carry chain and select the upper half by the
+lower half's carry. A rounding constant rides in the correction row of one
+product.
 
 Memories
 --------
@@ -232,7 +242,7 @@ was taken, and the last boundary before it was accepted. The boundary decision
 is taken once, when the boundary symbol reads the corrections store, and
 travels with it. The fold counts as unfinished from the moment an accepted
 boundary symbol reads the corrections store until the fold's last shadow write.
-About 21 symbols lie between that read and the centroid unit, so the decision,
+About 22 symbols lie between that read and the centroid unit, so the decision,
 the block-start bit and the accumulate bit travel with each symbol.
 
 The centroid unit reads and writes one pair word per accumulating symbol. At the
@@ -420,6 +430,12 @@ the last change). From the frozen netlist (run 05) we get:
 Since the netlist no longer changes, the flow's sizing gives this outline on
 every run. Any RTL change from here on needs a reason from a report, a review
 or a failing test, written in its commit.
+
+Run 05 missed the placement setup margin by up to 95.3 ps in the filter,
+clip and fold arithmetic, so those stages were rebuilt on carry-save products
+after the freeze (see *Pipeline and latency*). Synthesis of the changed RTL
+gives 77,540 cells and 10,886 flops. It has not been placed yet, so the outline
+above must be derived again from the next run.
 
 * Frame store: both register files on the west edge, stacked near mid-height,
   pins facing east. The lower one is in R180 and the upper one in MY, so both
