@@ -424,20 +424,32 @@ module cfr_matched
   end
 
   // FULL SUM
-  // Only the low bits of each row are kept.
+  // The carry chain is split at bit SPLIT: the low half is added here and its
+  // carry goes with the upper rows into the rounding stage.
+  localparam int SPLIT = 16;
+  localparam int UPPER_WIDTH = TOTAL_WIDTH - SPLIT;
+  localparam int ROUNDED_WIDTH = TOTAL_WIDTH - ROUND_SHIFT;
+
+  // Only the low bits of each row are kept, and the low sum from the rounding point up.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [2*CS_WIDTH-1:0]         full_i;
-  logic [2*CS_WIDTH-1:0]         full_q;
+  logic [2*CS_WIDTH-1:0]          full_i;
+  logic [2*CS_WIDTH-1:0]          full_q;
+  logic [SPLIT:0]                 low_i;
+  logic [SPLIT:0]                 low_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                          total_enable;
-  logic                          total_clk;
-  logic                          total_valid;
-  logic        [TOTAL_WIDTH-1:0] total_i [2];
-  logic        [TOTAL_WIDTH-1:0] total_q [2];
-  logic [CENTRE_WIDTH-1:0]       total_carry;
+  logic                           total_enable;
+  logic                           total_clk;
+  logic                           total_valid;
+  logic [UPPER_WIDTH-1:0]         total_i [2];
+  logic [UPPER_WIDTH-1:0]         total_q [2];
+  logic [SPLIT-ROUND_SHIFT:0]     total_low_i;
+  logic [SPLIT-ROUND_SHIFT:0]     total_low_q;
+  logic [CENTRE_WIDTH-1:0]        total_carry;
 
   assign full_i = compress(cs_row_t'(outer_i[0]), cs_row_t'(outer_i[1]), cs_row_t'(t_tree_i[0]), cs_row_t'(t_tree_i[1]));
   assign full_q = compress(cs_row_t'(outer_q[0]), cs_row_t'(outer_q[1]), cs_row_t'(t_tree_q[0]), cs_row_t'(t_tree_q[1]));
+  assign low_i = {1'b0, full_i[SPLIT-1:0]} + {1'b0, full_i[CS_WIDTH +: SPLIT]};
+  assign low_q = {1'b0, full_q[SPLIT-1:0]} + {1'b0, full_q[CS_WIDTH +: SPLIT]};
   assign total_enable = t_valid & t_group;
 
   cfr_clock_gate total_gate (
@@ -461,19 +473,61 @@ module cfr_matched
         total_i[row] <= '0;
         total_q[row] <= '0;
       end
+      total_low_i <= '0;
+      total_low_q <= '0;
       total_carry <= '0;
     end else begin
-      total_i[0] <= full_i[TOTAL_WIDTH-1:0];
-      total_i[1] <= full_i[CS_WIDTH +: TOTAL_WIDTH];
-      total_q[0] <= full_q[TOTAL_WIDTH-1:0];
-      total_q[1] <= full_q[CS_WIDTH +: TOTAL_WIDTH];
+      total_i[0] <= full_i[SPLIT +: UPPER_WIDTH];
+      total_i[1] <= full_i[CS_WIDTH + SPLIT +: UPPER_WIDTH];
+      total_q[0] <= full_q[SPLIT +: UPPER_WIDTH];
+      total_q[1] <= full_q[CS_WIDTH + SPLIT +: UPPER_WIDTH];
+      total_low_i <= low_i[SPLIT:ROUND_SHIFT];
+      total_low_q <= low_q[SPLIT:ROUND_SHIFT];
       total_carry <= t_carry;
     end
   end
 
-  // ROUND AND SATURATE
-  localparam int ROUNDED_WIDTH = TOTAL_WIDTH - ROUND_SHIFT;
+  // ROUNDING SUM
+  // Only the bits from the rounding point up are kept.
+  logic [UPPER_WIDTH-1:0]    upper_i;
+  logic [UPPER_WIDTH-1:0]    upper_q;
+  logic                      r_clk;
+  logic                      r_valid;
+  logic [ROUNDED_WIDTH-1:0]  r_rounded_i;
+  logic [ROUNDED_WIDTH-1:0]  r_rounded_q;
+  logic [CENTRE_WIDTH-1:0]   r_carry;
 
+  assign upper_i = total_i[0] + total_i[1] + UPPER_WIDTH'(total_low_i[SPLIT-ROUND_SHIFT]);
+  assign upper_q = total_q[0] + total_q[1] + UPPER_WIDTH'(total_low_q[SPLIT-ROUND_SHIFT]);
+
+  cfr_clock_gate r_gate (
+    .clk         (clk),
+    .enable      (total_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_valid <= 1'b0;
+    end else begin
+      r_valid <= total_valid;
+    end
+  end
+
+  always_ff @(posedge r_clk) begin
+    if (rst) begin
+      r_rounded_i <= '0;
+      r_rounded_q <= '0;
+      r_carry <= '0;
+    end else begin
+      r_rounded_i <= {upper_i, total_low_i[SPLIT-ROUND_SHIFT-1:0]};
+      r_rounded_q <= {upper_q, total_low_q[SPLIT-ROUND_SHIFT-1:0]};
+      r_carry <= total_carry;
+    end
+  end
+
+  // SATURATE
   function automatic logic [SAMPLE_WIDTH-1:0] saturate(input logic [ROUNDED_WIDTH-1:0] value);
     if (value[ROUNDED_WIDTH-1:SAMPLE_WIDTH-1] == {(ROUNDED_WIDTH-SAMPLE_WIDTH+1){value[ROUNDED_WIDTH-1]}}) begin
       return value[SAMPLE_WIDTH-1:0];
@@ -481,20 +535,12 @@ module cfr_matched
     return value[ROUNDED_WIDTH-1] ? {1'b1, {(SAMPLE_WIDTH-1){1'b0}}} : {1'b0, {(SAMPLE_WIDTH-1){1'b1}}};
   endfunction
 
-  // Only the bits from the rounding point up are used.
-  /* verilator lint_off UNUSEDSIGNAL */
-  cs_row_t                 rounded_i;
-  cs_row_t                 rounded_q;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                    z_clk;
   logic [CENTRE_WIDTH-1:0] z_carry;
 
-  assign rounded_i = add_select(cs_row_t'(total_i[0]), cs_row_t'(total_i[1]), TOTAL_WIDTH / 2);
-  assign rounded_q = add_select(cs_row_t'(total_q[0]), cs_row_t'(total_q[1]), TOTAL_WIDTH / 2);
-
   cfr_clock_gate z_gate (
     .clk         (clk),
-    .enable      (total_valid | rst),
+    .enable      (r_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (z_clk)
   );
@@ -503,7 +549,7 @@ module cfr_matched
     if (rst) begin
       proj_valid <= 1'b0;
     end else begin
-      proj_valid <= total_valid;
+      proj_valid <= r_valid;
     end
   end
 
@@ -513,9 +559,9 @@ module cfr_matched
       proj_q <= '0;
       z_carry <= '0;
     end else begin
-      proj_i <= saturate(rounded_i[TOTAL_WIDTH-1:ROUND_SHIFT]);
-      proj_q <= saturate(rounded_q[TOTAL_WIDTH-1:ROUND_SHIFT]);
-      z_carry <= total_carry;
+      proj_i <= saturate(r_rounded_i);
+      proj_q <= saturate(r_rounded_q);
+      z_carry <= r_carry;
     end
   end
 
