@@ -290,7 +290,7 @@ at a time in the order they arrived.
   one shaped and clipped with the new bank in every filter. The adaptation
   enable takes effect at the same symbol. A control packet cannot start its copy
   while an earlier bank change is still on its way through the filters, so two
-  control packets less than about 3 *S* + 44 cycles apart in the symbol stream
+  control packets less than about 3 *S* + 45 cycles apart in the symbol stream
   can cause fill symbols.
 * Taps packets are written to the tap store as soon as they are taken. They
   change no filter until a later control packet loads the set.

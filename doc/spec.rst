@@ -167,8 +167,8 @@ label to that symbol's phase-0 sample on the pins:
    * - clip (abs, magnitude, normalize, reciprocal, T R, its sum, f, x f, its
        sum and round)
      - 9
-   * - matched filter: S to its centre, 6 pipeline over its two beats
-     - S + 6
+   * - matched filter: S to its centre, 7 pipeline over its two beats
+     - S + 7
    * - subtract
      - 1
    * - final filter: S to its centre, 5 pipeline
@@ -176,17 +176,18 @@ label to that symbol's phase-0 sample on the pins:
    * - output flop
      - 1
    * - total
-     - 3S + 38
+     - 3S + 39
 
-The limit is 64 + 3(S - 8) cycles, which leaves 2 cycles of reserve at every
-span. The testbench measures the figure from its sustained workload (56 cycles
+The limit is 64 + 3(S - 8) cycles, which leaves 1 cycle of reserve at every
+span. The testbench measures the figure from its sustained workload (57 cycles
 at S = 6).
 
 Every multiply ends its stage in carry-save form, as a sum row and a carry row
 from radix-4 Booth rows and full adders, and the carry chain runs in a later
 stage. In each filter the stages are the pre-add, the lane products, the tree
 over the lanes and the rounding sum, then the saturation into the output flops
-(the matched filter merges its two beats in carry-save form before rounding).
+(the matched filter merges its two beats in carry-save form before its rounding
+sum).
 The clip keeps T R and x f in carry-save form for a stage each. Wide sums that
 end in a register split their carry chain and select the upper half by the
 lower half's carry. A rounding constant rides in the correction row of one
@@ -242,7 +243,7 @@ was taken, and the last boundary before it was accepted. The boundary decision
 is taken once, when the boundary symbol reads the corrections store, and
 travels with it. The fold counts as unfinished from the moment an accepted
 boundary symbol reads the corrections store until the fold's last shadow write.
-About 22 symbols lie between that read and the centroid unit, so the decision,
+About 23 symbols lie between that read and the centroid unit, so the decision,
 the block-start bit and the accumulate bit travel with each symbol.
 
 The centroid unit reads and writes one pair word per accumulating symbol. At the
@@ -434,7 +435,7 @@ or a failing test, written in its commit.
 Run 05 missed the placement setup margin by up to 95.3 ps in the filter,
 clip and fold arithmetic, so those stages were rebuilt on carry-save products
 after the freeze (see *Pipeline and latency*). Synthesis of the changed RTL
-gives 77,540 cells and 10,886 flops. It has not been placed yet, so the outline
+gives 78,054 cells and 10,925 flops. It has not been placed yet, so the outline
 above must be derived again from the next run.
 
 * Frame store: both register files on the west edge, stacked near mid-height,

@@ -40,7 +40,7 @@ written in its commit.
 | clock tree | clock-pin slew 60 ps at TT | 76.7 ps on 3 of 9,345 pins; insertion 309 ps and skew 86 ps at SS | run 05, ba22b8a |
 | port registers | within 30 ps of the mean arrival (review R5) | up to 34.8 ps on clk_mod at SS after routing (open); sign-off's port skew 34.8 ps passes its own bar | run 05, ba22b8a |
 | throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | bench `workload`, run 05 |
-| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 56 cycles | bench `workload` after the carry-save pipeline (52 in run 05) |
+| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 57 cycles | bench `workload` after the carry-save pipeline (52 in run 05) |
 | shaping-filter span | 6 to 10 symbols | 6 | `rtl/cfr_pkg.sv` |
 | size | about 50,000 cells (estimate), 100,000 locked | 76,166 after synthesis (72,140 without buffers and ties), 92,563 placed | run 05, ba22b8a |
 | outline | 1.25:1, long side east-west, 54% at the start | die 198.990 x 159.300 um (aspect 1.249), 53.9% at the floorplan, 59.6% at the end | run 05 |
