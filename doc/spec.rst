@@ -187,11 +187,10 @@ from radix-4 Booth rows and full adders, and the carry chain runs in a later
 stage. In each filter the stages are the pre-add, the lane products, the tree
 over the lanes and the rounding sum, then the saturation into the output flops
 (the matched filter merges its two beats in carry-save form before its rounding
-sum).
-The clip keeps T R and x f in carry-save form for a stage each. Wide sums that
-end in a register split their carry chain and select the upper half by the
-lower half's carry. A rounding constant rides in the correction row of one
-product.
+sum). The clip keeps T R and x f in carry-save form for a stage each. Wide sums
+split their carry chain, by carry select within the stage in the trial and
+final filters and the clip, and over two stages in the matched filter. A
+rounding constant rides in the correction row of one product.
 
 Memories
 --------
