@@ -457,10 +457,10 @@ signal is high for one cycle per symbol or sample.
 Floorplan
 ---------
 
-The outline is a rectangle of aspect 1.25:1, long side east-west. The flow
-sizes it from the area after scan substitution plus the macros, at 54%
-utilization. Signals use M1 to M7, supplies M8 and M9 above the M1/M2 rails and
-M5/M6 straps.
+The outline is a rectangle of aspect 1.25:1, long side east-west, sized from
+the area after scan substitution plus the macros at 54% utilization and fixed
+at RTL freeze. Signals use M1 to M7, supplies M5 to M9 above the M1/M2 rails
+(see *Power*).
 
 **RTL freeze.** The RTL is frozen at commit bebf5a8 (the fold's split product,
 the last change). From the frozen netlist (run 05) we get:
@@ -470,15 +470,15 @@ the last change). From the frozen netlist (run 05) we get:
 * at 54% and 1.25:1, a core of 196.830 x 157.140 um and a die of
   198.990 x 159.300 um (31,699 um2, aspect 1.249, 53.9% at the floorplan).
 
-Since the netlist no longer changes, the flow's sizing gives this outline on
-every run. Any RTL change from here on needs a reason from a report, a review
-or a failing test, written in its commit.
+The floorplan script sets this core from then on. Any RTL change from here on
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
 Run 05 missed the placement setup margin by up to 95.3 ps in the filter,
 clip and fold arithmetic, so those stages were rebuilt on carry-save products
 after the freeze (see *Pipeline and latency*). Synthesis of the changed RTL
-gives 78,054 cells and 10,925 flops. It has not been placed yet, so the outline
-above must be derived again from the next run.
+gives 78,054 cells and 10,925 flops. The outline stays as frozen, so the
+starting utilization rises to about 55.7%.
 
 * Frame store: both register files on the west edge, stacked near mid-height,
   pins facing east. The lower one is in R180 and the upper one in MY, so both

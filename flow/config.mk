@@ -42,7 +42,8 @@ export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 1.4
 
 # PLACEMENT
-export PLACE_DENSITY ?= 0.60
+# The pipeline stages added after freeze fill the frozen core to about 58% once placed.
+export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl

@@ -20,25 +20,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# OUTLINE AT 54% AND 1.25:1
-set utilization 0.54
-set aspect 1.25
+# OUTLINE FIXED AT RTL FREEZE
+# The frozen netlist (bebf5a8, 76,166 cells) at 54% starting utilization and 1.25:1 gave this core.
+# Later RTL changes, such as run 06's pipeline stages, keep it, and the floorplan report shows the
+# utilization that they reach.
 set margin 1.08
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {ceil(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set core_width [expr {ceil(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
+set core_width 196.830
+set core_height 157.140
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 

@@ -66,11 +66,14 @@ set die_height [expr {[$die dy] / $dbu}]
 set aspect [expr {$die_width / $die_height}]
 check [expr {$aspect >= 1.24 && $aspect <= 1.26}] \
   "die [format {%.2f x %.2f um} $die_width $die_height], width over height [format %.3f $aspect] (1.24 to 1.26, long side east-west)"
+check [expr {abs($die_width - 198.990) < 0.001 && abs($die_height - 159.300) < 0.001}] \
+  "die [format {%.3f x %.3f um} $die_width $die_height], the outline fixed at RTL freeze is 198.990 x 159.300 um"
 
 # UTILIZATION
 # The starting utilization: every instance but fill (logic after scan substitution, ties, taps
 # and macros) over the core area, on the floorplan database. Timing-driven global placement
-# already buffers, so the placed database reads higher.
+# already buffers, so the placed database reads higher. The frozen netlist sized the outline at
+# 54%, and the pipeline stages added after freeze raise it within the same outline.
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_odb
 set floorplan_block [[$floorplan_db getChip] getBlock]
@@ -84,8 +87,8 @@ foreach inst [$floorplan_block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $cell_area / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
-check [expr {abs($utilization - 54.0) <= 1.0}] \
-  "starting utilization [format %.2f $utilization]% (instance area over core area at the floorplan, 53% to 55%)"
+check [expr {$utilization >= 53.0 && $utilization <= 58.0}] \
+  "starting utilization [format %.2f $utilization]% (instance area over core area at the floorplan, 53% at freeze to 58% with the later stages)"
 
 # MACROS
 set core_x0 [$core xMin]
