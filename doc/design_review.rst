@@ -122,9 +122,12 @@ First review
        was loose.
      - medium
      - Recounted to 3S + 36 with the clip's eight stages, 4 cycles of reserve.
-       The start event is the strobe at the port that takes the label.
+       The start event is the strobe at the port that takes the label. The
+       carry-save stages added after RTL freeze make it 3S + 39, with 1 cycle
+       of reserve.
      - bench figure ``latency_cycles`` in run ``workload``
-     - passes, 52 cycles at S = 6 against 58 (42468e3)
+     - passes, 52 cycles at S = 6 against 58 (42468e3); 57 cycles after the
+       carry-save stages (bench of the merged RTL)
    * - R11
      - The outline was sized before scan substitution, which adds a quarter to
        every flop.
