@@ -201,6 +201,10 @@ picture: $(RESULTS)/6_final.gds
 	  PICTURE_DATABASE=$(RESULTS)/6_final.odb PLACE_PICTURE=$(FINAL_PICTURE)
 	@echo "layout picture: $(FINAL_PICTURE)"
 
+# HAND-OFF VIEWS AND FLOW RELEASE
+SIGNOFF_CONFIG = signoff/goldenrod_cfr.toml
+include flow/views.mk
+
 # SIGN-OFF
 # Every check of the machine's signoff on the final layout, in both modes and at both corners,
 # then the project's own checks, which signoff does not make. RECORD=--record renews
@@ -241,9 +245,9 @@ stage-margins-%:
 	  $(call own_check,stage_margins,$*,$$mode) || status=1; \
 	done; exit $$status
 
-clock-report-%:
+clock-report-%: $(VIEWS_KIT)
 	@status=0; for mode in $(OWN_MODES); do \
-	  $(call own_check,clock_report,$*,$$mode) || status=1; \
+	  $(call own_check,clock_report,$*,$$mode) OWN_KIT=$(VIEWS_KIT) || status=1; \
 	done; exit $$status
 
 slvt-share:
@@ -301,7 +305,6 @@ model-check:
 
 # TESTS
 # The README names this target as the project's test command, and .ci/run calls it.
-SIGNOFF_CONFIG = signoff/goldenrod_cfr.toml
 
 test: model-check
 	$(MAKE) --no-print-directory four-state own-checks-fail-cases
@@ -325,6 +328,5 @@ orfs-%:
 clean:
 	rm -rf $(WORK_DIR) $(BUILD_DIR)/keys $(TECH_DIR) $(PICTURE)
 
-include flow/views.mk
 
 FORCE:

@@ -81,7 +81,21 @@ proc read_design {odb} {
   }
   source $::env(SCRIPTS_DIR)/load.tcl
   source_env_var_if_exists PLATFORM_TCL
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  # OWN_KIT names the views' library list, whose SEQ copies let clock gates pass the clock with
+  # their test enable held at 1, as sign-off reads them.
+  if {[input OWN_KIT ""] ne ""} {
+    need_file $::env(OWN_KIT) "library list"
+    source $::env(OWN_KIT)
+    define_corners slow fast
+    foreach {corner key} {slow SS fast FF} {
+      foreach lib [dict get $corner_libs $key] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    note "libraries from $::env(OWN_KIT)"
+  } else {
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  }
   if {[catch {read_db $odb} message]} {
     stop "cannot load $odb: $message"
   }
