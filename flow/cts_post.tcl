@@ -66,18 +66,9 @@ foreach entry $::macro_clock_pins {
     }
   }
   if {$best eq ""} { error "cts_post: no leaf net of $root_name for $inst_name/$mterm_name" }
-
-  # The macro hangs on the net that feeds that leaf buffer, one buffer ahead of the flops beside its
-  # pins. Its inputs need 50 ps of hold, and in run 06 its pins took 1,505 hold-buffer chains, while
-  # those flops have most of a cycle of setup to spare and its read data gains what the inputs lose.
-  set parent [[[net_driver $best] getInst] findITerm A]
-  if {$parent eq "NULL" || [$parent getNet] eq "NULL"} {
-    error "cts_post: the leaf buffer of [$best getName] has no input net"
-  }
-  set feed [$parent getNet]
-  $iterm connect $feed
-  puts [format "cts_post: %s/%s on %s, ahead of %s, whose driver is %.1f um away" $inst_name $mterm_name \
-    [$feed getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  $iterm connect $best
+  puts [format "cts_post: %s/%s on %s, driver %.1f um away" $inst_name $mterm_name [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # SCAN ORDER BY LEAF
