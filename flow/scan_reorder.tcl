@@ -6,22 +6,70 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set chains_file [file join $::env(RESULTS_DIR) scan_chains.txt]
 
-# CHAINS AS STITCHED
-set chains {}
-set channel [open $chains_file]
-while {[gets $channel line] >= 0} {
-  if {[string match "#*" $line]} continue
-  set fields [regexp -all -inline {\S+} $line]
-  if {[lindex $fields 0] eq "chain"} {
-    lappend chains [list [lrange $fields 1 3] {}]
-  } elseif {[lindex $fields 0] eq "flop"} {
-    set last [lindex $chains end]
-    lset chains end 1 [concat [lindex $last 1] [list [lindex $fields 2]]]
+# CHAINS AS THEY STAND
+# Each chain is traced in the database, not read from the stitch record, so that a rerun of this
+# stage starts from the placed chains: from the scan-in port buffer, through each flop's QN and
+# any buffers that placement repair put on the hop, to the next SI, and on to the scan-out port
+# buffer.
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
   }
+  return ""
 }
-close $channel
+
+proc next_stop {net} {
+  set found {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set here [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$here getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend found $inst
+      } elseif {[string match {scan_out_*_port_buffer} [$inst getName]]} {
+        lappend found $inst
+      } elseif {[string match {BUF*} [[$inst getMaster] getName]] && [driven_net $inst] ne ""} {
+        lappend todo [driven_net $inst]
+      }
+    }
+  }
+  return $found
+}
+
+set chains {}
+foreach scan_in [$block getBTerms] {
+  if {![regexp {^scan_in_(mod|frm)\[(\d+)\]$} [$scan_in getName] -> domain index]} continue
+  set port_buffer ""
+  foreach iterm [[$scan_in getNet] getITerms] {
+    if {[string match {scan_in_*_port_buffer} [[$iterm getInst] getName]]} { set port_buffer [$iterm getInst] }
+  }
+  if {$port_buffer eq ""} {
+    error "scan_reorder: [$scan_in getName] drives no port buffer"
+  }
+  set in_net [driven_net $port_buffer]
+  set names {}
+  set net $in_net
+  while 1 {
+    set stops [next_stop $net]
+    if {[llength $stops] != 1} {
+      error "scan_reorder: chain from [$scan_in getName] reaches [llength $stops] next stops after [llength $names] flops"
+    }
+    set inst [lindex $stops 0]
+    if {[string match {scan_out_*_port_buffer} [$inst getName]]} break
+    lappend names [$inst getName]
+    set net [[$inst findITerm QN] getNet]
+    if {[llength $names] > 100000} {
+      error "scan_reorder: chain from [$scan_in getName] does not end"
+    }
+  }
+  lappend chains [list [list [$scan_in getName] "scan_out_$domain\[$index\]" clk_$domain] $names $in_net]
+}
 if {![llength $chains]} {
-  error "scan_reorder: no chain in $chains_file"
+  error "scan_reorder: no scan-in port in the database"
 }
 
 proc flop_center {inst} {
@@ -67,7 +115,7 @@ set hops_before 0
 set hops_after 0
 set touched {}
 foreach chain $chains {
-  lassign $chain ports names
+  lassign $chain ports names in_net
   lassign $ports scan_in_name scan_out_name clock
   set leaf_of {}
   set groups {}
@@ -117,7 +165,6 @@ foreach chain $chains {
 
   # The scan-in port buffer's net feeds the first SI, each QN net the next SI, and the last QN net
   # the scan-out port buffer. Buffers that placement repair put on the old hops lose their loads.
-  set in_net [[[$block findInst [lindex $names 0]] findITerm SI] getNet]
   set port_net [[$block findBTerm $scan_out_name] getNet]
   set port_buffer ""
   foreach iterm [$port_net getITerms] {
