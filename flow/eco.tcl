@@ -131,6 +131,59 @@ for {set round 1} {$round <= 12} {incr round} {
     $round [dict size $changed] [slack_ps max] [slack_ps min]]
 }
 
+# SLEW
+# The scan reorder leaves a few long chain hops, whose far pins can pass the kit's 320 ps slew
+# limit once extracted (run 06a: 343 ps at a scan-out port buffer). The driver of every pin over
+# 300 ps goes to SLVT; a round that takes hold under its margin or below where it was is taken back.
+set slew_target 300
+for {set round 1} {$round <= 3} {incr round} {
+  set hold_before [slack_ps min]
+  set_max_transition $slew_target [current_design]
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::redirectStringEnd]
+  set_max_transition 320 [current_design]
+  set changed {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set driver $candidate
+    }
+    if {$driver eq ""} continue
+    set sta_inst [$driver instance]
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set name [$inst getName]
+    if {[dict exists $changed $name] || [dict exists $kept_back $name]} continue
+    set master [[$inst getMaster] getName]
+    set new [twin $master SL]
+    if {$new eq ""} continue
+    dict set changed $name [list $sta_inst $master $new]
+  }
+  if {![dict size $changed]} { break }
+  dict for {name entry} $changed {
+    replace_cell [lindex $entry 0] [lindex [get_lib_cells */[lindex $entry 2]] 0]
+  }
+  set hold_now [slack_ps min]
+  if {$hold_now < $hold_before && $hold_now < $::env(HOLD_SLACK_MARGIN)} {
+    take_back $changed
+    set kept_back [dict merge $kept_back $changed]
+    utl::info FLW 940 "eco: slew round $round took back [dict size $changed] swaps"
+    continue
+  }
+  record_swaps $changed
+  utl::info FLW 943 [format "eco: slew round %d, %d drivers to SLVT: %s" $round [dict size $changed] [dict keys $changed]]
+}
+set_max_transition $slew_target [current_design]
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set report [utl::redirectStringEnd]
+set_max_transition 320 [current_design]
+set over [regexp -all -inline -line {^\S+\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $report]
+utl::info FLW 945 "eco: [llength $over] pins over $slew_target ps slew after the swaps: [lrange $over 0 19]"
+
 set channel [open [file join $::env(RESULTS_DIR) 5_4_eco_swaps.txt] w]
 dict for {name entry} $swaps {
   if {[lindex $entry 1] ne [lindex $entry 2]} {
