@@ -177,10 +177,14 @@ resistance in the kit's ``setRC.tcl``, which stops the flow's power-grid
 analysis (PSM-0021), so the generator takes their sheet values from the
 kit's ``rcx_patterns.rules``.
 
-**Accepting run: none yet.** No run has used the fitted values, so no
-correlation record accepts them, and ``tech_setup.tcl`` on this branch still
-generates the kit's values (R kit and C kit above). This paragraph is replaced
-by the accepting run and its ``make rc-correlation`` record once one exists.
+**Accepting run: 06a.** ``flow/rc_fit.tcl`` holds the fitted values above,
+and ``tech_setup.tcl`` puts them in place of the kit's for M2 to M7 and both
+wire classes, keeping the kit's vias and M1. Run 06a (d5de491) is the first
+run that used them from synthesis on. Its ``make rc-correlation`` record
+compares the global-route estimate with OpenRCX on the 500 worst setup paths:
+mean arrival error 2.44% (at most 5%) and worst 9.93%, with no path beyond
+10%. Run 05, on the kit's values, gave 6.63% and 29.94%. The fit therefore
+stands as release 1.0's layer RC (``runs/06_closure.rst``).
 
 Margin ladder
 -------------
@@ -232,6 +236,8 @@ Bundle
        installed kit
    * - ``tech_setup.tcl``
      - the generator
+   * - ``rc_fit.tcl``
+     - the fitted layer R and C, which the generator reads beside itself
    * - ``flow_release.rst``
      - this note
    * - ``kit.sha256``

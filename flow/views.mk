@@ -153,12 +153,12 @@ flow-release:
 	cmp $(RELEASE_DIR)/setup/tech.mk $(TECH_DIR)/tech.mk
 	cmp $(RELEASE_DIR)/setup/rc.tcl $(TECH_DIR)/rc.tcl
 	test -s $(RELEASE_DIR)/setup/kit_files.txt
-	cp flow/tech_setup.tcl doc/flow_release.rst $(RELEASE_DIR)/
+	cp flow/tech_setup.tcl flow/rc_fit.tcl doc/flow_release.rst $(RELEASE_DIR)/
 	sort $(RELEASE_DIR)/setup/kit_files.txt | xargs -d '\n' sha256sum > $(RELEASE_DIR)/kit.sha256
 	{ echo "release $(RELEASE_VERSION)"; \
 	  echo "platform $(PLATFORM_DIR)"; \
 	  echo "vt $(VT)"; \
-	  echo "generator $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow/tech_setup.tcl || echo ' with uncommitted changes')"; \
+	  echo "generator $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow/tech_setup.tcl flow/rc_fit.tcl || echo ' with uncommitted changes')"; \
 	} > $(RELEASE_DIR)/release.txt
 	sha256sum --check --strict --quiet $(RELEASE_DIR)/kit.sha256
 	@echo "flow-release: $(RELEASE_VERSION), $$(wc -l < $(RELEASE_DIR)/kit.sha256) kit files checksummed, $(RELEASE_DIR)"
