@@ -439,10 +439,10 @@ measured 74.0 mW per instance until characterized SRAM views exist.
 Supplies and feed points
 ------------------------
 
-The block's supply pins are its M9 straps. In run 05 these were 18 VDD and
-19 VSS straps, 1.6 um wide, running north to south over the core at 10.8 um
-per net, with each VDD strap 3.2 um east of a VSS strap (``flow/pdn.tcl``).
-The M8 straps below them belong to the block's mesh.
+The block's supply pins are its M9 straps: 2.0 um wide, running north to south
+over the core at 6.0 um per net, each VSS strap 3.0 um west of a VDD strap
+(VDD straps centred at x = 5.08 + 6 k um, VSS at 2.08 + 6 k um). The M8 straps
+below them, east to west at the same pitch, belong to the block's mesh.
 
 The chip's bump grid has a 50 um pitch, and with the placement above the bump
 sites fall at (25 + 50 i, 25 + 50 j) um from the die origin, for i = 0 to 3
@@ -450,8 +450,11 @@ and j = 0 to 2. That gives 12 sites over the die. A bump site carries one net,
 so VDD and VSS take alternate sites in a checkerboard, VDD where i + j is even
 and VSS where i + j is odd, six sites each. Each net is fed only from its own
 sites. Each bump lands on a pad of about 16 um square over the block's M9
-straps and joins every M9 strap of its net under that pad. The block's sign-off
-models each site as feed points on those straps inside the 16 um square.
+straps and must join every M9 strap of its net under that pad. The block's
+sign-off models each site as the points where those straps cross the M8 straps
+of the same net inside the 16 um square, 46 points for VDD and 45 for VSS
+(``[power.sources]`` in ``signoff/goldenrod_cfr.toml``, from
+``make feed-points``).
 
 .. list-table::
    :header-rows: 1
@@ -460,59 +463,55 @@ models each site as feed points on those straps inside the 16 um square.
    * - site (i, j)
      - centre (um)
      - net
-     - whole straps of its net under the pad, x (um), run 05 grid
+     - M9 straps of its net under the pad, x (um)
    * - (0, 0)
      - (25, 25)
      - VDD
-     - 27.88 (17.08 partly)
+     - 17.08, 23.08, 29.08
    * - (1, 0)
      - (75, 25)
      - VSS
-     - 67.88, 78.68
+     - 68.08, 74.08, 80.08
    * - (2, 0)
      - (125, 25)
      - VDD
-     - 125.08
+     - 119.08, 125.08, 131.08
    * - (3, 0)
      - (175, 25)
      - VSS
-     - 175.88
+     - 170.08, 176.08, 182.08
    * - (0, 1)
      - (25, 75)
      - VSS
-     - 24.68
+     - 20.08, 26.08, 32.08
    * - (1, 1)
      - (75, 75)
      - VDD
-     - 71.08, 81.88
+     - 71.08, 77.08
    * - (2, 1)
      - (125, 75)
      - VSS
-     - 121.88 (132.68 partly)
+     - 122.08, 128.08
    * - (3, 1)
      - (175, 75)
      - VDD
-     - 168.28, 179.08
+     - 167.08, 173.08, 179.08
    * - (0, 2)
      - (25, 125)
      - VDD
-     - 27.88 (17.08 partly)
+     - 17.08, 23.08, 29.08
    * - (1, 2)
      - (75, 125)
      - VSS
-     - 67.88, 78.68
+     - 68.08, 74.08, 80.08
    * - (2, 2)
      - (125, 125)
      - VDD
-     - 125.08
+     - 119.08, 125.08, 131.08
    * - (3, 2)
      - (175, 125)
      - VSS
-     - 175.88
-
-The strap columns follow the run 05 grid. The grid is due for rework (252
-M6.W.2 markers, ``signoff/pending``), which can move the straps, but the sites
-and their nets stay.
+     - 170.08, 176.08, 182.08
 
 The block's 3% (21 mV at 0.70 V) covers the drop from those M9 points down to
 the cells' rails and the macros' supply pins. The chip's own drop from the
@@ -520,11 +519,9 @@ package to the bump is the chip's budget and comes on top. The two drops add,
 so the chip's IR-drop limit is shared out between the chip and the block, and
 the block's share is this 3%.
 
-The block's figure for this scheme is to be measured in the next run. Run 05
-measured 4.93% on VDD and 4.41% on VSS against the 3%, with an older scheme
-that put a feed point of both nets at every site. A bump cannot carry both
-nets, so those figures do not describe this scheme. Any IR figure of the block
-is an estimate, because it rests on the macros' power.
+Sign-off measured 11.8 mV (1.69%) on VDD and 8.6 mV (1.23%) on VSS for this
+scheme in run 06a, at the workload power of that run (71.6 mW). Any IR figure
+of the block is an estimate, because it rests on the macros' power.
 
 Abstract and routing over the block
 -----------------------------------
