@@ -1,0 +1,128 @@
+06: closure runs
+================
+
+Two whole runs from clean checkouts placed beside the project folder, built
+with ``make picture`` and then signed off. Run 06a kept the frozen RTL and took
+every layout fix of run 05's misses. Run 06b is run 06a plus the carry-save
+pipeline stages of the RTL and is the release candidate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - threads
+     - what is new
+   * - 06a
+     - d5de491
+     - 8
+     - power grid and feed points, fitted layer RC, scan order by clock leaf,
+       port registers on balanced leaves, leaf clusters of 20 sinks within
+       30 um, scan port buffers without brackets
+   * - 06b
+     - 5a86a86
+     - 7
+     - run 06a and the carry-save RTL (57 cycles), the outline fixed in the
+       floorplan script, placement density 0.62
+
+Power grid before the runs
+--------------------------
+
+The grid of ``doc/spec.rst`` (*Power*) was judged before either run spent an
+hour on it:
+
+* IR: on run 05's routed database, with run 05's sign-off power and the grid
+  replaced, the flow's own solver (``analyze_power_grid``, the kit's sheet and
+  via resistances, the checkerboard feed points) gave 12.0 mV (1.71%) on VDD
+  at the tap store and 9.4 mV (1.35%) on VSS. The same set-up with run 05's
+  grid and feed points gave 34.5 mV, as sign-off did, so the set-up was
+  trusted.
+* DRC: run 06a's floorplan database, streamed to GDS and checked by
+  ``signoff run --only drc`` with a scratch configuration, showed no marker
+  outside the five rule classes that stock blocks break, on 64 of the 320
+  windows. The cell check of that item failed, as it must on a floorplan
+  with unplaced cells.
+
+Flow
+----
+
+.. code-block:: text
+
+                  run 05              run 06a             run 06b
+   synthesis      76,166 cells        76,166              78,054, 10,925 flops
+   placement      -15.3 ps            -0.4 ps             +77.0 ps (margin 80)
+   clock tree     -32.6 ps, +9.5 hold -17.5 ps, +9.9 hold  +35.2 ps, +9.8 hold (margin 50)
+   hold buffers   6,398 at the tree   4,308               4,562
+   shift hops     (not measured)      5,413 to 937        6,381 to 1,087 between leaves
+   global route   -26.4 ps, +5.2 hold -11.1 ps, +6.3 hold  +30.1 ps, +9.4 hold (margin 30)
+   overflow       0                   0                   0
+
+The fitted layer RC removed most of the gap between placement and sign-off:
+run 06a's placement read -0.4 ps on the same netlist that read -15.3 ps in run
+05. The carry-save stages then moved placement by another 77 ps.
+
+Hold buffers by what they protect, counted at the head of each buffer chain
+on the tree's database:
+
+.. code-block:: text
+
+                        run 05 (final)   run 06a (tree)
+   shift hop, SI        2,260            409
+   SRAM input pins      1,489            1,505
+   data, through logic  1,023            968
+   data, D              161              247
+
+Run 06b's first tree hung each SRAM clock pin one buffer ahead of its leaf, to
+give the macros' 50 ps input hold some of the tree's delay. The macro pins
+loaded the level-3 trunk nets (87 fF on one), every leaf below them arrived up
+to 180 ps late, and the tree needed 6,232 hold buffers. That change was taken
+back (2f32b90). The second tree ran the scan reorder a second time on the same
+placement; it read the chain record that its first run had rewritten, and left
+the scan-in ports unconnected. The reorder now traces each chain in the
+database (5a86a86), and the third tree is the one above.
+
+Run 06a sign-off
+----------------
+
+``signoff run`` on run 06a's layout, with the sign-off configuration of b0c83f3
+(the checkerboard feed points), verdict FAIL with 25 checks passed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 365 s
+           fail slew/func/SS: 2 pins over; worst scan_out_frm_0__port_buffer/A 0.343 ns (at most 0.32), place20076/A 0.3202 ns (at most 0.32)
+   OPEN  clocks       14 of 16 items passed, 747 s
+           fail slew/func/TT: 72.255 ps (at most 60), u_frame_store.lower.read_q_reg/CLK; 3 of 9345 pins over
+   FAIL  ir           2 of 3 items passed, 1166 s
+           fail pending/*: nothing fails under the pending row goldenrod_cfr:ir: remove the row
+   FAIL  drc          3 of 4 items passed, 1568 s
+           fail pending/*: nothing fails under the pending row goldenrod_cfr:drc: remove the row
+   FAIL  record       20 of 22 items passed, 0 s
+           fail cell_area_um2: 11611, recorded as 12047 (within 241)
+           fail power_mw: 71.579, recorded as 74.037 (within 1.48)
+
+* IR and DRC pass. The drop is 11.8 mV (1.69%) on VDD and 8.6 mV (1.23%) on
+  VSS, against 34.5 and 30.9 mV in run 05. The deck found markers only in
+  the fifteen rule classes that stock blocks break too, on 64 of the 320
+  windows. Both pending rows were dropped.
+* Slew: the scan reorder joins the last flop of each chain to its scan-out
+  port buffer wherever the walk ends, and removes the repair buffers of the old
+  hops, so a few hops are long wires on an x1 flop. The ECO stage now puts the
+  driver of every pin over 300 ps on SLVT (175aecf); on run 06a's routed
+  database that swapped two drivers and left hold where it was.
+* Clock-pin slew: the lower register file's read clock hangs on a leaf whose
+  driver is 28.9 um away, and the macro's clock pin loads that leaf, so its
+  three flops see 72 ps at TT. The fix is a buffer of its own for each SRAM
+  clock pin, which takes a new clock tree.
+* Record: the figures moved as planned; the release run renews them.
+
+``make rc-correlation`` on run 06a, the first run on the fitted layer RC:
+
+.. code-block:: text
+
+   pass  500 of 500 endpoints matched (100.0%, at least 95%)
+   note  worst slack -11.1 ps global route, 3.5 ps extracted (matched endpoints)
+   pass  mean arrival error 2.44% over 500 paths (at most 5%)
+   pass  worst arrival error 9.93%, 0 paths beyond 10%
+
+Run 05 had 6.63% and 29.94% on the kit's values.
