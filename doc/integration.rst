@@ -9,9 +9,9 @@ that the chip's own timing, power and test plans need. Ports and behaviour are
 in ``interface.rst``, the arithmetic, pipeline and floorplan in ``spec.rst``.
 
 Figures that change from run to run are quoted with the run that gave them.
-Unless stated otherwise they come from run 05, pass 05c at commit ba22b8a
-(``runs/05_first_full_pass.rst``), and the integrator takes them again from
-the records of each later run. Figures that rest on the SRAM macros' Liberty
+Unless stated otherwise they come from run 06b, the release 1.0 run at commit
+9d41a6b (``runs/06_closure.rst``), and are taken again from the records of
+each later run. Figures that rest on the SRAM macros' Liberty
 views, which are typical only and carry no characterized power, are marked as
 estimates.
 
@@ -179,7 +179,7 @@ only while both clocks are stopped.
 Clocks
 ------
 
-``clk_mod`` (1.0 GHz) has one tree inside the block that reaches its 7,917
+``clk_mod`` (1.0 GHz) has one tree inside the block that reaches its 9,497
 registers, the clock pins of the seven SRAMs and the read clocks of the two
 register files. ``clk_frm`` (625 MHz, asynchronous to ``clk_mod``) drives the
 1,428 registers of the west region and the register files' write clocks. In
@@ -189,14 +189,15 @@ trees.
 For the chip's clock tree, each clock pin of an instance has the insertion
 delays below. The mean is the reference of the port budgets, so it is the
 figure that the chip balances against its own registers on the interface
-paths. The figures are over the register clock pins of the final layout
-after routing, with propagated clocks and extracted parasitics, in the
-functional mode. The shift mode gives the same figures, since the trees are
-the same.
+paths. The figures are the sign-off's clock arrivals at every register clock
+pin of run 06b's routed layout (the ``sink`` rows of
+``build/signoff/goldenrod_cfr/timing/func/<corner>/sta.tsv``), with propagated
+clocks and extracted parasitics, in the functional mode. The shift mode gives
+the same figures, since the trees are the same.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 12 12 12 12 28
+   :widths: 18 12 14 14 14 14
 
    * - clock
      - corner
@@ -204,63 +205,50 @@ the same.
      - mean (ps)
      - max (ps)
      - skew (ps)
-     - source, run 05 pass 05c
    * - ``clk_mod``
      - SS
-     - 271.6
-     - 308.7
-     - 357.5
-     - 85.9
-     - own clock report and sign-off
+     - 252.4
+     - 288.4
+     - 352.0
+     - 99.6
    * - ``clk_mod``
      - TT
-     - 200.1
-     - 227.7
-     - 272.2
-     - 72.1
-     - sign-off
+     - 187.9
+     - 214.6
+     - 266.8
+     - 78.9
    * - ``clk_mod``
      - FF
-     - 157.3
-     - 181.6
-     - 224.7
-     - 67.4
-     - own clock report and sign-off
+     - 150.9
+     - 173.0
+     - 218.3
+     - 67.5
    * - ``clk_frm``
      - SS
-     - 184.4
-     - 201.7
-     - 214.7
-     - 30.4
-     - own clock report and sign-off
+     - 202.2
+     - 209.1
+     - 231.1
+     - 29.0
    * - ``clk_frm``
      - TT
-     - 136.2
-     - 148.6
-     - 160.6
-     - 24.4
-     - sign-off
+     - 147.7
+     - 153.4
+     - 171.1
+     - 23.4
    * - ``clk_frm``
      - FF
-     - 108.9
-     - 118.7
-     - 130.4
-     - 21.5
-     - own clock report and sign-off
+     - 116.8
+     - 122.0
+     - 137.5
+     - 20.7
 
-The SS and FF rows are the lines of ``clock_report_route_func.log`` in the
-flow's log folder (``scripts/clock_report.tcl``). The sign-off's clock
-arrivals at each register (the ``sink`` rows of
-``build/signoff/goldenrod_cfr/timing/func/<corner>/sta.tsv``) give the same
-SS and FF figures and the TT row, and its ``report.json`` holds the means as
-``clock_arrival_<clock>_<mode>_<corner>_ns``. The SRAM clock pins load the tree
-with their typical-view capacitance at every corner, which moves these figures
-very little.
+The SRAM clock pins load the tree with their typical-view capacitance at every
+corner, so these figures are estimates.
 
-The port registers were clocked within +34.8 ps of the mean at SS in run 05.
-That is inside the sign-off's port-skew limit but over the 30 ps the design
-review set (open, ``signoff/pending``). The block's own timing already includes
-these offsets, so the chip does not add them.
+One port register of ``clk_mod``, the reset capture flop, is clocked 63.4 ps
+after the mean at SS in run 06b, over the sign-off's 50 ps and the design
+review's 30 ps (open, ``signoff/pending``). The block's own timing already
+includes these offsets, so the chip does not add them.
 
 Resets
 ------
@@ -310,11 +298,12 @@ Scan
 
 Every flop is a scan flop, and the chains are stitched by location after
 placement (``flow/scan_stitch.tcl``), eight on ``clk_mod`` and two on
-``clk_frm``. Each run writes their order to ``scan_chains.txt`` in its results
-folder, so the lengths and order below are those of run 05 and change with
-each placement. The run's scan shift simulation
-(``scripts/scan_shift_sim.py``) shifted every chain through its length with its
-parity on the final netlist of run 05.
+``clk_frm``. Once the clock tree exists, each chain is walked again leaf net by
+leaf net (``flow/scan_reorder.tcl``). Each run writes the order to
+``scan_chains.txt`` in its results folder, so the lengths and order below are
+those of run 06b and change with each placement. The run's scan shift
+simulation (``scripts/scan_shift_sim.py``) shifts every chain through its
+length with its parity on the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -329,51 +318,51 @@ parity on the final netlist of run 05.
    * - ``scan_in_mod[0]``
      - ``scan_out_mod[0]``
      - clk_mod
-     - 989
+     - 1,187
      - inverted
-     - 9.89
+     - 11.87
    * - ``scan_in_mod[1]``
      - ``scan_out_mod[1]``
      - clk_mod
-     - 990
-     - true
-     - 9.90
+     - 1,187
+     - inverted
+     - 11.87
    * - ``scan_in_mod[2]``
      - ``scan_out_mod[2]``
      - clk_mod
-     - 989
+     - 1,187
      - inverted
-     - 9.89
+     - 11.87
    * - ``scan_in_mod[3]``
      - ``scan_out_mod[3]``
      - clk_mod
-     - 990
-     - true
-     - 9.90
+     - 1,187
+     - inverted
+     - 11.87
    * - ``scan_in_mod[4]``
      - ``scan_out_mod[4]``
      - clk_mod
-     - 990
-     - true
-     - 9.90
+     - 1,187
+     - inverted
+     - 11.87
    * - ``scan_in_mod[5]``
      - ``scan_out_mod[5]``
      - clk_mod
-     - 989
+     - 1,187
      - inverted
-     - 9.89
+     - 11.87
    * - ``scan_in_mod[6]``
      - ``scan_out_mod[6]``
      - clk_mod
-     - 990
-     - true
-     - 9.90
+     - 1,187
+     - inverted
+     - 11.87
    * - ``scan_in_mod[7]``
      - ``scan_out_mod[7]``
      - clk_mod
-     - 990
+     - 1,188
      - true
-     - 9.90
+     - 11.88
    * - ``scan_in_frm[0]``
      - ``scan_out_frm[0]``
      - clk_frm
@@ -411,20 +400,20 @@ a simulation without cell delays, so glitch power is left out.
      - eight instances
      - source
    * - workload power at TT (estimate)
-     - 74.0 mW
-     - 592 mW
-     - sign-off, run 05
+     - 72.8 mW
+     - 582 mW
+     - sign-off, run 06b
    * - of which in the SRAM macros (estimate)
      - 44.8 mW
      - 358 mW
-     - sign-off, run 05
-   * - of which in cells, clock 7.8 mW and leakage 1.5 mW included
-     - 29.2 mW
-     - 234 mW
-     - sign-off, run 05
+     - sign-off, run 06b
+   * - of which in cells, clock 7.4 mW and leakage 1.2 mW included
+     - 28.0 mW
+     - 224 mW
+     - sign-off, run 06b
    * - VDD current at 0.70 V (estimate)
-     - 106 mA
-     - 846 mA
+     - 104 mA
+     - 832 mA
      - from the workload power
    * - planning total, macros and logic
      - about 51 mW
@@ -434,7 +423,7 @@ a simulation without cell delays, so glitch power is left out.
 The measured total is above the planning figures because the macros took
 44.8 mW against about 16 mW planned. Both macro figures are estimates, since
 the macros have no characterized power. We suggest that the chip plans on the
-measured 74.0 mW per instance until characterized SRAM views exist.
+measured 72.8 mW per instance until characterized SRAM views exist.
 
 Supplies and feed points
 ------------------------
@@ -519,14 +508,15 @@ package to the bump is the chip's budget and comes on top. The two drops add,
 so the chip's IR-drop limit is shared out between the chip and the block, and
 the block's share is this 3%.
 
-Sign-off measured 11.8 mV (1.69%) on VDD and 8.6 mV (1.23%) on VSS for this
-scheme in run 06a, at the workload power of that run (71.6 mW). Any IR figure
+Sign-off measured 12.0 mV (1.71%) on VDD and 9.4 mV (1.35%) on VSS for this
+scheme in run 06b, at its workload power of 72.8 mW (run 06a: 1.69% and
+1.23%). Any IR figure
 of the block is an estimate, because it rests on the macros' power.
 
 Abstract and routing over the block
 -----------------------------------
 
-The block routes its signals on M1 to M7 (run 05 put 546 um of signal wire on
+The block routes its signals on M1 to M7 (run 06b put 514 um of signal wire on
 M7 and none above). Its signal pins are on M4 on the west and east edges and on
 M5 on the north edge. The abstract obstructs M1 to M7 over the whole die and
 carries the supply pins on M9. M8 and M9 hold the block's supply mesh, so
@@ -551,8 +541,9 @@ because the pipeline advances with the symbols.
      - cycles
      - source
    * - measured latency
-     - 52
-     - testbench ``workload``, run 05 (52 for every symbol at the full rate)
+     - 57
+     - testbench ``workload``, sign-off of run 06b (57 for every symbol at the
+       full rate; 52 before the carry-save stages, run 05)
    * - limit, 64 + 3(S - 8)
      - 58
      - the specification's limit, held by sign-off's ``goals``
@@ -650,6 +641,14 @@ inputs, each of which must fail for its own reason: a feed-point table that is
 not a list of points, a feed point off its strap, a LEF short of one VSS pin, a LEF obstruction short of the die, a
 truncated model, slacks that don't match the writing session, and a session
 that exits cleanly but prints an error line.
+
+In run 06b's ``make signoff`` the views were written from the release layout
+and read back as follows: the LEF with 136 pins and 91 supply pin shapes at the
+91 feed points, obstructions on M1 to M7; each of the four models with the 134
+ports and 218 arc sets; the netlist with SPEF and SDC in OpenSTA with 81,694
+cells, setup +5.4 ps and hold +14.8 ps (func, SS), +456.4 and +14.8 ps (shift,
+SS), +217.5 and +9.7 ps (func, FF, netlist with supplies), equal to the
+sign-off's slack. Before that, the views were developed on a copy of run 05:
 
 On a copy of run 05's database, ``make views`` took 9 min 42 s and 10 min 41 s
 in two fresh runs at four threads (about a minute a session, the machine

@@ -126,3 +126,98 @@ Run 06a sign-off
    pass  worst arrival error 9.93%, 0 paths beyond 10%
 
 Run 05 had 6.63% and 29.94% on the kit's values.
+
+Run 06b sign-off: release 1.0
+-----------------------------
+
+The clean checkout of run 06b took later commits by ``git pull`` while it ran:
+the ECO's slew round (175aecf) before its ECO stage, and the pending list and
+documents before its sign-off (9d41a6b). No input of a finished stage changed.
+``make signoff`` was first started with ``NUM_CORES=8`` against the 7 of the
+flow run. The thread count is one of the keyed settings, so every key changed
+and synthesis began again; that run was stopped after a minute, the keys were
+written back with ``NUM_CORES=7``, and ``make final`` then found every stage up
+to date before ``make signoff NUM_CORES=7 RECORD=--record`` ran.
+
+.. code-block:: text
+
+   SIGNOFF OPEN goldenrod_cfr (not signed off): 27 passed; open: clocks, electrical
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 9 pins over; worst _085189_/A 0.3262 ns (at most 0.32)
+   OPEN  clocks       12 of 16 items passed
+           fail port_skew/func/SS/clk_mod: 0.063356 ns (at most 0.05), u_reset_mod.capture_n_reg/CLK
+           fail slew/func/TT: 70.298 ps (at most 60), sts_underflow_reg/CLK; 8 of 10925 pins over
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 05
+     - run 06a
+     - run 06b
+   * - setup, func, SS (ps)
+     - +13.5
+     - +3.5
+     - +5.4
+   * - hold, FF (ps)
+     - +5.7
+     - +6.1
+     - +9.7
+   * - IR drop VDD / VSS
+     - 4.93% / 4.41%
+     - 1.69% / 1.23%
+     - 1.71% / 1.35%
+   * - DRC markers beyond stock
+     - 252
+     - 0
+     - 0
+   * - clock-pin slew at TT (ps)
+     - 76.7
+     - 72.3
+     - 70.3
+   * - port skew at SS (ps)
+     - 34.8
+     - 28.2
+     - 63.4
+   * - clk_mod skew at SS (ps)
+     - 85.9
+     - 79.2
+     - 99.6
+   * - power (mW)
+     - 74.0
+     - 71.6
+     - 72.8
+   * - placed cells
+     - 92,563
+     - 87,948
+     - 81,685
+   * - SLVT share
+     - 25.5%
+     - --
+     - 3.3%
+
+* The carry-save stages left the datapath so much slack that the flow needed
+  SLVT on 3.3% of the cells, against 25.5% in run 05, and 6,900 fewer cells
+  after placement.
+* Max slew: one net of 58 OR3 gates, buffered by placement repair with a
+  BUFx6f, reads 326 ps at its far loads once extracted, after the ECO put the
+  buffer on SLVT. Placement repair aims at the kit's 320 ps itself; with a
+  slew margin it would have split the net.
+* Clock tree: the reset capture flop sits at the north edge, and no leaf within
+  30 um of it arrives near the mean, so port balancing left it at +63 ps. The
+  flops it moved sit up to 30 um from their new leaf's buffer, and eight clock
+  pins of those leaves see up to 70.3 ps at TT.
+* Mutants: 26 of 30 caught (86.7%, at least 85%). The new survivors are a
+  Booth recoding term in ``cfr_pkg``, a saturation constant of the context
+  add and a memory clear value of the matched filter; they want tests that
+  reach those values.
+
+Own checks
+----------
+
+.. code-block:: text
+
+OWN_CHECK_LINES

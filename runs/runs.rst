@@ -66,7 +66,25 @@ after routing. Cells are standard-cell instances without fill.
      - 252 (M6.W.2)
      - 92,563
      - die 199.0 x 159.3, utilization 59.6%
+   * - 06a
+     - sign-off
+     - +3.5
+     - 0
+     - +6.1 at FF
+     - 0 (global route)
+     - 0 beyond stock classes
+     - 87,948
+     - die 199.0 x 159.3, utilization 58.2%
+   * - 06b
+     - sign-off
+     - +5.4
+     - 0
+     - +9.7 at FF
+     - 0 (global route)
+     - 0 beyond stock classes
+     - 81,685
+     - die 199.0 x 159.3, utilization 57.3%
 
 Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``,
 ``03_booth_and_channels.rst``, ``04_first_clock_tree.rst``,
-``05_first_full_pass.rst``.
+``05_first_full_pass.rst``, ``06_closure.rst``.

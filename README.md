@@ -9,59 +9,101 @@ sums, folded once per 1,440-symbol block, keep the corrections tracking the
 clipper. It is one flat block, `goldenrod_cfr`, on ASAP7 with nine SRAM macros,
 taken through OpenROAD-flow-scripts.
 
-
 ![Routed layout](doc/images/goldenrod_cfr_routed.png)
 
-The picture is the routed design of run 05, written by `make picture` from
+The picture is the routed design of run 06b, written by `make picture` from
 `6_final.odb`: frame-store register files on the west edge, points and
 corrections stores on the north edge in the west half, the tap store north in
-the middle, and the four centroid macros on the south edge.
+the middle, and the four centroid macros on the south edge, flush east.
 
-**Status: not signed off.** The first whole pass has run: `make signoff` took
-the frozen RTL through synthesis, scan, clock tree, routing, an ECO stage and
-GDS, and ran every sign-off check in both modes at both corners, then the
-project's own checks. The verdict and every miss are below and in
-`signoff/pending`.
-
-The RTL is frozen at commit bebf5a8 (see `doc/spec.rst`, Floorplan). An RTL
-change from here on needs a reason from a report, a review or a failing test,
-written in its commit.
+**Status: not signed off.** Release 1.0 is run 06b, a clean checkout beside
+the project folder taken through `make signoff`. Its verdict is SIGNOFF OPEN: 27 checks pass (slack, LVS, DRC, IR, routing, power, crossings, equivalence, the bench, coverage and mutants among them), and two stay open, clock-tree slew and port skew (`clocks`) and the slew on one net (`electrical`). The misses
+are listed below and in `signoff/pending`, each with its figure and cause.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| clk_mod setup, slow corner | 1.0 GHz, 30 ps uncertainty, 5% derates | +13.5 ps at SS in func mode (sign-off, extracted); shift mode +461 ps | run 05, ba22b8a |
-| hold, every corner | 8 ps uncertainty | met at SS, TT and FF in both modes (sign-off `slack`, 36 of 36 items) | run 05, ba22b8a |
-| clk_frm setup | 625 MHz | met with the rest of `slack` | run 05, ba22b8a |
-| stage margins | non-negative slack against 80 / 50 / 30 ps, hold 10 ps | setup -95.3, -82.6 and -16.5 ps against the three margins; hold +5.7 ps after routing | run 05, ba22b8a |
-| SLVT share | at most 32% of instances | 25.5% on the final netlist | run 05, ba22b8a |
-| RC correlation | 500 worst paths within 5%, none beyond 10% | mean 6.63%, worst 29.94% (open) | run 05, ba22b8a |
-| clock tree | clock-pin slew 60 ps at TT | 76.7 ps on 3 of 9,345 pins; insertion 309 ps and skew 86 ps at SS | run 05, ba22b8a |
-| port registers | within 30 ps of the mean arrival (review R5) | up to 34.8 ps on clk_mod at SS after routing (open); sign-off's port skew 34.8 ps passes its own bar | run 05, ba22b8a |
-| throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | bench `workload`, run 05 |
-| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 57 cycles | bench `workload` after the carry-save pipeline (52 in run 05) |
-| shaping-filter span | 6 to 10 symbols | 6 | `rtl/cfr_pkg.sv` |
-| size | about 50,000 cells (estimate), 100,000 locked | 76,166 after synthesis (72,140 without buffers and ties), 92,563 placed | run 05, ba22b8a |
-| outline | 1.25:1, long side east-west, 54% at the start | die 198.990 x 159.300 um (aspect 1.249), 53.9% at the floorplan, 59.6% at the end | run 05 |
-| power | -- | 74.0 mW on the workload at 1 GHz, 44.8 mW of it in the macros | run 05, sign-off `power` |
-| static IR drop | 3% per rail | 4.93% VDD, 4.41% VSS (open) | run 05, ba22b8a |
-| DRC | no class beyond a stock block's | 252 M6.W.2 markers from the power grid's via stacks (open) | run 05, ba22b8a |
-| LVS, routing | clean | LVS 7 of 7, routing 6 of 6, no router marker | run 05, ba22b8a |
-| coverage, mutants | 90% of lines and branches; 85% / 70% of mutants | 99.3% lines, 97.6% branches; 96.7% and 95% of mutants | run 05 |
+Figures are from run 06b (commit 9d41a6b, `runs/06_closure.rst`) unless the
+row names another run.
 
-Figures from runs are recorded in `runs/`; `runs/05_first_full_pass.rst` has
-the sign-off verdict and every failing check with its figure.
+| target | specification | measured | run |
+|---|---|---|---|
+| clk_mod setup, slow corner | 1.0 GHz, 30 ps uncertainty, 5% derates | +5.4 ps at SS in func (sign-off, extracted); shift +456 ps | 06b |
+| hold, every corner | 8 ps uncertainty | +9.7 ps at FF; 36 of 36 slack items pass | 06b |
+| clk_frm setup | 625 MHz | met with the rest of `slack` | 06b |
+| stage margins, setup | non-negative against 80 / 50 / 30 ps | +77.0, +35.1 and +5.4 ps, so -3.0, -14.9 and -24.6 ps against the margins (open); run 05: -95.3, -82.6, -16.5 | 06b |
+| stage margins, hold | 10 ps (the project's) | +9.5 ps after the tree, +9.7 ps after routing (open) | 06b |
+| SLVT share | at most 32% of instances | 3.3% on the final netlist (25.5% in run 05) | 06b |
+| RC correlation | 500 worst paths within 5%, none beyond 10% | mean 2.13%, worst 12.59% with 8 paths beyond 10% (open); run 06a on the same fitted RC: 2.44% and 9.93%, none beyond (met); run 05: 6.63% and 29.94% | 06b, 06a |
+| clock tree | clock-pin slew 60 ps at every corner | 70.3 ps at TT on 8 of 10,925 pins (open); insertion 288 ps and skew 100 ps at SS | 06b |
+| port registers | within 30 ps of the mean arrival (review R5); sign-off 50 ps | reset capture flop +63.4 ps at SS (open); the other 53 within 30 ps | 06b |
+| max slew | the kit's 320 ps | 326 ps at SS on 9 loads of one net (open) | 06b |
+| throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | 06b, bench `workload` |
+| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 57 cycles (52 before the carry-save stages) | 06b, bench `workload` |
+| shaping-filter span | 6 to 10 symbols | 6 | `rtl/cfr_pkg.sv` |
+| size | about 50,000 cells (estimate), 100,000 locked | 78,054 after synthesis (73,149 without buffers and ties), 81,685 placed | 06b |
+| outline | 1.25:1, long side east-west, 54% at the start, fixed at freeze | die 198.990 x 159.300 um (31,699 um2, aspect 1.249), 57.3% at the end | 06b |
+| power | -- | 72.8 mW on the workload at 1 GHz, 44.8 mW of it in the macros (estimate) | 06b |
+| static IR drop | 3% per rail | 1.71% (12.0 mV) VDD, 1.35% VSS (4.93% and 4.41% in run 05) | 06b |
+| DRC | no class beyond a stock block's | none (252 M6.W.2 in run 05) | 06b |
+| LVS, routing | clean | LVS 7 of 7, routing 6 of 6, no router marker | 06b |
+| coverage, mutants | 90% of lines and branches; 85% / 70% of mutants | 99.9% lines, 98.5% branches; 86.7% and 95% of mutants | 06b |
+
+## Closed and open
+
+Closed since run 05:
+
+- Static IR drop and DRC: the grid was designed from the current of each
+  region and a drop budget (`doc/spec.rst`, *Power*), with M7 straps between
+  M6 and M8 and the feed points on the bump checkerboard.
+- RC correlation: the per-layer fit of run 05 is the technology set-up's
+  layer RC. Run 06a met both limits on it; run 06b meets the mean and misses
+  the worst (open below).
+- Stage margins: placement from -95.3 to -3.0 ps against its margin, the clock
+  tree from -82.6 to -14.9 ps, through the fitted RC and the carry-save stages
+  of the clip, filter and fold arithmetic (latency 57 of 58 cycles).
+- Hold buffers: the scan chains are walked by clock leaf after the tree, which
+  cut the shift hops between leaves from about 6,000 to about 1,000.
+- Centroid row flush with the east core edge, checked by the floorplan check.
+- Scan port buffers named without brackets at the stitch.
+- Shift-mode reach of the clock report: it reads the same ICG timing as
+  sign-off and reaches every register.
+- The two old mutant survivors have proofs (`tests/formal/`), and the reset
+  runs of the bench cover each clause of the requirements' reset paragraph.
+
+Open (every one stands in `signoff/pending` with its figure):
+
+- **Clock tree** (`clocks`): 70.3 ps clock-pin slew at TT on 8 pins, where
+  the port-register move put a flop on a leaf up to 30 um away, and the reset
+  capture flop 63.4 ps after the mean arrival (sign-off allows 50, review R5
+  30). Run 06a also showed an SRAM read clock on a far leaf (72.3 ps). Each
+  SRAM clock pin and moved port register needs a clock buffer of its own,
+  which takes a new clock-tree run.
+- **Max slew** (`electrical`): 326 ps against 320 ps on the loads of one
+  58-gate net that placement repair buffered to the limit; repair needs a slew
+  margin.
+- **Stage margins**: setup -3.0, -14.9 and -24.6 ps against 80 / 50 / 30 ps,
+  hold 0.5 ps short of 10 ps after the tree and 0.3 ps after routing.
+  Sign-off slack itself is met.
+- **RC correlation** of run 06b: worst 12.59% with 8 paths beyond 10% (the
+  matched filter's products, where global route reads about 130 ps long).
+- **Mutants**: three survivors of the carry-save RTL want better tests (a
+  Booth recoding term in `cfr_pkg`, a saturation constant of the context add,
+  a memory clear value of the matched filter). The two older survivors, the
+  centroid's drain compare and the packet buffer's ready, have their proofs.
+- The clock-report insertion and port figures, like every figure that rests on
+  the SRAMs' typical-only views, are estimates.
 
 ## Sign-off
 
     make signoff
 
 rebuilds the layout from the committed files (each stage is redone when the
-content of its inputs changes), runs `signoff run signoff/goldenrod_cfr.toml`
-(every check, both modes, both corners) into `build/signoff/goldenrod_cfr/`,
-and then the project's own checks (`make own-checks`). `RECORD=--record`
-renews `runs/signoff.csv`. Only the verdict SIGNOFF PASS is signed off.
+content of its inputs changes), writes the hand-off views, runs `signoff run
+signoff/goldenrod_cfr.toml` (every check, both modes, both corners) into
+`build/signoff/goldenrod_cfr/`, and then the project's own checks (`make
+own-checks`). `RECORD=--record` renews `runs/signoff.csv`. Only the verdict
+SIGNOFF PASS is signed off. Keep `NUM_CORES` the same from run to run: it is
+one of the settings that the stage keys hold.
 
 The level is flat: there is no hardened block below it, so there is no
 hierarchy to time flat, and `levels` has nothing to judge.
@@ -73,13 +115,31 @@ The project's own checks cover what signoff does not make:
 | four-state reset | `scripts/four_state_sim.sh` | no control output unknown after each reset, RTL in Icarus |
 | scan shift | `scripts/scan_shift_sim.py` | every chain of both domains shifts its length with its parity, final netlist |
 | stage margins | `scripts/stage_margins.tcl` | setup against 80 / 50 / 30 ps at placement, clock tree and routing, hold against 10 ps |
-| clock report | `scripts/clock_report.tcl` | utilization, insertion delay, skew and clock-pin slew per clock, corner and mode; port registers within 30 ps of the mean arrival |
+| clock report | `scripts/clock_report.tcl` | insertion delay, skew and clock-pin slew per clock, corner and mode; port registers within 30 ps of the mean arrival |
 | SLVT share | `scripts/slvt_share.tcl` | at most 32% of standard-cell instances |
 | RC correlation | `scripts/rc_correlation.py`, `rc_fit.py` | global-route against extracted delay on the 500 worst setup paths; per-layer R and C fitted to OpenRCX |
-| floorplan and scan | `scripts/check_floorplan.tcl` | macro placement, pin sides, utilization, scan chains |
+| floorplan and scan | `scripts/check_floorplan.tcl` | outline, macro placement, pin sides, utilization, scan chains |
 
 Each prints OPEN for a miss listed in `signoff/pending` and fails on any
 other; `make own-checks-fail` shows each failing on a bad input.
+
+Two proofs stand for the two mutants that the bench cannot kill
+(`tests/formal/run.sh`, SymbiYosys): the packet buffer's ready has no effect
+at any port, and the centroid's drain compare can only start a fold one cycle
+late. Three fault patches show the reset checks of the bench failing
+(`tests/bench_faults/run.sh`).
+
+## Hand-off
+
+`make views` (also run by `make signoff`) writes the GDS, a LEF abstract with
+the supply pins at the feed points, Liberty models at SS and FF for both
+modes, the netlist with and without supplies, SPEF per corner and SDC per
+mode into `build/views/`, and reads each back with the tool that consumes it.
+`make flow-release` writes flow release 1.0 (technology set-up, cell lists,
+fitted layer RC, margin ladder, and checksums of the kit files it came from)
+into `build/flow_release/`. `doc/integration.rst` is the chip team's note,
+`doc/flow_release.rst` the release's, and `doc/release_1.0.rst` says what
+release 1.0 holds.
 
 ## Tests
 
@@ -102,6 +162,7 @@ needs and calls it.
 - OpenROAD-flow-scripts in `$FLOW_HOME` (`/opt/orfs/flow`) with OpenROAD, Yosys
   (`read_slang` built in) and KLayout
 - Verilator 5 and Icarus Verilog
+- SymbiYosys with Yices and ABC, for the two proofs
 - Python 3 with numpy
 - GNU make
 
@@ -113,8 +174,11 @@ needs and calls it.
 | `make test` | the CI test set above |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow through each stage into `build/` |
 | `make picture` | the layout picture of the final database |
-| `make signoff` | the whole sign-off and the own checks |
+| `make signoff` | the views, the whole sign-off and the own checks |
 | `make own-checks`, `make own-checks-fail` | the own checks, and their bad inputs |
+| `make views`, `make views-fail` | the hand-off views and their read-back, and its bad inputs |
+| `make flow-release`, `make flow-release-fail` | the flow release bundle, and a moved-kit manifest that must fail |
+| `make feed-points` | the `[power.sources]` table from the floorplan's grid |
 | `make ci-flow` | the flow through global placement with its checks |
 
 `build/` is not committed.
@@ -125,50 +189,13 @@ needs and calls it.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `goldenrod_cfr.sv` |
 | `sim/` | behavioural models of the four macro types |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench and the four-state and scan-shift benches |
 | `model/` | bit-true reference model and case generator |
-| `tests/cases/` | generated bench cases |
+| `tests/cases/` | generated bench cases and the own checks' bad inputs |
+| `tests/formal/`, `tests/bench_faults/` | the two mutant proofs and the bench's fault patches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration, technology set-up and hook scripts |
+| `flow/` | ORFS configuration, technology set-up, hook scripts, views and flow release |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, flow release, release note |
 | `runs/` | run table and records |
-
-
-## Open items
-
-Everything not met is listed in `signoff/pending` with its figure and the run
-that gave it; the main ones:
-
-- **Static IR drop** 4.93% on VDD and 4.41% on VSS against 3%, worst at
-  macros, which the grid reaches only through their M4 pins and M5 straps.
-- **DRC** 252 M6.W.2 markers: the M5-to-M8 via stacks under the 1.6 um M8
-  straps leave M6 pads as tall as the strap. Both this and the IR drop need a
-  reworked power grid, which takes a new floorplan run.
-- **Clock-pin slew** 76.7 ps at TT on 3 of 9,345 pins of one leaf net,
-  against 60 ps.
-- **Stage margins**: setup after placement and after the tree is under its
-  80 and 50 ps margins (-95.3 and -82.6 ps), and hold after the tree is just
-  under 10 ps; sign-off slack itself is met.
-- **Port registers** of clk_mod reach 36.4 ps from the mean arrival after the
-  tree, against the 30 ps of review R5 (sign-off's own port-skew bar passes).
-- **RC correlation**: global route against extraction misses by 6.63% on
-  average and 29.94% at worst over the 500 worst paths; the fit
-  (`runs/05_rc_fit.txt`) is not applied yet.
-- **Centroid row** starts 2.2 um west of the core's middle.
-- The scan port buffers are named after their ports with brackets; the ECO
-  stage renames them, and the fix belongs in `flow/scan_stitch.tcl` at the
-  next whole run.
-- `lock` is judged only in the project folder: the release checkout of run 05
-  had no `../shared/lock` beside it and reported N/A.
-- Mutants: two survivors want better tests, the centroid's old-pair drain
-  compare (a one-cycle fold-start delay) and the reset term of the packet
-  buffer's ready (no port effect found).
-- Two own checks have known limits: in shift mode OpenSTA passes no rising edge
-  through a clock gate whose test enable is held at 1, so the clock report
-  measures only the registers not behind gates there (sign-off times them
-  all); and the four-state check runs the RTL, whose `if` on an unknown
-  enable is optimistic, not the netlist.
-- The locked `cells = 100000` is read by sign-off as the planned size, which
-  admits 1.5 times that; the requirements' estimate is about 50,000.
