@@ -220,4 +220,17 @@ Own checks
 
 .. code-block:: text
 
-OWN_CHECK_LINES
+   four-state     FOUR-STATE PASS: reset_both fold_flag
+   scan shift     10 of 10 chains PASS (8 x 1,187-1,188 on clk_mod, 2 x 714 on clk_frm)
+   stage margins  place -3.0 (setup) and -24.7 (hold at FF, ideal clocks); cts -14.9 and -0.5;
+                  route -24.6 and -0.3 ps against 80 / 50 / 30 and 10 ps (all OPEN, pending)
+   clock report   every register reached in both modes (9,497 clk_mod, 1,428 clk_frm);
+                  clk_mod port registers -26.6 to +63.4 ps at SS after routing (OPEN)
+   SLVT share     3.34% (2,731 of 81,685), at most 32%
+   RC correlation mean 2.13% (pass), worst 12.59%, 8 paths beyond 10% (OPEN)
+   RC fit         every layer and wire class within 10% of the set-up (pass)
+
+The bad inputs of ``make own-checks-fail`` first ran against the run's own
+pending list, where the stage rows now stand, so the impossible-margin input
+printed OPEN and did not fail. They now read an empty pending list (6701a6f)
+and were run again on run 06b's layout; see the end of this record.
