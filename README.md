@@ -16,9 +16,12 @@ The picture is the routed design of run 06b, written by `make picture` from
 corrections stores on the north edge in the west half, the tap store north in
 the middle, and the four centroid macros on the south edge, flush east.
 
-**Status: not signed off.** Release 1.0 is run 06b, a clean checkout beside
-the project folder taken through `make signoff`. Its verdict is SIGNOFF OPEN: 27 checks pass (slack, LVS, DRC, IR, routing, power, crossings, equivalence, the bench, coverage and mutants among them), and two stay open, clock-tree slew and port skew (`clocks`) and the slew on one net (`electrical`). The misses
-are listed below and in `signoff/pending`, each with its figure and cause.
+**Status: not signed off.** Release 1.0 is run 06b, a clean checkout beside the
+project folder taken through `make signoff`. Its verdict is SIGNOFF OPEN: 27
+checks pass (slack, LVS, DRC, IR, routing, power, crossings, equivalence, the
+bench, coverage and mutants among them), and two stay open, clock-tree slew and
+port skew (`clocks`) and the slew on one net (`electrical`). The misses are
+listed below and in `signoff/pending`, each with its figure and cause.
 
 ## Targets and results
 
