@@ -234,3 +234,13 @@ The bad inputs of ``make own-checks-fail`` first ran against the run's own
 pending list, where the stage rows now stand, so the impossible-margin input
 printed OPEN and did not fail. They now read an empty pending list (6701a6f)
 and were run again on run 06b's layout; see the end of this record.
+
+``make own-checks-fail`` on run 06b's layout at 6701a6f: every bad input
+failed for its own reason (impossible margins, an unreadable margin, an SLVT-
+heavy copy, a 20 ps clock-slew SDC, the placed database with no tree, and a
+swapped scan chain, whose ``scan_in_frm[0]`` failed), exit 0 in about 8
+minutes.
+
+Not checked in this record: a rerun of the whole flow with ``NUM_CORES=8``,
+and the flow with the ECO's slew round on run 06a's layout beyond the one
+scratch ECO session described above.
