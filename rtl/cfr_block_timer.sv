@@ -4,6 +4,7 @@ module cfr_block_timer
 (
   input  logic clk,
   input  logic rst,
+  input  logic gate_rst,  // copy of rst for the clock-gate enables
   input  logic scan_en,
 
   // SYMBOLS
@@ -19,7 +20,7 @@ module cfr_block_timer
 
   cfr_clock_gate clock_gate (
     .clk         (clk),
-    .enable      (sym_valid | rst),
+    .enable      (sym_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

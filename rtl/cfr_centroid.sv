@@ -4,6 +4,7 @@ module cfr_centroid
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    gate_rst,  // copy of rst for the clock-gate enables
   input  logic                    scan_en,
 
   // PROJECTED ERRORS
@@ -139,7 +140,7 @@ module cfr_centroid
 
   cfr_clock_gate clock_gate (
     .clk         (clk),
-    .enable      (accumulate | stage1_valid | stage2_valid | stage3_valid | rst),
+    .enable      (accumulate | stage1_valid | stage2_valid | stage3_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

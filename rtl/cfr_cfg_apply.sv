@@ -4,6 +4,7 @@ module cfr_cfg_apply
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       gate_rst,  // copy of rst for the clock-gate enables
   input  logic                       scan_en,
 
   // HELD PACKET FROM CLK_FRM
@@ -251,7 +252,7 @@ module cfr_cfg_apply
 
   cfr_clock_gate word_gate (
     .clk         (clk),
-    .enable      (item_load | rst),
+    .enable      (item_load | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );

@@ -4,6 +4,7 @@ module cfr_clip
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    gate_rst,  // copy of rst for the clock-gate enables
   input  logic                    scan_en,
 
   // TAP LOAD
@@ -49,7 +50,7 @@ module cfr_clip
 
   cfr_clock_gate tap_gate (
     .clk         (clk),
-    .enable      (tap_load_valid | rst),
+    .enable      (tap_load_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (tap_clk)
   );
@@ -89,7 +90,7 @@ module cfr_clip
   for (genvar stage = 1; stage <= 9; stage++) begin : g_stage_gate
     cfr_clock_gate gate (
       .clk         (clk),
-      .enable      (stage_enable[stage] | rst),
+      .enable      (stage_enable[stage] | gate_rst),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[stage])
     );

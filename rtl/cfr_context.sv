@@ -4,6 +4,7 @@ module cfr_context
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    gate_rst,  // copy of rst for the clock-gate enables
   input  logic                    scan_en,
 
   // MAPPED SYMBOLS
@@ -80,7 +81,7 @@ module cfr_context
 
   cfr_clock_gate clock_gate (
     .clk         (clk),
-    .enable      (map_valid | stage1_valid | stage2_valid | stage3_valid | fold_read_stage3 | rst),
+    .enable      (map_valid | stage1_valid | stage2_valid | stage3_valid | fold_read_stage3 | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

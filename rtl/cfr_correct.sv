@@ -4,6 +4,7 @@ module cfr_correct
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    gate_rst,  // copy of rst for the clock-gate enables
   input  logic                    scan_en,
 
   // PROJECTED ERRORS
@@ -44,7 +45,7 @@ module cfr_correct
 
   cfr_clock_gate output_gate (
     .clk         (clk),
-    .enable      (proj_valid | rst),
+    .enable      (proj_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );

@@ -4,6 +4,7 @@ module cfr_fold
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         gate_rst,  // copy of rst for the clock-gate enables
   input  logic         scan_en,
 
   // CONTROL
@@ -58,7 +59,7 @@ module cfr_fold
 
   cfr_clock_gate clock_gate (
     .clk         (clk),
-    .enable      (running | fold_start | rst),
+    .enable      (running | fold_start | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -5,6 +5,7 @@ module cfr_frame_store
   // CLK_FRM SIDE
   input  logic                       frm_clk,
   input  logic                       frm_rst,
+  input  logic                       frm_gate_rst,  // copy of frm_rst for the clock-gate enables
   input  logic                       write_valid,
   input  logic [63:0]                write_data,
   input  logic [1:0]                 write_slot,
@@ -16,6 +17,7 @@ module cfr_frame_store
   // CLK_MOD SIDE
   input  logic                       mod_clk,
   input  logic                       mod_rst,
+  input  logic                       mod_gate_rst,  // copy of mod_rst for the clock-gate enables
   input  logic                       scan_en,
   output logic                       head_valid,
   output logic [63:0]                head_labels,
@@ -112,7 +114,7 @@ module cfr_frame_store
 
   cfr_clock_gate sideband_gate (
     .clk         (frm_clk),
-    .enable      (write_valid | frm_rst),
+    .enable      (write_valid | frm_gate_rst),
     .test_enable (scan_en),
     .gated_clk   (sideband_clk)
   );
@@ -222,7 +224,7 @@ module cfr_frame_store
 
   cfr_clock_gate head_gate (
     .clk         (mod_clk),
-    .enable      (head_load | mod_rst),
+    .enable      (head_load | mod_gate_rst),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );

@@ -6,6 +6,7 @@ module cfr_interp
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    gate_rst,  // copy of rst for the clock-gate enables
   input  logic                    scan_en,
 
   // TAP LOAD
@@ -55,7 +56,7 @@ module cfr_interp
 
   cfr_clock_gate tap_gate (
     .clk         (clk),
-    .enable      (tap_load_valid | rst),
+    .enable      (tap_load_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (tap_clk)
   );
@@ -86,7 +87,7 @@ module cfr_interp
 
   cfr_clock_gate line_gate (
     .clk         (clk),
-    .enable      (cs_valid | rst),
+    .enable      (cs_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
@@ -146,7 +147,7 @@ module cfr_interp
 
   cfr_clock_gate carry_gate (
     .clk         (clk),
-    .enable      (beat0 | rst),
+    .enable      (beat0 | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (carry_clk)
   );
@@ -231,7 +232,7 @@ module cfr_interp
 
   cfr_clock_gate p_gate (
     .clk         (clk),
-    .enable      (beat0 | beat1 | rst),
+    .enable      (beat0 | beat1 | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (p_clk)
   );
@@ -285,7 +286,7 @@ module cfr_interp
 
   cfr_clock_gate m_gate (
     .clk         (clk),
-    .enable      (p_valid | rst),
+    .enable      (p_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (m_clk)
   );
@@ -366,7 +367,7 @@ module cfr_interp
 
   cfr_clock_gate t_gate (
     .clk         (clk),
-    .enable      (m_valid | rst),
+    .enable      (m_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (t_clk)
   );
@@ -417,7 +418,7 @@ module cfr_interp
 
   cfr_clock_gate s_gate (
     .clk         (clk),
-    .enable      (t_valid | rst),
+    .enable      (t_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (s_clk)
   );
@@ -459,7 +460,7 @@ module cfr_interp
 
   cfr_clock_gate y_gate (
     .clk         (clk),
-    .enable      (s_valid | rst),
+    .enable      (s_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (y_clk)
   );

@@ -4,6 +4,7 @@ module cfr_matched
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    gate_rst,  // copy of rst for the clock-gate enables
   input  logic                    scan_en,
 
   // TAP LOAD
@@ -44,7 +45,7 @@ module cfr_matched
 
   cfr_clock_gate tap_gate (
     .clk         (clk),
-    .enable      (tap_load_valid | rst),
+    .enable      (tap_load_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (tap_clk)
   );
@@ -66,7 +67,7 @@ module cfr_matched
 
   cfr_clock_gate error_gate (
     .clk         (clk),
-    .enable      (clip_valid | rst),
+    .enable      (clip_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (error_clk)
   );
@@ -98,7 +99,7 @@ module cfr_matched
 
   cfr_clock_gate symbol_gate (
     .clk         (clk),
-    .enable      (instant_valid | rst),
+    .enable      (instant_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (symbol_clk)
   );
@@ -141,7 +142,7 @@ module cfr_matched
 
   cfr_clock_gate carry_gate (
     .clk         (clk),
-    .enable      (beat0 | rst),
+    .enable      (beat0 | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (carry_clk)
   );
@@ -228,7 +229,7 @@ module cfr_matched
 
   cfr_clock_gate p_gate (
     .clk         (clk),
-    .enable      (beat0 | beat1 | rst),
+    .enable      (beat0 | beat1 | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (p_clk)
   );
@@ -282,7 +283,7 @@ module cfr_matched
 
   cfr_clock_gate m_gate (
     .clk         (clk),
-    .enable      (p_valid | rst),
+    .enable      (p_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (m_clk)
   );
@@ -363,7 +364,7 @@ module cfr_matched
 
   cfr_clock_gate t_gate (
     .clk         (clk),
-    .enable      (m_valid | rst),
+    .enable      (m_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (t_clk)
   );
@@ -404,7 +405,7 @@ module cfr_matched
 
   cfr_clock_gate outer_gate (
     .clk         (clk),
-    .enable      (outer_enable | rst),
+    .enable      (outer_enable | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (outer_clk)
   );
@@ -454,7 +455,7 @@ module cfr_matched
 
   cfr_clock_gate total_gate (
     .clk         (clk),
-    .enable      (total_enable | rst),
+    .enable      (total_enable | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (total_clk)
   );
@@ -502,7 +503,7 @@ module cfr_matched
 
   cfr_clock_gate r_gate (
     .clk         (clk),
-    .enable      (total_valid | rst),
+    .enable      (total_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (r_clk)
   );
@@ -540,7 +541,7 @@ module cfr_matched
 
   cfr_clock_gate z_gate (
     .clk         (clk),
-    .enable      (r_valid | rst),
+    .enable      (r_valid | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (z_clk)
   );

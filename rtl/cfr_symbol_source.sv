@@ -2,6 +2,7 @@
 module cfr_symbol_source (
   input  logic        clk,
   input  logic        rst,
+  input  logic        gate_rst,  // copy of rst for the clock-gate enables
   input  logic        scan_en,
   input  logic        strobe_trunk,
 
@@ -63,7 +64,7 @@ module cfr_symbol_source (
 
   cfr_clock_gate symbol_gate (
     .clk         (clk),
-    .enable      (take | rst),
+    .enable      (take | gate_rst),
     .test_enable (scan_en),
     .gated_clk   (symbol_clk)
   );

@@ -38,17 +38,21 @@ module goldenrod_cfr
   // RESETS
   logic rst_mod;
   logic rst_frm;
+  logic gate_rst_mod;
+  logic gate_rst_frm;
 
   cfr_reset_tree u_reset_mod (
     .clk        (clk_mod),
     .rst_port_n (rst_mod_n),
-    .rst        (rst_mod)
+    .rst        (rst_mod),
+    .gate_rst   (gate_rst_mod)
   );
 
   cfr_reset_tree u_reset_frm (
     .clk        (clk_frm),
     .rst_port_n (rst_frm_n),
-    .rst        (rst_frm)
+    .rst        (rst_frm),
+    .gate_rst   (gate_rst_frm)
   );
 
   // FRAMER INGRESS
@@ -131,6 +135,7 @@ module goldenrod_cfr
   cfr_frame_store u_frame_store (
     .frm_clk        (clk_frm),
     .frm_rst        (rst_frm),
+    .frm_gate_rst   (gate_rst_frm),
     .write_valid    (label_valid),
     .write_data     (label_data),
     .write_slot     (label_slot),
@@ -140,6 +145,7 @@ module goldenrod_cfr
     .mod_reset_seen (mod_reset_seen),
     .mod_clk        (clk_mod),
     .mod_rst        (rst_mod),
+    .mod_gate_rst   (gate_rst_mod),
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_labels    (head_labels),
@@ -177,6 +183,7 @@ module goldenrod_cfr
   cfr_cfg_apply u_cfg_apply (
     .clk                  (clk_mod),
     .rst                  (rst_mod),
+    .gate_rst             (gate_rst_mod),
     .scan_en              (scan_en),
     .packet_request       (packet_request),
     .packet_fence         (packet_fence),
@@ -262,6 +269,7 @@ module goldenrod_cfr
   cfr_symbol_source u_symbol_source (
     .clk             (clk_mod),
     .rst             (rst_mod),
+    .gate_rst        (gate_rst_mod),
     .scan_en         (scan_en),
     .strobe_trunk    (strobe_trunk),
     .head_valid      (head_valid),
@@ -297,6 +305,7 @@ module goldenrod_cfr
   cfr_block_timer u_block_timer (
     .clk         (clk_mod),
     .rst         (rst_mod),
+    .gate_rst    (gate_rst_mod),
     .scan_en     (scan_en),
     .sym_valid   (sym_valid),
     .sym_fill    (sym_fill),
@@ -307,6 +316,7 @@ module goldenrod_cfr
   cfr_mapper u_mapper (
     .clk            (clk_mod),
     .rst            (rst_mod),
+    .gate_rst       (gate_rst_mod),
     .scan_en        (scan_en),
     .sym_valid      (sym_valid),
     .sym_fill       (sym_fill),
@@ -351,6 +361,7 @@ module goldenrod_cfr
   cfr_context u_context (
     .clk                (clk_mod),
     .rst                (rst_mod),
+    .gate_rst           (gate_rst_mod),
     .scan_en            (scan_en),
     .map_valid          (map_valid),
     .map_fill           (map_fill),
@@ -398,6 +409,7 @@ module goldenrod_cfr
   ) u_trial (
     .clk              (clk_mod),
     .rst              (rst_mod),
+    .gate_rst         (gate_rst_mod),
     .scan_en          (scan_en),
     .tap_load_valid   (tap_load_valid),
     .tap_load_bank    (tap_load_bank),
@@ -430,6 +442,7 @@ module goldenrod_cfr
   cfr_clip u_clip (
     .clk               (clk_mod),
     .rst               (rst_mod),
+    .gate_rst          (gate_rst_mod),
     .scan_en           (scan_en),
     .tap_load_valid    (tap_load_valid),
     .tap_load_bank     (tap_load_bank),
@@ -470,6 +483,7 @@ module goldenrod_cfr
   cfr_matched u_matched (
     .clk              (clk_mod),
     .rst              (rst_mod),
+    .gate_rst         (gate_rst_mod),
     .scan_en          (scan_en),
     .tap_load_valid   (tap_load_valid),
     .tap_load_bank    (tap_load_bank),
@@ -493,6 +507,7 @@ module goldenrod_cfr
   cfr_correct u_correct (
     .clk              (clk_mod),
     .rst              (rst_mod),
+    .gate_rst         (gate_rst_mod),
     .scan_en          (scan_en),
     .proj_valid       (proj_valid),
     .proj_i           (proj_i),
@@ -516,6 +531,7 @@ module goldenrod_cfr
   ) u_final (
     .clk              (clk_mod),
     .rst              (rst_mod),
+    .gate_rst         (gate_rst_mod),
     .scan_en          (scan_en),
     .tap_load_valid   (tap_load_valid),
     .tap_load_bank    (tap_load_bank),
@@ -548,6 +564,7 @@ module goldenrod_cfr
   cfr_centroid u_centroid (
     .clk               (clk_mod),
     .rst               (rst_mod),
+    .gate_rst          (gate_rst_mod),
     .scan_en           (scan_en),
     .pe_valid          (pe_valid),
     .pe_i              (pe_i),
@@ -568,6 +585,7 @@ module goldenrod_cfr
   cfr_fold u_fold (
     .clk               (clk_mod),
     .rst               (rst_mod),
+    .gate_rst          (gate_rst_mod),
     .scan_en           (scan_en),
     .adapt_en          (adapt_en),
     .fold_start        (fold_start),

@@ -53,6 +53,7 @@ module fold_start_miter
   cfr_centroid original (
     .clk               (clk),
     .rst               (rst),
+    .gate_rst          (rst),
     .scan_en           (1'b0),
     .pe_valid          (pe_valid),
     .pe_i              (pe_i),
@@ -73,6 +74,7 @@ module fold_start_miter
   cfr_centroid_mutant mutant (
     .clk               (clk),
     .rst               (rst),
+    .gate_rst          (rst),
     .scan_en           (1'b0),
     .pe_valid          (pe_valid),
     .pe_i              (pe_i),
