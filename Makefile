@@ -51,11 +51,23 @@ ORFS_SETTINGS = \
   ASAP7_USE_VT="$(VT)" \
   DONT_USE_CELLS="$(TECH_DONT_USE_CELLS)" \
   LAYER_PARASITICS_FILE=$(TECH_DIR)/rc.tcl \
-  HOLD_SLACK_MARGIN=$(HOLD_MARGIN)
+  HOLD_SLACK_MARGIN=$(HOLD_REPAIR)
+
+# REPAIR TARGETS
+# Each stage repairs to its margin of the ladder plus a guard, since legalisation, the tree and
+# routing move the worst slack after repair. Run 06b, repaired to the margins themselves, ended
+# 3.0, 14.9 and 24.6 ps short of the setup margins and 0.3 ps short of the hold margin.
+SETUP_GUARD = 10
+HOLD_GUARD = 5
+plus = $(shell echo $$(( $(1) + $(2) )))
+PLACE_REPAIR = $(call plus,$(PLACE_SETUP_MARGIN),$(SETUP_GUARD))
+CTS_REPAIR = $(call plus,$(CTS_SETUP_MARGIN),$(SETUP_GUARD))
+ROUTE_REPAIR = $(call plus,$(ROUTE_SETUP_MARGIN),$(SETUP_GUARD))
+HOLD_REPAIR = $(call plus,$(HOLD_MARGIN),$(HOLD_GUARD))
 
 ORFS = $(MAKE) -j1 --no-print-directory MAKEOVERRIDES= -C $(FLOW_HOME) $(ORFS_SETTINGS)
 
-PLACE_ORFS = $(ORFS) SETUP_SLACK_MARGIN=$(PLACE_SETUP_MARGIN) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
+PLACE_ORFS = $(ORFS) SETUP_SLACK_MARGIN=$(PLACE_REPAIR)
 
 # STAGE KEYS
 # A key holds the hash of its stage's files and settings, chained to the key before it, and is
@@ -76,13 +88,13 @@ $(KEY_DIR)/synth.key: FORCE
 	$(call write_key,$(SYNTH_FILES),$(ORFS_SETTINGS))
 
 $(KEY_DIR)/floorplan.key: $(KEY_DIR)/synth.key FORCE
-	$(call write_key,$(FLOORPLAN_FILES),$(PLACE_SETUP_MARGIN))
+	$(call write_key,$(FLOORPLAN_FILES),$(PLACE_REPAIR))
 
 $(KEY_DIR)/global_place.key: $(KEY_DIR)/floorplan.key FORCE
 	$(call write_key,$(GLOBAL_PLACE_FILES),)
 
 $(KEY_DIR)/place.key: $(KEY_DIR)/global_place.key FORCE
-	$(call write_key,$(PLACE_FILES),$(PLACE_SETUP_MARGIN))
+	$(call write_key,$(PLACE_FILES),$(PLACE_REPAIR))
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
@@ -135,10 +147,10 @@ CTS_SETTINGS = \
   CTS_CLUSTER_SIZE=20 \
   CTS_CLUSTER_DIAMETER=30 \
   PROJECT_SDC=$(abspath $(SDC))
-CTS_ORFS = $(ORFS) SETUP_SLACK_MARGIN=$(CTS_SETUP_MARGIN) $(CTS_SETTINGS)
+CTS_ORFS = $(ORFS) SETUP_SLACK_MARGIN=$(CTS_REPAIR) $(CTS_SETTINGS)
 
 $(KEY_DIR)/cts.key: $(KEY_DIR)/place.key FORCE
-	$(call write_key,$(CTS_FILES),$(CTS_SETUP_MARGIN) $(CTS_SETTINGS))
+	$(call write_key,$(CTS_FILES),$(CTS_REPAIR) $(CTS_SETTINGS))
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -150,10 +162,10 @@ $(RESULTS)/4_cts.odb: $(KEY_DIR)/cts.key | $(RESULTS)/3_place.odb
 # the worst paths; detailed routing is worth starting only with no overflow.
 GRT_FILES = flow/grt_report.tcl
 ROUTE_SETTINGS = POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_report.tcl
-ROUTE_ORFS = $(ORFS) SETUP_SLACK_MARGIN=$(ROUTE_SETUP_MARGIN) $(ROUTE_SETTINGS)
+ROUTE_ORFS = $(ORFS) SETUP_SLACK_MARGIN=$(ROUTE_REPAIR) $(ROUTE_SETTINGS)
 
 $(KEY_DIR)/grt.key: $(KEY_DIR)/cts.key FORCE
-	$(call write_key,$(GRT_FILES),$(ROUTE_SETUP_MARGIN) $(ROUTE_SETTINGS))
+	$(call write_key,$(GRT_FILES),$(ROUTE_REPAIR) $(ROUTE_SETTINGS))
 
 grt: $(RESULTS)/5_1_grt.odb
 
@@ -162,7 +174,7 @@ $(RESULTS)/5_1_grt.odb: $(KEY_DIR)/grt.key | $(RESULTS)/4_cts.odb
 
 # DETAILED ROUTE, FILL, FINAL VIEWS AND GDS
 $(KEY_DIR)/route.key: $(KEY_DIR)/grt.key FORCE
-	$(call write_key,/dev/null,$(ROUTE_SETUP_MARGIN))
+	$(call write_key,/dev/null,$(ROUTE_REPAIR))
 
 route: $(RESULTS)/5_route.odb
 
@@ -173,7 +185,7 @@ $(RESULTS)/5_route.odb: $(KEY_DIR)/route.key | $(RESULTS)/5_1_grt.odb
 # Timing misses left after detailed routing are mended by Vt swaps on the routed database, against
 # extracted parasitics. The ECO reads the router's 5_3_fillcell.odb and its result replaces
 # 5_route.odb, which the final stage reads.
-ECO_SETTINGS = PROJECT_SDC=$(abspath $(SDC)) ECO_SETUP_TARGET=$(ROUTE_SETUP_MARGIN)
+ECO_SETTINGS = PROJECT_SDC=$(abspath $(SDC)) ECO_SETUP_TARGET=$(ROUTE_REPAIR)
 
 ECO_FILES = flow/eco.tcl flow/eco_apply.tcl
 

@@ -44,6 +44,10 @@ export MACRO_ROWS_HALO_X = 1.4
 # PLACEMENT
 # The pipeline stages added after freeze fill the frozen core to about 58% once placed.
 export PLACE_DENSITY ?= 0.62
+# Repair aims 15% under the kit's slew limit and 10% under its capacitance limits. Repaired to the
+# limits themselves, one routed net of 58 loads read 326 ps against 320 ps (run 06b).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
