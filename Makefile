@@ -267,7 +267,7 @@ slvt-share:
 
 # Global-route estimate against extraction on the 500 worst setup paths, and the per-layer fit
 # of the set-up's R and C to the extraction (written to rc_fit.txt, not applied).
-RC_SETTINGS = GRT_ODB=$(RESULTS)/5_1_grt.odb FINAL_ODB=$(RESULTS)/6_final.odb \
+RC_SETTINGS = GRT_ODB=$(RESULTS)/5_1_grt.odb FINAL_ODB=$(RESULTS)/6_final.odb RC_SWAPS=$(RESULTS)/5_4_eco_swaps.txt \
   FINAL_SPEF=$(RESULTS)/6_final.spef RC_LAYERS=$(TECH_DIR)/rc.tcl RC_WORK=$(BUILD_DIR)/rc_correlation
 
 rc-correlation:
@@ -302,6 +302,7 @@ own-checks-fail: own-checks-fail-cases
 	$(call expect_fail,$(call own_check,clock_report,cts,func) CHECK_SDC=$(CURDIR)/tests/cases/own_checks/func_clock_slew_20ps.sdc PENDING_FILE=/dev/null RUN_LOG_NAME_STEM=bad_clock_slew_20ps,clock_slew_20ps,^FAIL  func clk_mod slow clock slew)
 	$(call expect_fail,$(call own_check,clock_report,cts,func) CHECK_DATABASE=$(OWN_DB_place) PENDING_FILE=/dev/null RUN_LOG_NAME_STEM=bad_clock_no_tree,clock_no_tree,^FAIL  func clk_mod: no buffer)
 	! python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(OWN_FAIL_DIR)/scan_shift --break swap
+	$(call expect_fail,$(RC_SETTINGS) python3 scripts/rc_correlation.py --threads $(NUM_CORES) --pending /dev/null --out $(OWN_FAIL_DIR)/rc_swaps --swaps $(RC_CASES)/swaps_unknown_cell.txt,rc_swaps,which the global-route database does not hold)
 
 # FEED POINTS
 # Prints the [power.sources] table of the sign-off configuration from the floorplan's grid.

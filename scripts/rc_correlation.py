@@ -196,6 +196,8 @@ def main():
     parser.add_argument("--spef", default=os.environ.get("FINAL_SPEF", f"{RESULTS}/6_final.spef"),
                         help="extracted parasitics of the final database; 'extract' runs OpenRCX instead")
     parser.add_argument("--spef-scale", type=float, help="scale every R and C of the SPEF first (seen-to-fail run)")
+    parser.add_argument("--swaps", default=os.environ.get("RC_SWAPS", f"{RESULTS}/5_4_eco_swaps.txt"),
+                        help="the ECO's cell swaps, made on the global-route side too")
     parser.add_argument("--setup", default=os.environ.get("RC_LAYERS", str(REPO / "build/tech/rc.tcl")))
     parser.add_argument("--out", default=os.environ.get("RC_WORK", str(REPO / "build/rc_correlation")))
     parser.add_argument("--paths", type=int, default=500)
@@ -213,14 +215,14 @@ def main():
         else:
             out = Path(args.out)
             out.mkdir(parents=True, exist_ok=True)
-            needed = [args.grt_odb, args.final_odb, args.setup] + ([] if args.spef == "extract" else [args.spef])
+            needed = [args.grt_odb, args.final_odb, args.setup, args.swaps] + ([] if args.spef == "extract" else [args.spef])
             for path in needed:
                 if not os.path.exists(path):
                     raise Unusable(f"cannot read {path}")
             grt_table, rcx_table = out / "grt_paths.tsv", out / "rcx_paths.tsv"
             for table in (grt_table, rcx_table):
                 table.unlink(missing_ok=True)
-            run_side("grt", args.grt_odb, grt_table, args, {"RC_PATHS": str(args.paths)})
+            run_side("grt", args.grt_odb, grt_table, args, {"RC_PATHS": str(args.paths), "RC_SWAPS": args.swaps})
             extra = {"RC_ENDPOINTS": str(grt_table)}
             if args.spef != "extract":
                 spef = args.spef

@@ -79,11 +79,51 @@ if {$side eq "load"} {
   return
 }
 
+# SAME CELLS ON BOTH SIDES
+# The ECO swaps Vt twins on the routed database, after global route. The global-route side makes
+# the same swaps, so that the two sides differ in their parasitics alone.
+set swap_note ""
+if {$side eq "grt"} {
+  set swap_file [setting RC_SWAPS]
+  if {![file readable $swap_file]} {
+    error "rc_correlation: cannot read the ECO swap list $swap_file"
+  }
+  set stream [open $swap_file]
+  set swap_lines [split [read $stream] \n]
+  close $stream
+  set swapped 0
+  foreach line $swap_lines {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    # Words, not a Tcl list: the names keep the database's escaped brackets.
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 3} {
+      error "rc_correlation: unreadable swap line in $swap_file: $line"
+    }
+    lassign $fields name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "rc_correlation: swap of $name, which the global-route database does not hold"
+    }
+    if {[[$inst getMaster] getName] ne $from} {
+      error "rc_correlation: $name is [[$inst getMaster] getName] in the global-route database, the swap list says $from"
+    }
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL"} {
+      error "rc_correlation: no master $to for $name"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  set swap_note ", with the $swapped cell swaps of the ECO"
+}
+
 # PARASITICS
 # They are in place before the SDC, since the port budgets take the register clock arrival at read time.
 if {$side eq "grt"} {
   estimate_parasitics -global_routing
-  set parasitics "global-route estimate with $layers_file"
+  set parasitics "global-route estimate with $layers_file$swap_note"
 } elseif {[info exists ::env(RC_SPEF)] && $::env(RC_SPEF) ne ""} {
   if {![file readable $::env(RC_SPEF)]} {
     error "rc_correlation: cannot read $::env(RC_SPEF)"
