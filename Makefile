@@ -67,7 +67,7 @@ HOLD_REPAIR = $(call plus,$(HOLD_MARGIN),$(HOLD_GUARD))
 
 ORFS = $(MAKE) -j1 --no-print-directory MAKEOVERRIDES= -C $(FLOW_HOME) $(ORFS_SETTINGS)
 
-PLACE_ORFS = $(ORFS) SETUP_SLACK_MARGIN=$(PLACE_REPAIR)
+PLACE_ORFS = $(ORFS) SETUP_SLACK_MARGIN=$(PLACE_REPAIR) PLACE_REPAIR_MARGIN=$(PLACE_REPAIR)
 
 # STAGE KEYS
 # A key holds the hash of its stage's files and settings, chained to the key before it, and is

@@ -8,4 +8,4 @@ repair_design
 
 # SETUP REPAIR
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(PLACE_REPAIR_MARGIN) -repair_tns 100 -verbose
