@@ -282,7 +282,13 @@ Clock gates are ``cfr_clock_gate`` wrappers over ICGx1 with the test enable on
 ``scan_en``. There is one for each symbol-stage group, the tap registers, the
 packet buffer, the fold unit and the centroid pipeline. The domain's reset is
 ORed into every gate's enable but the packet buffer's, so reset reaches the
-flops behind a closed gate.
+flops behind a closed gate. The enables take their own copy of the last reset
+stage (``gate_rst``), a second register beside ``rst`` that drives only the
+gates. ``rst`` reaches about 10,000 loads through six buffer levels, and on that
+tree the centroid gate's enable missed the routing margin by 24.6 ps (run 06b),
+since a gate is clocked near the root, some 220 ps before the registers that
+launch its enable. A kit buffer on the copy's input keeps synthesis from merging
+the two equal registers.
 
 Scan is added after synthesis: every flop becomes SDFH, and chains are stitched
 by location, eight in clk_mod and two in clk_frm, about equal in length and
@@ -318,18 +324,39 @@ step, with these settings and targets:
    * - clock wires
      - M4 and above, estimated as M5 before routing
    * - SRAM clock pins
-     - on the nearest register leaf net
+     - each through a BUFx12 of its own, fed from the nearest net one level
+       above the register leaves
    * - clock gates
      - each ICGx1 is placed with its enable logic and heads a sub-tree of its
-       own flops
+       own flops, delayed by a buffer chain on its clock pin until the mean
+       arrival of its flops is within 10 ps of the clock's own tree
+   * - moved port registers
+     - on a leaf within 30 um, through a BUFx4 of their own beyond 12 um
 
 The leaf size is set by slew. In run 05 the tree builder chose leaves of up to
 30 sinks over 50 um, and one of them gave 76.7 ps at three clock pins at TT.
 The figures that each run reached are in its record in ``runs/``.
 The SRAM clock pins are taken off the clock nets before the tree is built and
-join the nearest register leaf after it. Left to the tree builder, the macros
-got a tree of their own, clocked apart from the flops beside their pins, and
-every macro input needed hold buffers.
+join the register tree after it. Left to the tree builder, the macros got a
+tree of their own, clocked apart from the flops beside their pins, and every
+macro input needed hold buffers. An SRAM clock pin loads 25 fF, as much as a
+whole leaf of 20 flops, so a pin hung on a leaf net slowed the edge at that
+leaf's flops past the slew limit (run 06a, 72.3 ps at TT). Each pin therefore
+has a BUFx12 beside it, fed from the nearest net one level above the leaves,
+which clocks it about as late as the flops around it.
+
+The tree builder balances a gated sub-tree against the free tree only coarsely.
+In run 06b the flops behind 42 of the 46 clk_mod gates were clocked 10 to 57 ps
+before the 1,520 flops on the clock's own tree (mean 339 ps at SS after the tree), which
+cost every path into a gated group that much setup and put hold buffers on every
+path out of one. After the tree, each gate whose flops arrive more than 10 ps
+early gets BUFx4 cells in series on its clock pin, one for about 20 ps, and the
+chain is measured and lengthened in up to three rounds.
+
+Port registers are then balanced. A port register more than 20 ps from the mean
+moves to a leaf behind the same gate whose arrival is nearer the mean. Beyond
+12 um from the leaf's driver it gets a BUFx4 of its own beside it, because the
+long branch alone gave 70.3 ps of slew at TT in run 06b.
 
 Unit interfaces
 ---------------

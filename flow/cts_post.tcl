@@ -46,29 +46,67 @@ proc net_driver {net} {
   return ""
 }
 
+# OWN CLOCK BUFFERS
+# A moved port register more than 12 um from its leaf driver gets a BUFx4 of its own beside it,
+# since the long branch alone broke the 60 ps clock slew limit at TT (run 06b, 70.3 ps at 30 um).
+set ::gate_buffer BUFx4_ASAP7_75t_L
+set direct_reach 12.0
+
+# A clock buffer placed at (x, y) between a load pin and the net that drove it.
+proc clock_buffer {name load x y {master_name ""}} {
+  if {$master_name eq ""} { set master_name $::gate_buffer }
+  set block [ord::get_db_block]
+  set driven [$load getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $load disconnect
+  [$buffer findITerm A] connect $driven
+  [$buffer findITerm Y] connect $net
+  $load connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# SRAM CLOCK PINS
+# An SRAM clock pin loads 25 fF, as much as a whole leaf of 20 flops. On a leaf net it slowed the
+# edge at that leaf's flops past the slew limit (run 06a, 72.3 ps at TT). Each pin gets a BUFx12 of
+# its own beside it, fed from the nearest net one level above the leaves, so that the pin is
+# clocked about as late as the flops around it.
 set block [ord::get_db_block]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name mterm_name root_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $mterm_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e30
-  if {![info exists leaves($root_name)]} { set leaves($root_name) [leaf_nets [tree_nets $root_name]] }
-  foreach net $leaves($root_name) {
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  if {![info exists sram_parents($root_name)]} {
+    set sram_parents($root_name) {}
+    foreach net [leaf_nets [tree_nets $root_name]] {
+      set driver [net_driver $net]
+      if {$driver eq ""} continue
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+      if {[$input getNet] ni $sram_parents($root_name)} { lappend sram_parents($root_name) [$input getNet] }
     }
   }
-  if {$best eq ""} { error "cts_post: no leaf net of $root_name for $inst_name/$mterm_name" }
+  set best ""
+  set best_distance 1e30
+  foreach net $sram_parents($root_name) {
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { error "cts_post: no net above the leaves of $root_name for $inst_name/$mterm_name" }
   $iterm connect $best
-  puts [format "cts_post: %s/%s on %s, driver %.1f um away" $inst_name $mterm_name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  clock_buffer sram_clock_[incr ::sram_clock_count] $iterm $pin_x $pin_y BUFx12_ASAP7_75t_L
+  puts [format "cts_post: %s/%s through its own buffer on %s, %.1f um from its nearest pin" $inst_name $mterm_name \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # SCAN ORDER BY LEAF
@@ -90,6 +128,7 @@ estimate_parasitics -placement
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set balance_limit 20.0
 set balance_reach 30.0
+set port_buffer_delay 25.0
 
 # Late rising arrival of a clock at a pin, slow corner, in ps.
 proc late_arrival {pin clock_name} {
@@ -127,6 +166,76 @@ proc clock_head {net} {
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# CLOCK GATES BALANCED TO THE FREE TREE
+# The tree builder clocks the registers behind a gate up to 57 ps before those on the clock's own
+# tree (run 06b), which costs setup on every path into a gated group and hold buffers on every
+# path out of one. Each gate whose registers arrive more than 10 ps early, on average, gets a
+# chain of buffers on its clock pin. The chain grows in up to three rounds, each measured again.
+set gate_tolerance 10.0
+set gate_chains [dict create]
+
+proc group_arrivals {clock_name} {
+  # The path iterator reads arrivals only after a search.
+  sta::worst_slack_cmd max
+  set groups [dict create]
+  set heads [dict create]
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set arrival [late_arrival $pin $clock_name]
+    if {$arrival eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set net_name [$net getName]
+    if {![dict exists $heads $net_name]} { dict set heads $net_name [clock_head $net] }
+    dict lappend groups [dict get $heads $net_name] $arrival
+  }
+  set means [dict create]
+  dict for {head arrivals} $groups {
+    dict set means $head [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+  }
+  return $means
+}
+
+foreach clock_name {clk_mod clk_frm} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set means [group_arrivals $clock_name]
+    if {![dict exists $means $clock_name]} {
+      error "gate_balance: no register on the own tree of $clock_name"
+    }
+    set target [lindex [dict get $means $clock_name] 0]
+    set added 0
+    dict for {head entry} $means {
+      lassign $entry mean count
+      if {$head eq $clock_name || $mean >= $target - $gate_tolerance} continue
+      set gate [$block findInst $head]
+      if {$gate eq "NULL"} { error "gate_balance: no clock gate $head" }
+      set step [expr {[dict exists $gate_chains $head] ? [lindex [dict get $gate_chains $head] 1] : 25.0}]
+      set buffers [expr {max(1, int(round(($target - $mean) / $step)))}]
+      lassign [inst_center $gate] x y
+      for {set index 0} {$index < $buffers} {incr index} {
+        clock_buffer gate_delay_[incr ::gate_delay_count] [$gate findITerm CLK] $x $y
+      }
+      set total [expr {([dict exists $gate_chains $head] ? [lindex [dict get $gate_chains $head] 0] : 0) + $buffers}]
+      dict set gate_chains $head [list $total $step $mean]
+      incr added $buffers
+      puts [format "gate_balance: %s round %d, %s %d registers at %+.1f ps from the free tree (%.1f ps), %d buffers added" \
+        $clock_name $round $head $count [expr {$mean - $target}] $target $buffers]
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+    # The delay of one buffer is measured from the first round, gate by gate.
+    set after [group_arrivals $clock_name]
+    dict for {head chain} $gate_chains {
+      lassign $chain total step before
+      if {![dict exists $after $head] || [lindex $chain 0] == 0} continue
+      set gained [expr {[lindex [dict get $after $head] 0] - $before}]
+      if {$gained > 1.0} { dict set gate_chains $head [list $total [expr {$gained / $total}] $before] }
+    }
+  }
+  dict for {head entry} [group_arrivals $clock_name] {
+    lassign $entry mean count
+    puts [format "gate_balance: %s %s %d registers, mean %.1f ps" $clock_name $head $count $mean]
+  }
 }
 
 # PORT REGISTERS
@@ -167,6 +276,27 @@ foreach clock_name {clk_mod clk_frm} {
   }
   set mean [expr {$total / $count}]
 
+  # Leaf nets at their registers' arrival, and the nets one level above them at the leaf buffers'
+  # inputs, which only a register with its own buffer may join.
+  set candidates {}
+  set parents [dict create]
+  dict for {leaf time} $leaf_arrival {
+    set net [$block findNet $leaf]
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    lappend candidates [list $net $time leaf]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set parent [$input getNet]
+    if {[dict exists $parents [$parent getName]]} continue
+    set pin [sta::find_pin [[$driver getInst] getName]/A]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set time [get_property $pin arrival_max_rise]
+    if {$time eq "" || ![string is double $time]} continue
+    dict set parents [$parent getName] 1
+    lappend candidates [list $parent $time parent]
+  }
+
   foreach name $port_instances {
     if {![dict exists $register_arrival $name]} continue
     set arrival [dict get $register_arrival $name]
@@ -182,32 +312,42 @@ foreach clock_name {clk_mod clk_frm} {
     set here [inst_center $inst]
     set best ""
     set best_error [expr {abs($arrival - $mean)}]
-    dict for {leaf leaf_time} $leaf_arrival {
-      if {abs($leaf_time - $mean) >= $best_error - 5.0} continue
-      set net [$block findNet $leaf]
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    foreach candidate $candidates {
+      lassign $candidate net time kind
+      if {[clock_head $net] ne $head} continue
+      set distance 1e30
+      foreach iterm [expr {$kind eq "leaf" ? [list [net_driver $net]] : [$net getITerms]}] {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {min($distance, (abs([lindex $here 0] - $x) + abs([lindex $here 1] - $y)) / $dbu)}]
       }
-      if {$driver eq ""} continue
-      set there [inst_center $driver]
-      set distance [expr {(abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])) / $dbu}]
-      if {$distance > $balance_reach || [clock_head $net] ne $head} continue
-      set best $net
-      set best_error [expr {abs($leaf_time - $mean)}]
+      if {$distance > $balance_reach} continue
+      # Own buffer: always from a parent net, beyond direct reach of a leaf, or to delay an early register.
+      set options [expr {$kind eq "leaf" && $distance <= $direct_reach ? {0 1} : {1}}]
+      foreach buffered $options {
+        set expected [expr {$time + ($buffered ? $port_buffer_delay : 0.0)}]
+        if {abs($expected - $mean) >= $best_error - 5.0} continue
+        set best $net
+        set best_buffered $buffered
+        set best_expected $expected
+        set best_error [expr {abs($expected - $mean)}]
+      }
     }
     if {$best eq ""} {
-      puts [format "port_balance: %s at %+.1f ps from the %s mean, no leaf within %.0f um is nearer" $name [expr {$arrival - $mean}] $clock_name $balance_reach]
+      puts [format "port_balance: %s at %+.1f ps from the %s mean, no clock net within %.0f um is nearer" $name [expr {$arrival - $mean}] $clock_name $balance_reach]
       continue
     }
     $clock_pin disconnect
     $clock_pin connect $best
+    if {$best_buffered} {
+      clock_buffer port_clock_[incr ::port_clock_count] $clock_pin {*}$here
+    }
     incr moved
-    puts [format "port_balance: %s from %+.1f ps to about %+.1f ps of the %s mean, on %s" $name [expr {$arrival - $mean}] \
-      [expr {[dict get $leaf_arrival [$best getName]] - $mean}] $clock_name [$best getName]]
+    puts [format "port_balance: %s from %+.1f ps to about %+.1f ps of the %s mean, on %s%s" $name [expr {$arrival - $mean}] \
+      [expr {$best_expected - $mean}] $clock_name [$best getName] [expr {$best_buffered ? " through its own buffer" : ""}]]
   }
 }
 puts "port_balance: [llength $port_instances] port registers, $moved moved"
+global_connect
 
 estimate_parasitics -placement
 repair_clock_nets
