@@ -49,6 +49,14 @@ RELOADED_RATIOS = [1.0, 2.64, 4.64]
 ROLLOFFS = {0: 0.35, 1: 0.25, 2: 0.20, 3: 0.15, 4: 0.10, 5: 0.05, 6: 0.30}
 CLIP_PERCENTILE = 96.0
 
+# Set 7 is set 0 with taps 4 and 5 in the lowest eighth of the tap range. Their multiplier bits
+# 13:11 are then 100, so the top Booth digit of filter lane 2 is -2, which no roll-off set reaches.
+EDGE_SET = 7
+EDGE_TAPS = {4: -7000, 5: -6500}
+
+# Corrections of word 0 (contexts 0 to 3) that take each lane past one end of the range in i and q.
+SATURATING = [(32000, -32000), (-32000, 32000), (32000, 32000), (-32000, -32000)]
+
 
 class CaseError(Exception):
     pass
@@ -130,6 +138,7 @@ class SignalSet:
         sizes, _ = CONSTELLATIONS[RELOADED_SLOT]
         self.reloaded = apsk(sizes, RELOADED_RATIOS)
         self.taps = {index: rrc_taps(rolloff, span) for index, rolloff in ROLLOFFS.items()}
+        self.taps[EDGE_SET] = [EDGE_TAPS.get(tap, value) for tap, value in enumerate(self.taps[0])]
         self.thresholds = {index: self.calibrate(taps) for index, taps in self.taps.items()}
 
     def point(self, slot, label, reloaded=False):
@@ -1103,6 +1112,13 @@ def run_rolloff(signals, span):
         case.play(32, spacing)
         case.barrier(feed=False)
         case.play(8 * (12 + between), spacing)
+
+    # TOP BOOTH DIGIT
+    case.enqueue_packet("taps", config_beats(taps_packet(8 * EDGE_SET, tap_store_words(signals.taps[EDGE_SET]))))
+    case.enqueue_words(traffic.words(4))
+    case.enqueue_packet("control", control(setup, 0, EDGE_SET))
+    case.enqueue_words(traffic.words(30))
+    case.play(34 * 8)
     case.finish()
     return case
 
@@ -1119,6 +1135,18 @@ def run_slot_reload(signals, span):
         case.enqueue_packet("fence", config_beats(points_packet(first, reloaded[first:min(first + 3, labels)])))
     case.enqueue_words(traffic.words(45))
     case.play(85 * 8)
+
+    # SATURATED CORRECTIONS
+    # Rings 0, 0, k repeated put every third symbol of slot 2 in context k, a ring-0 symbol
+    # between a ring-0 and a ring-k neighbour.
+    word = corrections_words(SATURATING + setup.corrections[4:])[0]
+    case.enqueue_packet("fence", config_beats(corrections_packet(0, [word])))
+    ringed = Traffic(signals, case.random, slots=(2,))
+    words = ringed.words(30)
+    for index in range(30 * 8):
+        ringed.set_ring(words, index, 0 if index % 3 < 2 else index // 3 % 4)
+    case.enqueue_words(words)
+    case.play(30 * 8)
     case.finish()
     return case
 
