@@ -651,9 +651,11 @@ the most it accepts, so new cases go into the existing runs.
    * - ``reset_both``
      - both resets, see below; random start (seed 5)
    * - ``rolloff``
-     - roll-off changes, two control packets back to back
+     - roll-off changes, two control packets back to back, then set 7
+       (below)
    * - ``slot_reload``
-     - points packets fenced between labels of one slot
+     - points packets fenced between labels of one slot, then saturating
+       corrections (below)
    * - ``fold_flag``
      - boundaries forced by ``frm_tuser[3]``, adaptation stopped and started,
        corrections packets dropped and applied
@@ -665,6 +667,17 @@ the most it accepts, so new cases go into the existing runs.
 
 A random start sets every flop and memory bit of the Verilator model from its
 seed (``+verilator+rand+reset+2``). The other runs start from zeros.
+
+Two runs end with a stretch added for arithmetic corners that no roll-off set
+or corrections table reaches. The earlier part of each run is unchanged.
+
+* ``rolloff`` loads tap set 7, which is set 0 with taps 4 and 5 set to -7,000
+  and -6,500, and plays 240 symbols on it. Their multiplier bits 13 to 11 are
+  100, so the top Booth digit of lane 2 is -2 in every filter that uses them.
+* ``slot_reload`` writes corrections word 0 (contexts 0 to 3) with +/-32,000
+  in each lane, signs chosen so that every lane saturates one way in ``i``
+  and in ``q``, and plays 240 symbols of slot 2 whose rings repeat 0, 0, k.
+  Every third symbol then falls in context k.
 
 Resets
 ~~~~~~
@@ -759,7 +772,7 @@ on it.
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check leaves two survivors. Each has a proof in
+Sign-off's mutant check leaves three survivors. Each has a proof in
 ``tests/formal/``, run by ``tests/formal/run.sh`` with SymbiYosys. A proof
 builds the mutant from the RTL as sign-off draws it, runs it beside the
 original unit on the same inputs, and has a bad variant that must fail. The
@@ -805,3 +818,23 @@ during its handshake follows from *Requests on one resource* in
        that the fold ends. The fold's length is left open here (about 1,300
        cycles), so the model cannot place such a boundary and no case can
        catch the mutant.
+   * - ``cfr_matched``: bit 2 of the reset value of ``error_i[7]`` inverted
+     - Proved to change no output with ``scan_en`` low. The stale value
+       leaves the 12-entry error line after five shifts, while the first beat
+       after a reset needs three instants, each followed by its phase-1
+       error, so at least six shifts come first. The error line is read only
+       into the pre-add flops, which load only on a beat. The proof
+       ``reset_line`` runs both units from any state through a 16-cycle
+       reset, with a phase-1 error in the cycle after each phase-0 error
+       outside reset (the clip stage is a fixed pipeline behind the trial
+       filter's two beats) and every other input free. The pre-add flops
+       (``p_valid``, ``p_group``, ``p_sum_i``, ``p_sum_q``) are equal in
+       every cycle (ABC PDR, about 5 minutes). The rest of the unit is the
+       same logic in both copies behind those flops, and the tap banks,
+       which have no reset, are left out of the comparison because the error
+       line never reaches them. The bad variant marks three instants present
+       in reset and fails. Yosys leaves the read-mux leaves for the unused
+       addresses 12 to 15 of the line undriven and treats them as free
+       inputs, which no constant-index read selects. With ``scan_en`` high
+       every clock gate opens and the value can reach the pre-add flops, but
+       that is scan mode, where the netlist's scan flops take over.

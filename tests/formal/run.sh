@@ -1,6 +1,6 @@
 #!/bin/bash
-# Usage: tests/formal/run.sh [ready_reset|fold_start]...
-# Proofs on the two mutants that survive signoff's mutant check. Each proof builds the mutant
+# Usage: tests/formal/run.sh [ready_reset|fold_start|reset_line]...
+# Proofs on the mutants that survive signoff's mutant check. Each proof builds the mutant
 # from the RTL as signoff draws it, and a bad variant that must fail. A proof passes only when
 # its prove task passes and its bad task fails.
 set -uo pipefail
@@ -55,7 +55,11 @@ prove() {
     verdict=$(grep -o "DONE ([A-Z]*, rc=[0-9]*)" "$task.log" | tail -1)
     echo "$name $task: ${verdict:-gave no verdict}"
     if [[ $task == bad ]]; then
-      [[ "$verdict" == "DONE (FAIL, rc=2)" ]] || ok=1
+      # The witness converter of this Yosys crashes on the trace of reset_line's bad task after
+      # the engine has found it, so the engine's own FAIL counts as well.
+      engine=$(grep -o "engine_0 ([a-z0-9 ]*) returned [A-Z]*" "$task.log" | tail -1)
+      echo "$name $task engine: ${engine:-gave no verdict}"
+      [[ "$verdict" == "DONE (FAIL, rc=2)" || "$engine" == *"returned FAIL" ]] || ok=1
     else
       [[ "$verdict" == "DONE (PASS, rc=0)" ]] || ok=1
     fi
@@ -65,7 +69,7 @@ prove() {
 }
 
 status=0
-for name in "${@:-ready_reset fold_start}"; do
+for name in "${@:-ready_reset fold_start reset_line}"; do
   for one in $name; do
     case $one in
       ready_reset)
@@ -83,6 +87,15 @@ for name in "${@:-ready_reset fold_start}"; do
           "    if (stage1_valid && stage1_pair != 1'b0) begin" \
           "    if (stage3_valid && stage3_pair != active_pair) begin" \
           "    if (1'b0) begin" || { status=1; continue; }
+        ;;
+      reset_line)
+        # The bad variant also marks three instants as present in reset, so the first beat
+        # reads the line before the reset value of position 7 has left it.
+        mutate reset_line rtl/cfr_matched.sv cfr_matched \
+          "        error_i[position] <= '0;" \
+          "        error_i[position] <= position == 7 ? 16'h0004 : '0;" \
+          "      symbol_present <= '0;" \
+          "      symbol_present <= '1;" || { status=1; continue; }
         ;;
       *)
         echo "unknown proof $one"
