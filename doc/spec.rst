@@ -287,8 +287,8 @@ stage (``gate_rst``), a second register beside ``rst`` that drives only the
 gates. ``rst`` reaches about 10,000 loads through six buffer levels, and on that
 tree the centroid gate's enable missed the routing margin by 24.6 ps (run 06b),
 since a gate is clocked near the root, some 220 ps before the registers that
-launch its enable. A kit buffer on the copy's input keeps synthesis from merging
-the two equal registers.
+launch its enable. The copy's register holds the inverse of ``rst``, so that
+synthesis cannot merge the two.
 
 Scan is added after synthesis: every flop becomes SDFH, and chains are stitched
 by location, eight in clk_mod and two in clk_frm, about equal in length and

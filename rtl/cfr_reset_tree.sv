@@ -19,15 +19,12 @@ module cfr_reset_tree (
 
   // CLOCK-GATE COPY
   // rst reaches every reset register through a deep buffer tree, too slow for the enables of
-  // clock gates that sit near the clock root. gate_rst drives only those enables. The kit buffer
-  // on its input keeps synthesis from merging the two equal registers.
-  BUFx2_ASAP7_75t_R gate_split (
-    .A (stage_n),
-    .Y (gate_stage_n)
-  );
-
+  // clock gates that sit near the clock root. gate_rst drives only those enables. Its register
+  // holds the inverse of rst, so that synthesis cannot merge the two.
   always_ff @(posedge clk) begin
-    gate_rst <= ~gate_stage_n;
+    gate_stage_n <= stage_n;
   end
+
+  assign gate_rst = ~gate_stage_n;
 
 endmodule

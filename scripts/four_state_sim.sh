@@ -4,7 +4,6 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 WORK=${WORK:-$ROOT/build/four_state}
 CELL_LIB=${CELL_LIB:-/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
-BUFFER_LIB=${BUFFER_LIB:-/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v}
 SIM_TIMEOUT=${SIM_TIMEOUT:-300}
 
 usage() {
@@ -15,8 +14,8 @@ Four-state reset check of goldenrod_cfr in Icarus Verilog.
 
 CASE names a folder of tests/cases whose configuration prefix and label beats drive the
 run (default: reset_both and fold_flag). WORK (default build/four_state) takes the
-compiled model, logs and any broken RTL copy. CELL_LIB names the clock-gate model,
-BUFFER_LIB the buffer model of the reset trees and SIM_TIMEOUT the limit of each run in seconds (300). --break compiles a copy of rtl/ in
+compiled model, logs and any broken RTL copy. CELL_LIB names the clock-gate model and
+SIM_TIMEOUT the limit of each run in seconds (300). --break compiles a copy of rtl/ in
 WORK with one reset taken out, to show that the check fails:
   status  sts_underflow's port flop loses its reset (seen while rst_mod_n is held)
   ready   beat_valid of cfr_frm_ingress loses its reset (frm_tready, clk_frm)
@@ -40,7 +39,6 @@ for tool in iverilog vvp timeout; do
   command -v $tool >/dev/null || { echo "FOUR-STATE FAIL: $tool not found"; exit 1; }
 done
 [ -f "$CELL_LIB" ] || { echo "FOUR-STATE FAIL: no clock-gate model at $CELL_LIB"; exit 1; }
-[ -f "$BUFFER_LIB" ] || { echo "FOUR-STATE FAIL: no buffer model at $BUFFER_LIB"; exit 1; }
 mkdir -p "$WORK"
 WORK=$(cd "$WORK" && pwd)
 cd "$ROOT"
@@ -78,7 +76,7 @@ SOURCES=("$RTL_DIR/cfr_pkg.sv" tb/four_state_tb.sv)
 for file in "$RTL_DIR"/*.sv; do
   [ "$(basename "$file")" = cfr_pkg.sv ] || SOURCES+=("$file")
 done
-SOURCES+=(sim/*.sv "$CELL_LIB" "$BUFFER_LIB")
+SOURCES+=(sim/*.sv "$CELL_LIB")
 
 MODEL=$WORK/four_state${BREAK:+_$BREAK}.vvp
 COMPILE_LOG=$WORK/compile${BREAK:+_$BREAK}.log

@@ -21,9 +21,6 @@ module ICGx1_ASAP7_75t_R(output wire GCLK, input wire CLK, input wire ENA, input
   always_latch if (!CLK) enabled = ENA | SE;
   assign GCLK = CLK & enabled;
 endmodule
-module BUFx2_ASAP7_75t_R(output wire Y, input wire A);
-  assign Y = A;
-endmodule
 MODELS
 for model in "$work"/sim/*.sv; do
   echo "\`include \"$model\"" >> "$work/models.sv"

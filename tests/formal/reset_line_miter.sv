@@ -58,6 +58,7 @@ module reset_line_miter
   cfr_matched original (
     .clk              (clk),
     .rst              (rst),
+    .gate_rst         (rst),
     .scan_en          (1'b0),
     .tap_load_valid   (tap_load_valid),
     .tap_load_bank    (tap_load_bank),
@@ -81,6 +82,7 @@ module reset_line_miter
   cfr_matched_mutant mutant (
     .clk              (clk),
     .rst              (rst),
+    .gate_rst         (rst),
     .scan_en          (1'b0),
     .tap_load_valid   (tap_load_valid),
     .tap_load_bank    (tap_load_bank),
