@@ -184,6 +184,56 @@ set_max_transition 320 [current_design]
 set over [regexp -all -inline -line {^\S+\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $report]
 utl::info FLW 945 "eco: [llength $over] pins over $slew_target ps slew after the swaps: [lrange $over 0 19]"
 
+# CLOCK PIN SLEW
+# Sign-off holds every register clock pin to 60 ps at TT. The far pin of one leaf read 66.5 ps at
+# SS here and 61.0 ps at TT (run 07), the next pins under 59.5 ps at SS. The driver of every
+# register clock pin over 58 ps at SS goes to SLVT, which sharpens the edge by about 3 ps there
+# (66.5 to 63.8 ps on run 07); the rest of the far pin's slew is the leaf wire's. Faster
+# buffers further up moved nothing on run 07, so they are left alone.
+set clock_slew_target 58.0
+
+proc clock_pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+set hold_before [slack_ps min]
+set changed {}
+foreach pin [all_registers -clock_pins] {
+  set slew [clock_pin_slew $pin]
+  if {$slew <= $clock_slew_target} continue
+  set driver ""
+  foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set driver $candidate
+  }
+  if {$driver eq ""} continue
+  set sta_inst [$driver instance]
+  set master [get_property [get_property $sta_inst liberty_cell] name]
+  set new [twin $master SL]
+  if {![string match BUF* $master] || $new eq ""} {
+    utl::warn FLW 946 [format "eco: clock pin %s at %.1f ps, its driver %s has no faster twin" [get_full_name $pin] $slew $master]
+    continue
+  }
+  dict set changed [[sta::sta_to_db_inst $sta_inst] getName] [list $sta_inst $master $new]
+}
+if {[dict size $changed]} {
+  dict for {name entry} $changed {
+    replace_cell [lindex $entry 0] [lindex [get_lib_cells */[lindex $entry 2]] 0]
+  }
+  set hold_now [slack_ps min]
+  if {$hold_now < $hold_before && $hold_now < $::env(HOLD_SLACK_MARGIN)} {
+    take_back $changed
+    utl::info FLW 940 "eco: clock slew round took back [dict size $changed] swaps"
+  } else {
+    record_swaps $changed
+    utl::info FLW 947 [format "eco: clock slew round, %d leaf drivers to SLVT: %s" [dict size $changed] [dict keys $changed]]
+  }
+}
+set worst_clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set worst_clock_slew [expr {max($worst_clock_slew, [clock_pin_slew $pin])}]
+}
+utl::info FLW 948 [format "eco: worst register clock-pin slew %.1f ps after the swaps" $worst_clock_slew]
+
 set channel [open [file join $::env(RESULTS_DIR) 5_4_eco_swaps.txt] w]
 dict for {name entry} $swaps {
   if {[lindex $entry 1] ne [lindex $entry 2]} {
