@@ -84,7 +84,25 @@ after routing. Cells are standard-cell instances without fill.
      - 0 beyond stock classes
      - 81,685
      - die 199.0 x 159.3, utilization 57.3%
+   * - 07
+     - sign-off
+     - +40.4
+     - 0
+     - +11.2 at FF
+     - 0 (global route)
+     - 0 beyond stock classes
+     - 82,143
+     - die 199.0 x 159.3, utilization 57.3%
+   * - 08
+     - sign-off (PASS)
+     - +40.0
+     - 0
+     - +10.3 at FF
+     - 0 (global route)
+     - 0 beyond stock classes
+     - 82,076
+     - die 199.0 x 159.3, utilization 57.3%
 
 Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``,
 ``03_booth_and_channels.rst``, ``04_first_clock_tree.rst``,
-``05_first_full_pass.rst``, ``06_closure.rst``.
+``05_first_full_pass.rst``, ``06_closure.rst``, ``07_clock_tree.rst``.

@@ -11,90 +11,87 @@ taken through OpenROAD-flow-scripts.
 
 ![Routed layout](doc/images/goldenrod_cfr_routed.png)
 
-The picture is the routed design of run 06b, written by `make picture` from
+The picture is the routed design of run 08, written by `make picture` from
 `6_final.odb`: frame-store register files on the west edge, points and
 corrections stores on the north edge in the west half, the tap store north in
 the middle, and the four centroid macros on the south edge, flush east.
 
-**Status: not signed off.** Release 1.0 is run 06b, a clean checkout beside the
-project folder taken through `make signoff`. Its verdict is SIGNOFF OPEN: 27
-checks pass (slack, LVS, DRC, IR, routing, power, crossings, equivalence, the
-bench, coverage and mutants among them), and two stay open, clock-tree slew and
-port skew (`clocks`) and the slew on one net (`electrical`). The misses are
-listed below and in `signoff/pending`, each with its figure and cause.
+**Status: signed off.** Run 08, a clean checkout of 5d83776 beside the project
+folder taken through `make signoff`, reads SIGNOFF PASS: 29 checks pass and
+frozen, antenna, rebuilt, levels and record have nothing to judge. The first
+sign-off of that make failed only on the pending rows of `clocks` and
+`electrical`, which its layout had closed; the rows were dropped and `signoff
+run` was repeated on the same layout. The
+project's own checks pass but one, hold at placement with ideal clocks, which
+stays in `signoff/pending` with its figure. Release 1.0 (run 06b, SIGNOFF OPEN)
+is unchanged; its note is `doc/release_1.0.rst`, and `doc/integration.rst`
+still quotes its figures.
 
 ## Targets and results
 
-Figures are from run 06b (commit 9d41a6b, `runs/06_closure.rst`) unless the
-row names another run.
+Figures are from run 08 (commit 5d83776 with 6d10d6c taken before its ECO,
+`runs/07_clock_tree.rst`) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_mod setup, slow corner | 1.0 GHz, 30 ps uncertainty, 5% derates | +5.4 ps at SS in func (sign-off, extracted); shift +456 ps | 06b |
-| hold, every corner | 8 ps uncertainty | +9.7 ps at FF; 36 of 36 slack items pass | 06b |
-| clk_frm setup | 625 MHz | met with the rest of `slack` | 06b |
-| stage margins, setup | non-negative against 80 / 50 / 30 ps | +77.0, +35.1 and +5.4 ps, so -3.0, -14.9 and -24.6 ps against the margins (open); run 05: -95.3, -82.6, -16.5 | 06b |
-| stage margins, hold | 10 ps (the project's) | +9.5 ps after the tree, +9.7 ps after routing (open) | 06b |
-| SLVT share | at most 32% of instances | 3.3% on the final netlist (25.5% in run 05) | 06b |
-| RC correlation | 500 worst paths within 5%, none beyond 10% | mean 2.13%, worst 12.59% with 8 paths beyond 10% (open); run 06a on the same fitted RC: 2.44% and 9.93%, none beyond (met); run 05: 6.63% and 29.94% | 06b, 06a |
-| clock tree | clock-pin slew 60 ps at every corner | 70.3 ps at TT on 8 of 10,925 pins (open); insertion 288 ps and skew 100 ps at SS | 06b |
-| port registers | within 30 ps of the mean arrival (review R5); sign-off 50 ps | reset capture flop +63.4 ps at SS (open); the other 53 within 30 ps | 06b |
-| max slew | the kit's 320 ps | 326 ps at SS on 9 loads of one net (open) | 06b |
-| throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | 06b, bench `workload` |
-| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 57 cycles (52 before the carry-save stages) | 06b, bench `workload` |
+| clk_mod setup, slow corner | 1.0 GHz, 30 ps uncertainty, 5% derates | +40.0 ps at SS in func (sign-off, extracted); shift +444 ps | 08 |
+| hold, every corner | 8 ps uncertainty | +10.3 ps at FF; 36 of 36 slack items pass | 08 |
+| clk_frm setup | 625 MHz | met with the rest of `slack` | 08 |
+| stage margins, setup | non-negative against 80 / 50 / 30 ps | +85.3, +59.4 and +40.0 ps; run 06b: -3.0, -14.9 and -24.6 ps against the margins | 08 |
+| stage margins, hold | 10 ps (the project's) | +13.6 ps after the tree, +10.3 ps after routing; -14.6 ps at placement with ideal clocks (open) | 08 |
+| SLVT share | at most 32% of instances | 3.7% on the final netlist | 08 |
+| RC correlation | 500 worst paths within 5%, none beyond 10% | mean 1.75%, worst 3.76%; run 06b 2.13% and 12.59% before the comparison took the ECO's cell swaps | 08 |
+| clock tree | clock-pin slew 60 ps at every corner | 55.6 ps at TT (sign-off); clk_mod skew 47 ps and insertion 295 ps at SS | 08 |
+| port registers | within 30 ps of the mean arrival (review R5); sign-off 50 ps | 20.0 ps at SS (sign-off); -14.3 to +17.4 ps after the tree (own check) | 08 |
+| max slew | the kit's 320 ps | 276.7 ps at SS | 08 |
+| throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | 08, bench `workload` |
+| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 57 cycles | 08, bench `workload` |
 | shaping-filter span | 6 to 10 symbols | 6 | `rtl/cfr_pkg.sv` |
-| size | about 50,000 cells (estimate), 100,000 locked | 78,054 after synthesis (73,149 without buffers and ties), 81,685 placed | 06b |
-| outline | 1.25:1, long side east-west, 54% at the start, fixed at freeze | die 198.990 x 159.300 um (31,699 um2, aspect 1.249), 57.3% at the end | 06b |
-| power | -- | 72.8 mW on the workload at 1 GHz, 44.8 mW of it in the macros (estimate) | 06b |
-| static IR drop | 3% per rail | 1.71% (12.0 mV) VDD, 1.35% VSS (4.93% and 4.41% in run 05) | 06b |
-| DRC | no class beyond a stock block's | none (252 M6.W.2 in run 05) | 06b |
-| LVS, routing | clean | LVS 7 of 7, routing 6 of 6, no router marker | 06b |
-| coverage, mutants | 90% of lines and branches; 85% / 70% of mutants | 99.9% lines, 98.5% branches; 86.7% and 95% of mutants | 06b |
+| size | about 50,000 cells (estimate), 100,000 locked | 77,653 after synthesis (72,795 without buffers and ties), 82,076 placed | 08 |
+| outline | 1.25:1, long side east-west, 54% at the start, fixed at freeze | die 198.990 x 159.300 um (31,699 um2, aspect 1.249), 57.3% at the end | 08 |
+| power | -- | 73.0 mW on the workload at 1 GHz, 44.8 mW of it in the macros (estimate) | 08 |
+| static IR drop | 3% per rail | 1.72% (12.0 mV) | 08 |
+| DRC | no class beyond a stock block's | none | 08 |
+| LVS, routing | clean | LVS 7 of 7, routing 6 of 6, no router marker | 08 |
+| coverage, mutants | 90% of lines and branches; 85% / 70% of mutants | 99.9% lines, 99.0% branches; 93.3% and 95% of mutants | 08 |
 
 ## Closed and open
 
-Closed since run 05:
+Closed since release 1.0 (run 06b), each at its cause:
 
-- Static IR drop and DRC: the grid was designed from the current of each
-  region and a drop budget (`doc/spec.rst`, *Power*), with M7 straps between
-  M6 and M8 and the feed points on the bump checkerboard.
-- RC correlation: the per-layer fit of run 05 is the technology set-up's
-  layer RC. Run 06a met both limits on it; run 06b meets the mean and misses
-  the worst (open below).
-- Stage margins: placement from -95.3 to -3.0 ps against its margin, the clock
-  tree from -82.6 to -14.9 ps, through the fitted RC and the carry-save stages
-  of the clip, filter and fold arithmetic (latency 57 of 58 cycles).
-- Hold buffers: the scan chains are walked by clock leaf after the tree, which
-  cut the shift hops between leaves from about 6,000 to about 1,000.
-- Centroid row flush with the east core edge, checked by the floorplan check.
-- Scan port buffers named without brackets at the stitch.
-- Shift-mode reach of the clock report: it reads the same ICG timing as
-  sign-off and reaches every register.
-- The two old mutant survivors have proofs (`tests/formal/`), and the reset
-  runs of the bench cover each clause of the requirements' reset paragraph.
+- **Clock tree**: the flops behind a clock gate were clocked up to 57 ps
+  before the clock's own tree. Each early gate now gets a buffer chain on its
+  clock pin, each SRAM clock pin (25 fF) a BUFx12 of its own above the
+  leaves, and a moved port register a BUFx4 of its own. Clock-pin slew 70.3
+  to 55.6 ps at TT, port skew 63.4 to 20.0 ps, skew 99.6 to 47 ps. An ECO
+  round puts the leaf driver of any clock pin over 58 ps at SS on SLVT.
+- **Max slew**: `repair_design` aims 15% under the slew limit.
+- **Stage margins**: each stage repairs 10 ps beyond its setup margin and
+  5 ps beyond hold. The centroid gate's enable, the routing margin's worst
+  path, took its reset term from a six-level buffer tree; the gate enables now
+  read a register of their own (`gate_rst`).
+- **RC correlation**: run 06b's paths beyond 10% came from the ECO's Vt swaps
+  after global route, not from the parasitics. The global-route side now
+  makes the same swaps.
+- **Mutants**: bench stretches catch the Booth term and the context
+  saturation mutants; the matched filter's reset-value mutant has a proof.
 
-Open (every one stands in `signoff/pending` with its figure):
+Open (in `signoff/pending` with its figure):
 
-- **Clock tree** (`clocks`): 70.3 ps clock-pin slew at TT on 8 pins, where
-  the port-register move put a flop on a leaf up to 30 um away, and the reset
-  capture flop 63.4 ps after the mean arrival (sign-off allows 50, review R5
-  30). Run 06a also showed an SRAM read clock on a far leaf (72.3 ps). Each
-  SRAM clock pin and moved port register needs a clock buffer of its own,
-  which takes a new clock-tree run.
-- **Max slew** (`electrical`): 326 ps against 320 ps on the loads of one
-  58-gate net that placement repair buffered to the limit; repair needs a slew
-  margin.
-- **Stage margins**: setup -3.0, -14.9 and -24.6 ps against 80 / 50 / 30 ps,
-  hold 0.5 ps short of 10 ps after the tree and 0.3 ps after routing.
-  Sign-off slack itself is met.
-- **RC correlation** of run 06b: worst 12.59% with 8 paths beyond 10% (the
-  matched filter's products, where global route reads about 130 ps long).
-- **Mutants**: three survivors of the carry-save RTL want better tests (a
-  Booth recoding term in `cfr_pkg`, a saturation constant of the context add,
-  a memory clear value of the matched filter). The two older survivors, the
-  centroid's drain compare and the packet buffer's ready, have their proofs.
-- The clock-report insertion and port figures, like every figure that rests on
-  the SRAMs' typical-only views, are estimates.
+- **Hold at placement**: -14.6 ps at FF with ideal clocks at an SRAM input
+  whose hold is 50 ps. The flow repairs hold only once the tree exists. A hold
+  repair of the SRAM inputs at placement would meet it and has not been run.
+
+Weak points (none fails a check):
+
+- Hold after routing meets its 10 ps margin by 0.3 ps, and the 15 ps repair
+  target cost about 1,900 hold buffers more than 10 ps on the same placement.
+- One trunk net of clk_mod reaches 91 ps of slew at SS at a leaf buffer's
+  input (own clock report); no limit judges it.
+- The clock-report insertion and port figures, like every figure that rests
+  on the SRAMs' typical-only views, are estimates.
+- `doc/integration.rst` quotes release 1.0 (run 06b); a release from run 08
+  would renew it.
 
 ## Sign-off
 
@@ -126,10 +123,11 @@ The project's own checks cover what signoff does not make:
 Each prints OPEN for a miss listed in `signoff/pending` and fails on any
 other; `make own-checks-fail` shows each failing on a bad input.
 
-Two proofs stand for the two mutants that the bench cannot kill
+Three proofs stand for the three mutants that the bench cannot kill
 (`tests/formal/run.sh`, SymbiYosys): the packet buffer's ready has no effect
-at any port, and the centroid's drain compare can only start a fold one cycle
-late. Three fault patches show the reset checks of the bench failing
+at any port, the centroid's drain compare can only start a fold one cycle
+late, and a wrong reset value of the matched filter's error line leaves the
+line before any beat reads it. Three fault patches show the reset checks of the bench failing
 (`tests/bench_faults/run.sh`).
 
 ## Hand-off
@@ -165,7 +163,7 @@ needs and calls it.
 - OpenROAD-flow-scripts in `$FLOW_HOME` (`/opt/orfs/flow`) with OpenROAD, Yosys
   (`read_slang` built in) and KLayout
 - Verilator 5 and Icarus Verilog
-- SymbiYosys with Yices and ABC, for the two proofs
+- SymbiYosys with Yices and ABC, for the three proofs
 - Python 3 with numpy
 - GNU make
 
@@ -195,7 +193,7 @@ needs and calls it.
 | `tb/` | the top-level testbench and the four-state and scan-shift benches |
 | `model/` | bit-true reference model and case generator |
 | `tests/cases/` | generated bench cases and the own checks' bad inputs |
-| `tests/formal/`, `tests/bench_faults/` | the two mutant proofs and the bench's fault patches |
+| `tests/formal/`, `tests/bench_faults/` | the three mutant proofs and the bench's fault patches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration, technology set-up, hook scripts, views and flow release |
 | `scripts/` | the project's own checks |
