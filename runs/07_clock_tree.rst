@@ -206,11 +206,32 @@ Own checks: every one passes but hold at placement, which stays listed.
      - 76.7% / 90%
      - 93.3% / 95%
 
+Hold repair at placement
+------------------------
+
+A scratch trial on a copy of run 08's global placement added ``repair_timing
+-hold -hold_margin 15`` after the setup repair of ``place_repair.tcl`` and ran
+placement and the tree again (not committed):
+
+.. code-block:: text
+
+                               run 08         trial
+   place, fast hold            -14.6 ps       +14.1 ps (SRAM wdata_in)
+   place, slow setup           +85.3 ps       +85.4 ps
+   hold buffers, placement     0              1,816 (763 endpoints)
+   hold buffers, tree          5,194          3,449
+   tree, slow setup            +59.4 ps       +59.5 ps
+   tree, fast hold             +13.6 ps       +9.7 ps (u_reset_mod.capture_n_reg/D)
+
+The SRAM inputs' hold then moves to placement at no cost in buffers, but the
+tree's hold repair, which reached 15 ps, left the reset capture flop at
+9.7 ps after legalisation. The change waits for a whole run that signs it off,
+so hold at placement stays open.
+
 Open and weak points:
 
-* Hold at placement, with ideal clocks, is -14.6 ps at an SRAM input. The
-  flow repairs hold only once the tree exists; a hold repair of the SRAM
-  inputs at placement is the fix, and it has not been run.
+* Hold at placement, with ideal clocks, is -14.6 ps at an SRAM input in run
+  08, since the flow repairs hold only once the tree exists (trial above).
 * The hold margin after routing is met by 0.3 ps, and the 15 ps repair
   target cost about 1,900 more hold buffers than 10 ps did on the same
   placement.

@@ -79,8 +79,11 @@ Closed since release 1.0 (run 06b), each at its cause:
 Open (in `signoff/pending` with its figure):
 
 - **Hold at placement**: -14.6 ps at FF with ideal clocks at an SRAM input
-  whose hold is 50 ps. The flow repairs hold only once the tree exists. A hold
-  repair of the SRAM inputs at placement would meet it and has not been run.
+  whose hold is 50 ps, since the flow repairs hold only once the tree exists.
+  A scratch trial with hold repair at placement met it (+14.1 ps) with no more
+  hold buffers in all, but left 9.7 ps after the tree at the reset capture
+  flop; it is not in the flow until a whole run signs it off
+  (`runs/07_clock_tree.rst`).
 
 Weak points (none fails a check):
 
