@@ -67,7 +67,7 @@ HOLD_REPAIR = $(call plus,$(HOLD_MARGIN),$(HOLD_GUARD))
 
 ORFS = $(MAKE) -j1 --no-print-directory MAKEOVERRIDES= -C $(FLOW_HOME) $(ORFS_SETTINGS)
 
-PLACE_ORFS = $(ORFS) SETUP_SLACK_MARGIN=$(PLACE_REPAIR) PLACE_REPAIR_MARGIN=$(PLACE_REPAIR)
+PLACE_ORFS = $(ORFS) SETUP_SLACK_MARGIN=$(PLACE_REPAIR) PLACE_REPAIR_MARGIN=$(PLACE_REPAIR) PLACE_HOLD_MARGIN=$(HOLD_REPAIR)
 
 # STAGE KEYS
 # A key holds the hash of its stage's files and settings, chained to the key before it, and is
@@ -94,7 +94,7 @@ $(KEY_DIR)/global_place.key: $(KEY_DIR)/floorplan.key FORCE
 	$(call write_key,$(GLOBAL_PLACE_FILES),)
 
 $(KEY_DIR)/place.key: $(KEY_DIR)/global_place.key FORCE
-	$(call write_key,$(PLACE_FILES),$(PLACE_REPAIR))
+	$(call write_key,$(PLACE_FILES),$(PLACE_REPAIR) $(HOLD_REPAIR))
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb

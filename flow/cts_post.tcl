@@ -112,10 +112,14 @@ foreach entry $::macro_clock_pins {
 # SCAN ORDER BY LEAF
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
-# PORT BUDGETS AFTER THE TREE
-# The SDC counts port delays from the registers' mean clock arrival once the tree exists.
-set ::clock_tree_built 1
-source $::env(PROJECT_SDC)
+# PROPAGATED CLOCKS FOR THE BALANCING
+# The balancing below reads the tree's arrivals under the placement SDC with propagated clocks. The
+# project SDC is read only after it (PORT BUDGETS AFTER THE TREE), since its port budgets count
+# from the register nearest the mean arrival at the time it is read: read before the balancing,
+# as up to run 08, it kept a reference pin that the gate chains had moved 13.4 ps off the final
+# mean at SS and 6.6 ps at FF, so the repair here saw the reset capture flop's hold 3.6 ps better
+# than sign-off does (hold repair trial on run 08's placement).
+set_propagated_clock [all_clocks]
 # The flow leaves the scan enable free, so that shift paths get hold repair along with mission paths;
 # sign-off holds it by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
@@ -349,6 +353,16 @@ foreach clock_name {clk_mod clk_frm} {
 puts "port_balance: [llength $port_instances] port registers, $moved moved"
 global_connect
 
+# PORT BUDGETS AFTER THE TREE
+# The SDC counts port delays from the register nearest the mean clock arrival once the tree exists,
+# here on the balanced tree, as sign-off chooses it on the final layout.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+unset_case_analysis [get_ports scan_en]
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+  puts "port_budgets: [lindex [split $name ,] 0] counted from [lindex [split $name ,] 1]"
+}
+
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
@@ -356,6 +370,17 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# HOLD AFTER LEGALISATION
+# Legalisation moves the repaired cells and costs a few ps of hold (run 08: 15 ps repaired, 13.6 ps
+# after). One more hold round at the same target, on what is left under it, and a legalisation
+# of its buffers.
+if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $::env(HOLD_SLACK_MARGIN)]} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
