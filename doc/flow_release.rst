@@ -214,11 +214,17 @@ throughout. The values are in ps, the unit of the kit's Liberty files.
        setup target (``ECO_SETUP_TARGET``)
    * - ``HOLD_MARGIN``
      - 10
-     - every ORFS call as ``HOLD_SLACK_MARGIN``, so every hold repair, and the
-       ECO's hold swaps
+     - every hold repair: placement (``PLACE_HOLD_MARGIN`` in
+       ``flow/place_repair.tcl``), the clock tree and global route (ORFS's
+       ``HOLD_SLACK_MARGIN``), and the ECO's hold swaps
 
-``scripts/stage_margins.tcl`` (``make stage-margins-place``, ``-cts``,
-``-route``) judges each stage's slack against its margin.
+The repairs aim beyond these margins by a guard that the Makefile adds
+(``SETUP_GUARD`` 10 ps, ``HOLD_GUARD`` 5 ps), since legalisation, the tree and
+routing move the worst slack after each repair: run 06b, repaired to the
+margins themselves, ended 3.0, 14.9 and 24.6 ps short of the setup margins.
+The ECO's targets carry the same guards. ``scripts/stage_margins.tcl``
+(``make stage-margins-place``, ``-cts``, ``-route``) judges each stage's slack
+against its margin, without the guard.
 
 Bundle
 ------

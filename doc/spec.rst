@@ -353,10 +353,28 @@ path out of one. After the tree, each gate whose flops arrive more than 10 ps
 early gets BUFx4 cells in series on its clock pin, one for about 20 ps, and the
 chain is measured and lengthened in up to three rounds.
 
+Before that, far leaves are brought in. The tree builder can hang a leaf buffer
+on a branch whose driver is far away: on run 08's placement with hold repair at
+placement, one clk_mod branch ran 127 um north through a wire buffer to a leaf
+of 17 registers, clocked 60 ps after the mean, and the skew rose from 42 to
+91 ps at SS. A leaf buffer of a clock's own tree whose input is clocked more than
+20 ps after the median of the leaf inputs moves to the nearest pin, within
+40 um, of another net one level above the leaves whose arrival there is nearer
+that median. Buffers left driving nothing are removed.
+
 Port registers are then balanced. A port register more than 20 ps from the mean
 moves to a leaf behind the same gate whose arrival is nearer the mean. Beyond
 12 um from the leaf's driver it gets a BUFx4 of its own beside it, because the
-long branch alone gave 70.3 ps of slew at TT in run 06b.
+long branch alone gave 70.3 ps of slew at TT in run 06b. A net one level above
+the leaves is timed at its pin nearest the register. Any other register more
+than 35 ps from the mean is moved the same way, since the tree builder can hang a
+register on a net above the leaves (56 ps early on the same placement).
+
+The port budgets count from the register nearest the mean arrival, chosen when
+the SDC is read, so the clock step reads the SDC only after this balancing and
+before its timing repair, as sign-off chooses on the final layout. Read before
+the balancing, the chosen register moved 6.6 ps off the final mean at FF and the
+repair saw an input's hold 3.6 ps better than sign-off did.
 
 Unit interfaces
 ---------------

@@ -69,6 +69,105 @@ proc clock_buffer {name load x y {master_name ""}} {
   return $buffer
 }
 
+# FAR LEAVES ONTO NEAR PARENTS
+# The tree builder can hang a leaf buffer on a branch whose driver is far away: in the trial of hold
+# repair at placement on run 08's placement, one clk_mod branch ran 127 um north through a wire
+# buffer to a leaf of 17 registers (the reset capture and stage registers among them), which were
+# clocked 60 ps after the mean, and the clock's skew rose from 42 to 91 ps at SS. A leaf buffer of a
+# clock's own tree whose input is clocked more than 20 ps after the median of its siblings moves to
+# the nearest pin, within 40 um, of another net one level above the leaves whose arrival there is
+# nearer that median. A buffer that is left driving nothing is removed.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set far_limit 20.0
+set far_reach 40.0
+
+proc pin_arrival {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq "NULL" || $pin eq ""} { return "" }
+  set time [get_property $pin arrival_max_rise]
+  if {$time eq "" || ![string is double $time]} { return "" }
+  return $time
+}
+
+proc root_net_name {port} {
+  return [[[ord::get_db_block] findBTerm $port] getNet]
+}
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set far_moved 0
+set emptied {}
+foreach port {clk_mod clk_frm} {
+  set leaf_inputs {}
+  set parent_nets {}
+  foreach net [leaf_nets [tree_nets [[root_net_name $port] getName]]] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} continue
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set time [pin_arrival $input]
+    if {$time eq ""} continue
+    lappend leaf_inputs [list $input $time]
+    if {[$input getNet] ni $parent_nets} { lappend parent_nets [$input getNet] }
+  }
+  if {[llength $leaf_inputs] < 3} continue
+  set times [lsort -real [lmap entry $leaf_inputs {lindex $entry 1}]]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  foreach entry $leaf_inputs {
+    lassign $entry input time
+    if {$time <= $median + $far_limit} continue
+    set leaf [$input getInst]
+    set box [$leaf getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set own [$input getNet]
+    set best ""
+    set best_error [expr {$time - $median - 10.0}]
+    foreach net $parent_nets {
+      if {$net eq $own} continue
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}]
+        if {$distance > $far_reach} continue
+        set there [pin_arrival $iterm]
+        if {$there eq ""} continue
+        if {abs($there - $median) < $best_error} {
+          set best $net
+          set best_error [expr {abs($there - $median)}]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts [format "far_leaf: %s %s input at %+.1f ps from the median %.1f ps, no net within %.0f um is nearer" \
+        $port [$leaf getName] [expr {$time - $median}] $median $far_reach]
+      continue
+    }
+    $input disconnect
+    $input connect $best
+    if {$own ni $emptied} { lappend emptied $own }
+    incr far_moved
+    puts [format "far_leaf: %s %s input from %+.1f ps to about %+.1f ps of the median %.1f ps, on %s %.1f um away" \
+      $port [$leaf getName] [expr {$time - $median}] $best_error $median [$best getName] $best_distance]
+  }
+}
+# A branch left driving nothing loses its buffers, up to the first net that still has a load.
+foreach net $emptied {
+  while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]] || [[lindex [$net getITerms] 0] isInputSignal]} break
+    set above [[$inst findITerm A] getNet]
+    puts "far_leaf: [$inst getName] drives nothing, removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$above eq "NULL"} break
+    set net $above
+  }
+}
+puts "far_leaf: $far_moved leaf buffers moved"
+estimate_parasitics -placement
+
 # SRAM CLOCK PINS
 # An SRAM clock pin loads 25 fF, as much as a whole leaf of 20 flops. On a leaf net it slowed the
 # edge at that leaf's flops past the slew limit (run 06a, 72.3 ps at TT). Each pin gets a BUFx12 of
@@ -129,8 +228,12 @@ estimate_parasitics -placement
 # The port budgets count from the mean clock arrival, so a register on a port path that the tree
 # clocks more than 20 ps off that mean moves to a nearby leaf net whose arrival is nearer it,
 # behind the same clock gate (review R5 allows 30 ps, and routing moves arrivals by a few ps).
+# Any other register more than 35 ps off the mean is moved the same way: the tree builder can hang
+# a register on a net above the leaves, as it did one behind the context gate 56 ps early in the
+# trial of hold repair at placement, where the clock's skew was 87 ps against the 80 ps target.
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set balance_limit 20.0
+set skew_limit 35.0
 set balance_reach 30.0
 set port_buffer_delay 25.0
 
@@ -301,10 +404,10 @@ foreach clock_name {clk_mod clk_frm} {
     lappend candidates [list $parent $time parent]
   }
 
-  foreach name $port_instances {
-    if {![dict exists $register_arrival $name]} continue
+  foreach name [dict keys $register_arrival] {
     set arrival [dict get $register_arrival $name]
-    if {abs($arrival - $mean) <= $balance_limit} continue
+    set limit [expr {$name in $port_instances ? $balance_limit : $skew_limit}]
+    if {abs($arrival - $mean) <= $limit} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
       error "port_balance: no register $name with a clock pin in the database"
@@ -319,10 +422,20 @@ foreach clock_name {clk_mod clk_frm} {
     foreach candidate $candidates {
       lassign $candidate net time kind
       if {[clock_head $net] ne $head} continue
+      # A net one level above the leaves is timed at its pin nearest the register, where the own
+      # buffer joins it: such a net can span 100 um or more, and its first leaf's input said
+      # +13.3 ps where the register then read +33.9 ps (trial of hold repair at placement).
       set distance 1e30
       foreach iterm [expr {$kind eq "leaf" ? [list [net_driver $net]] : [$net getITerms]}] {
         lassign [$iterm getAvgXY] found x y
-        set distance [expr {min($distance, (abs([lindex $here 0] - $x) + abs([lindex $here 1] - $y)) / $dbu)}]
+        set here_distance [expr {(abs([lindex $here 0] - $x) + abs([lindex $here 1] - $y)) / $dbu}]
+        if {$here_distance >= $distance} continue
+        if {$kind eq "parent"} {
+          set there [pin_arrival $iterm]
+          if {$there eq ""} continue
+          set time $there
+        }
+        set distance $here_distance
       }
       if {$distance > $balance_reach} continue
       # Own buffer: always from a parent net, beyond direct reach of a leaf, or to delay an early register.
