@@ -32,19 +32,18 @@ proc twin {master_name flavour} {
   return $name
 }
 
-# Data-path cells of a path, from its endpoint back to the launching register or port; for hold
-# the launching register too, whose clock pin load is the same in every flavour.
-proc data_cells {path_end with_register} {
+# Data-path cells of a path, from its endpoint back to the launching register or port. Registers
+# are left out, since a slower flop can need more hold at its own D and SI pins. With registers in
+# and no setup filter (below), run 09's only hold round of 424 cells was taken back whole; without
+# either, 60 cells went to RVT and hold rose from 6.2 to 10.5 ps on the same database.
+proc data_cells {path_end} {
   set cells {}
   foreach pin [lrange [[$path_end path] pins] 1 end] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL" || $inst eq ""} break
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^ICG} [$master getName]]} break
-    if {[regexp {^(SDF|DFF)} [$master getName]]} {
-      if {$with_register} { lappend cells [list $inst [$pin instance]] }
-      break
-    }
+    if {[regexp {^(SDF|DFF)} [$master getName]]} break
     lappend cells [list $inst [$pin instance]]
   }
   return $cells
@@ -54,7 +53,7 @@ proc swap_round {paths flavour} {
   upvar swaps swaps kept_back kept_back
   set changed {}
   foreach path_end $paths {
-    foreach cell [data_cells $path_end [expr {$flavour eq "R"}]] {
+    foreach cell [data_cells $path_end] {
       lassign $cell inst sta_inst
       set name [$inst getName]
       if {[dict exists $changed $name] || [dict exists $kept_back $name]} continue
@@ -62,6 +61,21 @@ proc swap_round {paths flavour} {
       set new [twin $master $flavour]
       if {$new eq ""} continue
       dict set changed $name [list $sta_inst $master $new]
+    }
+  }
+  # A hold swap slows every path through the cell, so a cell that also carries a path within
+  # 30 ps of the setup target stays as it is.
+  if {$flavour eq "R"} {
+    dict for {name entry} $changed {
+      set worst ""
+      foreach pin [get_pins -of_objects [lindex $entry 0] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && [string is double $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
+      }
+      if {$worst ne "" && $worst < $::env(ECO_SETUP_TARGET) + 30.0} {
+        dict unset changed $name
+        dict set kept_back $name $entry
+      }
     }
   }
   # Path ends go stale once a cell changes, so the swaps wait until every path is read.
@@ -120,15 +134,62 @@ for {set round 1} {$round <= 12} {incr round} {
   set changed [swap_round $paths R]
   if {![dict size $changed]} { break }
   set setup_now [slack_ps max]
-  if {($setup_now < $setup_target && $setup_now < $setup_before) || [slack_ps min] < $hold_before} {
+  set hold_now [slack_ps min]
+  if {($setup_now < $setup_target && $setup_now < $setup_before) || $hold_now < $hold_before} {
     take_back $changed
     set kept_back [dict merge $kept_back $changed]
-    utl::info FLW 940 "eco: hold round $round took back [dict size $changed] swaps"
+    utl::info FLW 940 [format "eco: hold round %d took back %d swaps (setup %.1f ps, hold %.1f ps, before %.1f and %.1f ps)" \
+      $round [dict size $changed] $setup_now $hold_now $setup_before $hold_before]
     continue
   }
   record_swaps $changed
   utl::info FLW 941 [format "eco: hold round %d, %d cells to RVT, setup %.1f ps, hold %.1f ps" \
     $round [dict size $changed] [slack_ps max] [slack_ps min]]
+}
+
+# SRAM CLOCK BUFFERS
+# Each SRAM clock pin has a BUFx12 of its own (flow/cts_post.tcl), and an SRAM input needs 50 ps of
+# hold. After routing, that buffer clocked the corrections store and the upper register file up to
+# 39 ps after the enable registers that feed them, and three enables stayed 7.6 to 8.9 ps short of
+# the hold margin on paths of two cells (run 09). The clock buffer of every SRAM with an input under
+# the hold margin goes to SLVT, which clocks it earlier; the round is taken back if setup falls
+# under its target or hold gets worse.
+set hold_before [slack_ps min]
+set setup_before [slack_ps max]
+set changed {}
+foreach path_end [sta::find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+  set macro [sta::sta_to_db_inst [[get_property $path_end endpoint] instance]]
+  if {$macro eq "NULL" || $macro eq "" || ![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set new [twin $master SL]
+      if {![string match BUF* $master] || $new eq "" || [dict exists $changed $name]} continue
+      dict set changed $name [list [lindex [get_cells $name] 0] $master $new]
+    }
+  }
+}
+if {[dict size $changed]} {
+  dict for {name entry} $changed {
+    replace_cell [lindex $entry 0] [lindex [get_lib_cells */[lindex $entry 2]] 0]
+  }
+  set setup_now [slack_ps max]
+  set hold_now [slack_ps min]
+  if {($setup_now < $setup_target && $setup_now < $setup_before) || $hold_now < $hold_before} {
+    take_back $changed
+    utl::info FLW 940 [format "eco: SRAM clock round took back %d swaps (setup %.1f ps, hold %.1f ps)" \
+      [dict size $changed] $setup_now $hold_now]
+  } else {
+    record_swaps $changed
+    utl::info FLW 949 [format "eco: SRAM clock round, %d buffers to SLVT, setup %.1f ps, hold %.1f ps: %s" \
+      [dict size $changed] $setup_now $hold_now [dict keys $changed]]
+  }
 }
 
 # SLEW

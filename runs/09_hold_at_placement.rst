@@ -1,0 +1,70 @@
+09: hold at placement, port budgets after the balancing, far leaves
+===================================================================
+
+Run 08 signed off with one own check open: hold at placement, -14.6 ps at FF
+with ideal clocks at an SRAM input (``wd_in[16]`` of the points store), against
+the project's 10 ps hold margin. The SRAM inputs need 50 ps of hold at every
+corner, which ideal clocks show already, and the flow repaired hold only once
+the tree existed.
+
+Trials on run 08's placement
+----------------------------
+
+All trials ran on a scratch copy of run 08's global placement with the
+placement stage and then the clock step alone (not committed).
+
+Trial 1, ``repair_timing -hold`` at the placement margin plus its 5 ps guard
+after the setup repair of ``flow/place_repair.tcl``: placement hold +14.1 ps
+with 1,816 buffers on 763 endpoints, and 3,449 more at the tree (5,265 in all
+against run 08's 5,194). The tree's own hold check then read +9.7 ps at the
+reset capture flop, while the flow's repair had ended at +13.3 ps.
+
+The 3.6 ps between the two came from the port budgets. The SDC counts them from
+the register nearest the mean clock arrival (``at_mean_arrival``), chosen when
+the SDC is read, and the clock step read it before the gate and port balancing.
+The register it chose, ``clip_i[5]_reg``, was 13.4 ps (SS) and 6.6 ps (FF) later
+than the one that a fresh session chose on the final tree, so the repair saw
+every input path's hold that much better than sign-off does.
+
+Trial 2, the SDC read after the balancing, and one more hold round after the
+legalisation: hold after the tree +15.0 ps in the own check, with 3,440 and 47
+buffers. The clock report of the same tree, though, failed the port registers
+(+33.9 ps at the reset capture flop against 30 ps) and showed 91.0 ps of skew at
+SS against the 80 ps target of the specification (run 08: 42.3 ps). Reading
+the tree:
+
+* One clk_mod branch buffer in the south drove, through a wire buffer that the
+  tree builder had added, a leaf 127 um north with 17 registers (the reset
+  registers and ``tap_load_data``), clocked about 60 ps after the mean.
+* The port balancing had moved the reset capture flop onto that branch's net,
+  timed at the input of its first leaf near the driver, so it expected
+  +13.3 ps and got +33.9 ps.
+* One register, ``fold_read_word[26]``, hung on a net above the leaves behind
+  the context gate, 56 ps early.
+
+Run 08's tree, built with the same settings on the placement without hold
+buffers, had no such branch: the tree builder's clusters change with the
+placement, so the clock step now mends such branches itself.
+
+Trial 3 added three steps to ``flow/cts_post.tcl`` (b5d0e3f):
+
+* a leaf buffer of a clock's own tree whose input is clocked more than 20 ps
+  after the median of the leaf inputs moves to the nearest pin, within 40 um, of
+  another net above the leaves that is nearer the median (4 leaves moved,
+  +38.0 ps to about +6.3 ps for the far one);
+* a net above the leaves is timed at its pin nearest the register that the
+  balancing moves;
+* any register more than 35 ps off the mean is balanced like a port register
+  (one moved, ``fold_read_word[26]`` from -59.8 ps to about +3.2 ps).
+
+.. code-block:: text
+
+                               run 08      trial 1     trial 2     trial 3
+   place, fast hold            -14.6       +14.1       +14.1       +14.1 ps
+   tree, slow setup            +59.4       +59.5       +59.5       +59.5 ps
+   tree, fast hold (own)       +13.6        +9.7       +15.0       +15.0 ps
+   clk_mod skew, SS            42.3        91.0        91.0        54.3 ps
+   port registers, SS          -14.3..+17.4  --       -11.6..+33.9 -14.8..+16.4 ps
+   hold buffers, place + tree  0 + 5,194   1,816 + 3,449  1,816 + 3,487  1,816 + 3,543
+
+Run 09 is a clean checkout of these changes, taken through the whole flow.
