@@ -68,3 +68,42 @@ Trial 3 added three steps to ``flow/cts_post.tcl`` (b5d0e3f):
    hold buffers, place + tree  0 + 5,194   1,816 + 3,449  1,816 + 3,487  1,816 + 3,543
 
 Run 09 is a clean checkout of these changes, taken through the whole flow.
+
+Run 09
+------
+
+A clean checkout of c85dc8b beside the project folder, taken through ``make
+grt NUM_CORES=7`` and ``make signoff NUM_CORES=7 RECORD=--record``. Its clock
+step first ran on 7096931 and was redone on b5d0e3f before global routing, so
+the tree is trial 3's: the placement and the tree are the same as the trials',
+and the figures after the tree equal trial 3's. Global routing ended with no
+overflow, setup +40.1 ps and hold +15.0 ps.
+
+Its first sign-off (run 09a, ECO of c85dc8b) read SIGNOFF FAIL with 28 checks
+passed and one failed, ``rtl``. The own check of the routing stage failed too:
+
+.. code-block:: text
+
+   FAIL  route func fast hold: worst slack +7.6 ps, margin 10 ps, difference -2.4 ps
+         (u_context.corrections_store.macro/ce_in)
+
+Three SRAM enables were under the margin (the corrections store's ``ce_in``
+at 7.6 ps, the upper register file's ``ren_in`` and ``wen_in`` at 8.4 and
+8.9 ps), each on a path of two cells from its enable register, with setup
+slack over 690 ps. The SRAMs were clocked up to 39 ps after those registers.
+The ECO had one hold round of 424 cells, and it was taken back whole.
+
+ECO changes (8969be5): hold rounds leave registers alone, since a slower flop
+can need more hold at its own pins, and leave any cell that carries a path
+within 30 ps of the setup target; an SRAM with an input under the hold margin
+gets its own clock buffer in SLVT. On run 09's routed database:
+
+.. code-block:: text
+
+   eco: setup round 1, 345 cells to SLVT, setup 40.8 ps, hold 6.2 ps
+   eco: hold round 1, 60 cells to RVT, setup 40.8 ps, hold 10.5 ps
+   eco: SRAM clock round, 7 buffers to SLVT, setup 40.8 ps, hold 10.6 ps
+
+(the ECO's own session, with both corners loaded, reads hold 1.4 to 2.4 ps
+lower than the own check and sign-off). The ECO, final stage, views and sign-off
+were then run again on the same routed database (run 09b).
