@@ -127,7 +127,10 @@ was run again on the same layout; the make went on with the own checks.
    PASS  mutants      2 of 2 items passed
            all 93.333 % (at least 85), 28 of 30 caught; control 95 %, 19 of 20
 
-Own checks: every one passes but hold at placement, which stays listed.
+Own checks: every one passes but hold at placement and the layer fit's M6
+capacitance (10.2% under the fit against 10%), both open under their pending
+rows. The M6 row (key ``rc_correlation``) was then dropped with the other
+closed rows by mistake; run 09 found the miss again (``09_hold_at_placement.rst``).
 
 .. code-block:: text
 

@@ -72,12 +72,14 @@ Run 09 is a clean checkout of these changes, taken through the whole flow.
 Run 09
 ------
 
-A clean checkout of c85dc8b beside the project folder, taken through ``make
-grt NUM_CORES=7`` and ``make signoff NUM_CORES=7 RECORD=--record``. Its clock
-step first ran on 7096931 and was redone on b5d0e3f before global routing, so
-the tree is trial 3's: the placement and the tree are the same as the trials',
-and the figures after the tree equal trial 3's. Global routing ended with no
-overflow, setup +40.1 ps and hold +15.0 ps.
+A clean checkout of 7096931 beside the project folder, taken through ``make
+grt NUM_CORES=7``. Its tree then showed trial 2's faults, so the checkout was
+brought to b5d0e3f and ``make grt`` redid the clock step and global routing;
+the placement and the tree equal trial 3's. Global routing ended with no
+overflow, setup +40.1 ps and hold +15.0 ps. The checkout was then brought to
+c85dc8b (the placement hold row dropped) and taken through ``make signoff
+NUM_CORES=7 RECORD=--record``. The stage keys of synthesis to global routing did
+not change on the way.
 
 Its first sign-off (run 09a, ECO of c85dc8b) read SIGNOFF FAIL with 28 checks
 passed and one failed, ``rtl``. The own check of the routing stage failed too:
@@ -107,3 +109,72 @@ gets its own clock buffer in SLVT. On run 09's routed database:
 (the ECO's own session, with both corners loaded, reads hold 1.4 to 2.4 ps
 lower than the own check and sign-off). The ECO, final stage, views and sign-off
 were then run again on the same routed database (run 09b).
+
+Run 09b: sign-off and own checks
+--------------------------------
+
+The ECO of 8969be5 on the same routed database, then the final stage, views,
+sign-off and own checks (``make signoff``). Sign-off read SIGNOFF FAIL with
+28 checks passed and ``rtl`` failed exactly as in run 09a:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 2907 of 10758 registers' next states differ from the RTL:
+                u_final.m_product_i[0][10], ...
+           fail macros: 106 of 907 macro inputs differ from the RTL:
+                u_tap_loader.tap_store.macro/wd_in[0], ...
+           note: 475 registers of the RTL have no partner: u_trial.m_product_q[3][4], ...
+           note: 259 registers of the final netlist have no partner: _142754_, sym_slot[0], ...
+
+The logic of run 09 is run 08's. ``equiv`` proves all 10,927 registers and
+every macro input of the layout equal to the synthesized netlist, and that
+netlist equals run 08's once the source attributes, which name the checkout's
+folder, are removed (the same SHA-256). On run 08's layout the same check
+passed, 6 of 6, both in run 08 and when run again with ``--only rtl`` here. With
+a scratch copy of the configuration that names other databases, it failed with
+the same 475 and 259 unpartnered registers on run 08's placed database and on
+run 09's placed, tree and global-route databases. Its verdict therefore follows
+the database and not the logic. It stands in ``signoff/pending`` as a tool row
+(e0df850), and ``scripts/synth_identity.py`` stands in for it: the run's
+synthesized netlist must be the one in ``runs/rtl_proved_synth.txt``, written
+from run 08's. ``signoff run`` on the same layout with the row then read:
+
+.. code-block:: text
+
+   SIGNOFF OPEN goldenrod_cfr (not signed off): 28 passed; open: rtl;
+     not applicable: frozen, antenna, rebuilt, levels, record
+
+.. code-block:: text
+
+                               run 08         run 09
+   setup, SS (sign-off)        +40.0 ps       +40.8 ps
+   hold, FF (sign-off)         +10.3 ps       +10.9 ps
+   stage hold, place/tree      -14.6 / +13.6  +14.1 / +15.0 ps
+   clock-pin slew, TT          55.6 ps        58.6 ps
+   port skew (sign-off)        20.0 ps        23.0 ps (FF)
+   clk_mod skew, SS            47 ps          50.2 ps
+   max slew, SS                276.7 ps       271.7 ps
+   IR drop, VDD                1.72%          1.72%
+   power, TT                   73.0 mW        72.9 mW
+   RC correlation              1.75% / 3.76%  1.90% / 4.26%
+   SLVT share                  3.67%          3.50%
+   placed cells                82,076         82,258
+
+Own checks: all pass but the layer fit, whose M6 capacitance is 10.1% under the
+fit to OpenRCX against 10% (run 08: 10.2%, then open under the
+``rc_correlation`` row, which was dropped by mistake after run 08). It is
+listed again; a refit changes the technology set-up and every stage, and was
+not run in this session. The own check of hold after routing reads +10.9 ps
+(``u_final.m_product_i[2][15]_reg/SI``) and scan shift passes on all 10 chains.
+
+Open and weak points:
+
+* ``rtl``, a tool row, with ``make synth-identity`` standing in.
+* The layer fit's M6 capacitance (10.1%).
+* Clock-pin slew 58.6 ps at TT against 60 ps, and hold after routing 0.9 ps
+  over its margin.
+* The latest clk_mod register at 322.7 ps at SS (mean 298.7 ps), against the
+  320 ps insertion target if that is read at the latest register.
+* The trunk net above the corrections store's clock buffer shows 129.6 ps of
+  slew at SS at that buffer's input; no limit judges it.

@@ -11,90 +11,114 @@ taken through OpenROAD-flow-scripts.
 
 ![Routed layout](doc/images/goldenrod_cfr_routed.png)
 
-The picture is the routed design of run 08, written by `make picture` from
+The picture is the routed design of run 09, written by `make picture` from
 `6_final.odb`: frame-store register files on the west edge, points and
 corrections stores on the north edge in the west half, the tap store north in
 the middle, and the four centroid macros on the south edge, flush east.
 
-**Status: signed off.** Run 08, a clean checkout of 5d83776 beside the project
-folder taken through `make signoff`, reads SIGNOFF PASS: 29 checks pass and
-frozen, antenna, rebuilt, levels and record have nothing to judge. The first
-sign-off of that make failed only on the pending rows of `clocks` and
-`electrical`, which its layout had closed; the rows were dropped and `signoff
-run` was repeated on the same layout. The
-project's own checks pass but one, hold at placement with ideal clocks, which
-stays in `signoff/pending` with its figure. Release 1.0 (run 06b, SIGNOFF OPEN)
-is unchanged; its note is `doc/release_1.0.rst`, and `doc/integration.rst`
-still quotes its figures.
+**Status: SIGNOFF OPEN on one tool row.** Run 09 (release 2.0), a clean
+checkout beside the project folder taken through `make signoff`, passes 28
+checks; frozen, antenna, rebuilt, levels and record have nothing to judge. The
+one open check is `rtl`, whose verdict on this design follows the database and
+not the logic: it fails on run 09's layout and on run 08's placed database,
+and passed on run 08's layout, while `equiv` proves every register of run 09's
+layout equal to a synthesized netlist that is run 08's netlist, source
+attributes aside. It stands in `signoff/pending` as a tool row, and the own
+check `synth-identity` stands in for it. Every own check passes but the
+layer fit's M6 capacitance (10.1% against 10%), which is listed too. Run 08
+(commit 5d83776) is the last layout that read SIGNOFF PASS; its own checks
+missed hold at placement, which run 09 closes. Release 1.0 (run 06b) is
+described in `doc/release_1.0.rst`, release 2.0 in `doc/release_2.0.rst`.
 
 ## Targets and results
 
-Figures are from run 08 (commit 5d83776 with 6d10d6c taken before its ECO,
-`runs/07_clock_tree.rst`) unless the row names another run.
+Figures are from run 09 (ECO and sign-off at 8969be5 and e0df850,
+`runs/09_hold_at_placement.rst`) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_mod setup, slow corner | 1.0 GHz, 30 ps uncertainty, 5% derates | +40.0 ps at SS in func (sign-off, extracted); shift +444 ps | 08 |
-| hold, every corner | 8 ps uncertainty | +10.3 ps at FF; 36 of 36 slack items pass | 08 |
-| clk_frm setup | 625 MHz | met with the rest of `slack` | 08 |
-| stage margins, setup | non-negative against 80 / 50 / 30 ps | +85.3, +59.4 and +40.0 ps; run 06b: -3.0, -14.9 and -24.6 ps against the margins | 08 |
-| stage margins, hold | 10 ps (the project's) | +13.6 ps after the tree, +10.3 ps after routing; -14.6 ps at placement with ideal clocks (open) | 08 |
-| SLVT share | at most 32% of instances | 3.7% on the final netlist | 08 |
-| RC correlation | 500 worst paths within 5%, none beyond 10% | mean 1.75%, worst 3.76%; run 06b 2.13% and 12.59% before the comparison took the ECO's cell swaps | 08 |
-| clock tree | clock-pin slew 60 ps at every corner | 55.6 ps at TT (sign-off); clk_mod skew 47 ps and insertion 295 ps at SS | 08 |
-| port registers | within 30 ps of the mean arrival (review R5); sign-off 50 ps | 20.0 ps at SS (sign-off); -14.3 to +17.4 ps after the tree (own check) | 08 |
-| max slew | the kit's 320 ps | 276.7 ps at SS | 08 |
-| throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | 08, bench `workload` |
-| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 57 cycles | 08, bench `workload` |
+| clk_mod setup, slow corner | 1.0 GHz, 30 ps uncertainty, 5% derates | +40.8 ps at SS in func (sign-off, extracted); shift +448.6 ps | 09 |
+| hold, every corner | 8 ps uncertainty | +10.9 ps at FF; 36 of 36 slack items pass | 09 |
+| clk_frm setup | 625 MHz | met with the rest of `slack` | 09 |
+| stage margins, setup | non-negative against 80 / 50 / 30 ps | +85.4, +59.5 and +40.8 ps | 09 |
+| stage margins, hold | 10 ps (the project's) | +14.1 ps at placement (ideal clocks), +15.0 ps after the tree, +10.9 ps after routing; run 08: -14.6 ps at placement | 09 |
+| SLVT share | at most 32% of instances | 3.5% on the final netlist | 09 |
+| RC correlation | 500 worst paths within 5%, none beyond 10% | mean 1.90%, worst 4.26% | 09 |
+| layer fit | every layer within 10% of the fit to OpenRCX | M6 capacitance 10.1% (open); the rest within 5.8% | 09 |
+| clock tree | clock-pin slew 60 ps at every corner | 58.6 ps at TT (sign-off); clk_mod skew 50.2 ps at SS, insertion 298.7 ps mean and 322.7 ps at the latest register (own clock report) | 09 |
+| port registers | within 30 ps of the mean arrival (review R5); sign-off 50 ps | 23.0 ps at FF (sign-off); -17.2 to +14.3 ps at SS after routing (own check) | 09 |
+| max slew | the kit's 320 ps | 271.7 ps at SS | 09 |
+| throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | 09, bench `workload` |
+| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 57 cycles | 09, bench `workload` |
 | shaping-filter span | 6 to 10 symbols | 6 | `rtl/cfr_pkg.sv` |
-| size | about 50,000 cells (estimate), 100,000 locked | 77,653 after synthesis (72,795 without buffers and ties), 82,076 placed | 08 |
-| outline | 1.25:1, long side east-west, 54% at the start, fixed at freeze | die 198.990 x 159.300 um (31,699 um2, aspect 1.249), 57.3% at the end | 08 |
-| power | -- | 73.0 mW on the workload at 1 GHz, 44.8 mW of it in the macros (estimate) | 08 |
-| static IR drop | 3% per rail | 1.72% (12.0 mV) | 08 |
-| DRC | no class beyond a stock block's | none | 08 |
-| LVS, routing | clean | LVS 7 of 7, routing 6 of 6, no router marker | 08 |
-| coverage, mutants | 90% of lines and branches; 85% / 70% of mutants | 99.9% lines, 99.0% branches; 93.3% and 95% of mutants | 08 |
+| size | about 50,000 cells (estimate), 100,000 locked | 77,653 after synthesis (72,795 without buffers and ties), 82,258 placed | 09 |
+| outline | 1.25:1, long side east-west, 54% at the start, fixed at freeze | die 198.990 x 159.300 um (31,699 um2, aspect 1.249), 57.4% at the end | 09 |
+| power | -- | 72.9 mW on the workload at 1 GHz, 44.8 mW of it in the macros (estimate) | 09 |
+| static IR drop | 3% per rail | 1.72% (12.0 mV) on VDD, 1.28% on VSS | 09 |
+| DRC | no class beyond a stock block's | none | 09 |
+| LVS, routing | clean | LVS 7 of 7, routing 6 of 6, no router marker | 09 |
+| RTL against layout | proved equal | `rtl` open (tool row); `equiv` 6 of 6 against synthesis; synthesis equal to run 08's, whose layout `rtl` proved | 09 |
+| coverage, mutants | 90% of lines and branches; 85% / 70% of mutants | 99.9% lines, 99.0% branches; 93.3% and 95% of mutants | 09 |
 
 ## Closed and open
 
 Closed since release 1.0 (run 06b), each at its cause:
 
-- **Clock tree**: the flops behind a clock gate were clocked up to 57 ps
-  before the clock's own tree. Each early gate now gets a buffer chain on its
-  clock pin, each SRAM clock pin (25 fF) a BUFx12 of its own above the
+- **Clock tree** (run 08): the flops behind a clock gate were clocked up to
+  57 ps before the clock's own tree. Each early gate now gets a buffer chain on
+  its clock pin, each SRAM clock pin (25 fF) a BUFx12 of its own above the
   leaves, and a moved port register a BUFx4 of its own. Clock-pin slew 70.3
   to 55.6 ps at TT, port skew 63.4 to 20.0 ps, skew 99.6 to 47 ps. An ECO
   round puts the leaf driver of any clock pin over 58 ps at SS on SLVT.
-- **Max slew**: `repair_design` aims 15% under the slew limit.
-- **Stage margins**: each stage repairs 10 ps beyond its setup margin and
-  5 ps beyond hold. The centroid gate's enable, the routing margin's worst
+- **Max slew** (run 08): `repair_design` aims 15% under the slew limit.
+- **Stage margins** (run 08): each stage repairs 10 ps beyond its setup margin
+  and 5 ps beyond hold. The centroid gate's enable, the routing margin's worst
   path, took its reset term from a six-level buffer tree; the gate enables now
   read a register of their own (`gate_rst`).
-- **RC correlation**: run 06b's paths beyond 10% came from the ECO's Vt swaps
-  after global route, not from the parasitics. The global-route side now
-  makes the same swaps.
-- **Mutants**: bench stretches catch the Booth term and the context
+- **RC correlation** (run 08): run 06b's paths beyond 10% came from the ECO's
+  Vt swaps after global route, not from the parasitics. The global-route side
+  now makes the same swaps.
+- **Mutants** (run 08): bench stretches catch the Booth term and the context
   saturation mutants; the matched filter's reset-value mutant has a proof.
+- **Hold at placement** (run 09): -14.6 ps at an SRAM input in run 08, since
+  hold was repaired only once the tree existed. Placement now repairs hold,
+  +14.1 ps. Two faults that this exposed were fixed in the clock step: the port
+  budgets were read before the tree's balancing (the repair saw an input's hold
+  3.6 ps better than sign-off), and a far leaf and a register above the leaves
+  raised clk_mod's skew to 91 ps; far leaves and registers beyond 35 ps are now
+  moved, 54.3 ps after the tree.
+- **Hold after routing** (run 09): three SRAM enables were 7.6 to 8.9 ps after
+  routing. The ECO's hold round now leaves registers and setup-near cells
+  alone, and an SRAM with an input under the margin gets its clock buffer in
+  SLVT: +10.9 ps.
 
 Open (in `signoff/pending` with its figure):
 
-- **Hold at placement**: -14.6 ps at FF with ideal clocks at an SRAM input
-  whose hold is 50 ps, since the flow repairs hold only once the tree exists.
-  A scratch trial with hold repair at placement met it (+14.1 ps) with no more
-  hold buffers in all, but left 9.7 ps after the tree at the reset capture
-  flop; it is not in the flow until a whole run signs it off
-  (`runs/07_clock_tree.rst`).
+- **`rtl`** (tool row): on run 09's layout signoff's rtl check leaves 475 RTL
+  and 259 netlist registers without a partner and reports 2,907 registers and
+  106 SRAM inputs as differing. `equiv` proves the same layout equal to the
+  synthesized netlist, that netlist equals run 08's but for its source
+  attributes, and the rtl check proved run 08's layout equal to the RTL. The
+  check fails the same way on run 08's placed database and on run 09's placed,
+  tree and global-route databases. `make synth-identity` stands in: it fails
+  unless the run's synthesized netlist is the one recorded in
+  `runs/rtl_proved_synth.txt` (run 08's), so an RTL or synthesis change needs
+  the rtl check to pass again.
+- **Layer fit, M6 capacitance**: the technology set-up is 10.1% under the fit
+  to OpenRCX on M6 (4.9% of the wire), against 10%; run 08 read 10.2%. A refit
+  changes the set-up and every stage, and has not been run.
 
 Weak points (none fails a check):
 
-- Hold after routing meets its 10 ps margin by 0.3 ps, and the 15 ps repair
-  target cost about 1,900 hold buffers more than 10 ps on the same placement.
-- One trunk net of clk_mod reaches 91 ps of slew at SS at a leaf buffer's
-  input (own clock report); no limit judges it.
+- Clock-pin slew is 58.6 ps at TT against 60 ps (run 08: 55.6 ps), and hold
+  after routing meets its 10 ps margin by 0.9 ps.
+- The latest clk_mod register is clocked 322.7 ps after the port at SS, over
+  the 320 ps insertion target if that is read at the latest register (mean
+  298.7 ps). The clock report prints it and does not judge it.
+- One trunk net of clk_mod reaches 129.6 ps of slew at SS at an SRAM clock
+  buffer's input (own clock report, routed); no limit judges it.
 - The clock-report insertion and port figures, like every figure that rests
   on the SRAMs' typical-only views, are estimates.
-- `doc/integration.rst` quotes release 1.0 (run 06b); a release from run 08
-  would renew it.
 
 ## Sign-off
 
@@ -122,6 +146,7 @@ The project's own checks cover what signoff does not make:
 | SLVT share | `scripts/slvt_share.tcl` | at most 32% of standard-cell instances |
 | RC correlation | `scripts/rc_correlation.py`, `rc_fit.py` | global-route against extracted delay on the 500 worst setup paths; per-layer R and C fitted to OpenRCX |
 | floorplan and scan | `scripts/check_floorplan.tcl` | outline, macro placement, pin sides, utilization, scan chains |
+| synthesis identity | `scripts/synth_identity.py` | the synthesized netlist is the one whose layout signoff's rtl check proved equal to the RTL (stands in for `rtl`) |
 
 Each prints OPEN for a miss listed in `signoff/pending` and fails on any
 other; `make own-checks-fail` shows each failing on a bad input.
@@ -142,8 +167,8 @@ mode into `build/views/`, and reads each back with the tool that consumes it.
 `make flow-release` writes flow release 1.0 (technology set-up, cell lists,
 fitted layer RC, margin ladder, and checksums of the kit files it came from)
 into `build/flow_release/`. `doc/integration.rst` is the chip team's note,
-`doc/flow_release.rst` the release's, and `doc/release_1.0.rst` says what
-release 1.0 holds.
+`doc/flow_release.rst` the release's, and `doc/release_1.0.rst` and
+`doc/release_2.0.rst` say what each block release holds.
 
 ## Tests
 
