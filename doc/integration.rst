@@ -612,11 +612,12 @@ The written SDC is the mode's constraint file as sign-off resolves it. Each
 ``set_output_delay`` with ``-reference_pin`` on the clock pin of the register
 nearest the mean arrival, the clocks are propagated, and times are in ps and
 loads in fF. It needs neither the sign-off helper nor the tree-built flag.
-On run 05 both written SDCs held the same commands and reference pins as the
-SDC sign-off reported using at SS, with times in ps where sign-off writes ns.
-The reference register is chosen at each corner, and the FF sessions chose
-other ones (264 lines differ in each mode). Read at FF, the SS-written func SDC
-gave setup 215.0 ps against the FF session's 213.6 ps, and the same hold.
+The reference register is chosen at each corner, so the FF sessions choose
+other ones and their SDCs differ from the SS sessions' in those lines. When the
+views were developed on run 05, both written SDCs held the same commands and
+reference pins as the SDC that sign-off reported using at SS, with times in ps
+where sign-off writes ns. Read at FF, the SS-written func SDC gave setup
+215.0 ps there against the FF session's 213.6 ps, and the same hold.
 
 Notes for the chip:
 
@@ -632,15 +633,15 @@ Notes for the chip:
   (straps 1.6 um wide), and only the feed points are pins, so the chip must
   keep its signal routing off M8 and M9 over the block.
 * The kit has one extraction model, so the SS and FF SPEF files differ only
-  in their date line. On run 05 they equalled the flow's ``6_final.spef`` and
-  sign-off's own extraction, headers aside.
+  in their date line. When the views were developed on run 05, both equalled
+  the flow's ``6_final.spef`` and sign-off's own extraction, headers aside.
 
 Each view is read back once by the tool that takes it, and the make target
 fails on a failed read or an error line. ``make views-fail`` runs seven bad
 inputs, each of which must fail for its own reason: a feed-point table that is
-not a list of points, a feed point off its strap, a LEF short of one VSS pin, a LEF obstruction short of the die, a
-truncated model, slacks that don't match the writing session, and a session
-that exits cleanly but prints an error line.
+not a list of points, a feed point off its strap, a LEF short of one VSS pin, a
+LEF obstruction short of the die, a truncated model, slacks that don't match
+the writing session, and a session that exits cleanly but prints an error line.
 
 In run 06b's ``make signoff`` the views were written from the release layout
 and read back as follows: the LEF with 136 pins and 91 supply pin shapes at the
@@ -648,11 +649,15 @@ and read back as follows: the LEF with 136 pins and 91 supply pin shapes at the
 ports and 218 arc sets; the netlist with SPEF and SDC in OpenSTA with 81,694
 cells, setup +5.4 ps and hold +14.8 ps (func, SS), +456.4 and +14.8 ps (shift,
 SS), +217.5 and +9.7 ps (func, FF, netlist with supplies), equal to the
-sign-off's slack. Before that, the views were developed on a copy of run 05:
+sign-off's slack.
 
-On a copy of run 05's database, ``make views`` took 9 min 42 s and 10 min 41 s
-in two fresh runs at four threads (about a minute a session, the machine
-shared), and gave:
+Development on run 05
+~~~~~~~~~~~~~~~~~~~~~
+
+The views were first developed on a copy of run 05's database, before release
+1.0 and before the feed points took their present form. There, ``make views``
+took 9 min 42 s and 10 min 41 s in two fresh runs at four threads (about a
+minute a session, the machine shared), and the read-back gave:
 
 .. list-table::
    :header-rows: 1
