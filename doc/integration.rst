@@ -9,11 +9,10 @@ that the chip's own timing, power and test plans need. Ports and behaviour are
 in ``interface.rst``, the arithmetic, pipeline and floorplan in ``spec.rst``.
 
 Figures that change from run to run are quoted with the run that gave them.
-Unless stated otherwise they come from run 06b, the release 1.0 run at commit
-9d41a6b (``runs/06_closure.rst``), and are taken again from the records of
-each later run. Figures that rest on the SRAM macros' Liberty
-views, which are typical only and carry no characterized power, are marked as
-estimates.
+Unless stated otherwise they come from run 09, the release 2.0 run
+(``runs/09_hold_at_placement.rst``), and are taken again from the records of
+each later run. Figures that rest on the SRAM macros' Liberty views, which are
+typical only and carry no characterized power, are marked as estimates.
 
 Placement
 ---------
@@ -50,7 +49,7 @@ from functional flops.
      - input max (ps)
      - output max (ps)
      - layer
-     - run 05 position (um)
+     - position (um)
    * - west
      - ``clk_frm``
      - 1
@@ -156,7 +155,8 @@ from functional flops.
      - M5
      - x 26.9 to 27.4
 
-Positions are pin centres from the die origin on the final layout of run 05.
+Positions are pin centres from the die origin on the final layout of run 09,
+the same as on run 05's.
 ``flow/pins.tcl`` places the pins relative to the macros, and the outline and
 macro placement are fixed since RTL freeze, so the pins stay in these windows:
 
@@ -179,10 +179,10 @@ only while both clocks are stopped.
 Clocks
 ------
 
-``clk_mod`` (1.0 GHz) has one tree inside the block that reaches its 9,497
+``clk_mod`` (1.0 GHz) has one tree inside the block that reaches its 9,498
 registers, the clock pins of the seven SRAMs and the read clocks of the two
 register files. ``clk_frm`` (625 MHz, asynchronous to ``clk_mod``) drives the
-1,428 registers of the west region and the register files' write clocks. In
+1,429 registers of the west region and the register files' write clocks. In
 the shift mode both clocks run at 100 MHz with ``scan_en`` high through the same
 trees.
 
@@ -190,7 +190,7 @@ For the chip's clock tree, each clock pin of an instance has the insertion
 delays below. The mean is the reference of the port budgets, so it is the
 figure that the chip balances against its own registers on the interface
 paths. The figures are the sign-off's clock arrivals at every register clock
-pin of run 06b's routed layout (the ``sink`` rows of
+pin of run 09's routed layout (the ``sink`` rows of
 ``build/signoff/goldenrod_cfr/timing/func/<corner>/sta.tsv``), with propagated
 clocks and extracted parasitics, in the functional mode. The shift mode gives
 the same figures, since the trees are the same.
@@ -207,48 +207,51 @@ the same figures, since the trees are the same.
      - skew (ps)
    * - ``clk_mod``
      - SS
-     - 252.4
-     - 288.4
-     - 352.0
-     - 99.6
+     - 272.5
+     - 298.7
+     - 322.7
+     - 50.2
    * - ``clk_mod``
      - TT
-     - 187.9
-     - 214.6
-     - 266.8
-     - 78.9
+     - 201.8
+     - 220.6
+     - 246.2
+     - 44.3
    * - ``clk_mod``
      - FF
-     - 150.9
-     - 173.0
-     - 218.3
-     - 67.5
+     - 158.9
+     - 176.1
+     - 205.0
+     - 46.1
    * - ``clk_frm``
      - SS
-     - 202.2
-     - 209.1
-     - 231.1
-     - 29.0
+     - 199.5
+     - 206.8
+     - 226.5
+     - 27.0
    * - ``clk_frm``
      - TT
-     - 147.7
-     - 153.4
-     - 171.1
-     - 23.4
+     - 145.7
+     - 152.0
+     - 168.9
+     - 23.2
    * - ``clk_frm``
      - FF
-     - 116.8
-     - 122.0
-     - 137.5
-     - 20.7
+     - 115.2
+     - 121.1
+     - 136.7
+     - 21.5
 
 The SRAM clock pins load the tree with their typical-view capacitance at every
 corner, so these figures are estimates.
 
-One port register of ``clk_mod``, the reset capture flop, is clocked 63.4 ps
-after the mean at SS in run 06b, over the sign-off's 50 ps and the design
-review's 30 ps (open, ``signoff/pending``). The block's own timing already
-includes these offsets, so the chip does not add them.
+In run 09 every port register is clocked within 23.0 ps of its clock's mean
+arrival at every corner, inside the sign-off's 50 ps on ``clk_mod`` and 80 ps
+on ``clk_frm`` and the 30 ps of *Clock trees* in ``spec.rst``. The furthest is
+``u_mapper.points_store.read_data[22]_reg`` on ``clk_mod``, 23.0 ps after the
+mean at FF (at SS, ``u_cfg_apply.waiting_fence[6]_reg``, 17.2 ps before it).
+The block's own timing already includes these offsets, so the chip does not
+add them.
 
 Resets
 ------
@@ -301,7 +304,7 @@ placement (``flow/scan_stitch.tcl``), eight on ``clk_mod`` and two on
 ``clk_frm``. Once the clock tree exists, each chain is walked again leaf net by
 leaf net (``flow/scan_reorder.tcl``). Each run writes the order to
 ``scan_chains.txt`` in its results folder, so the lengths and order below are
-those of run 06b and change with each placement. The run's scan shift
+those of run 09 and change with each placement. The run's scan shift
 simulation (``scripts/scan_shift_sim.py``) shifts every chain through its
 length with its parity on the final netlist.
 
@@ -336,9 +339,9 @@ length with its parity on the final netlist.
    * - ``scan_in_mod[3]``
      - ``scan_out_mod[3]``
      - clk_mod
-     - 1,187
-     - inverted
-     - 11.87
+     - 1,188
+     - true
+     - 11.88
    * - ``scan_in_mod[4]``
      - ``scan_out_mod[4]``
      - clk_mod
@@ -372,9 +375,9 @@ length with its parity on the final netlist.
    * - ``scan_in_frm[1]``
      - ``scan_out_frm[1]``
      - clk_frm
-     - 714
-     - true
-     - 7.14
+     - 715
+     - inverted
+     - 7.15
 
 Each scan flop shifts its scan input inverted to its QN output, so a chain of
 odd length inverts the data from scan in to scan out. A chip that joins chains
@@ -400,20 +403,20 @@ a simulation without cell delays, so glitch power is left out.
      - eight instances
      - source
    * - workload power at TT (estimate)
-     - 72.8 mW
-     - 582 mW
-     - sign-off, run 06b
+     - 72.9 mW
+     - 584 mW
+     - sign-off, run 09
    * - of which in the SRAM macros (estimate)
      - 44.8 mW
      - 358 mW
-     - sign-off, run 06b
+     - sign-off, run 09
    * - of which in cells, clock 7.4 mW and leakage 1.2 mW included
-     - 28.0 mW
-     - 224 mW
-     - sign-off, run 06b
+     - 28.1 mW
+     - 225 mW
+     - sign-off, run 09
    * - VDD current at 0.70 V (estimate)
-     - 104 mA
-     - 832 mA
+     - 104.2 mA
+     - 834 mA
      - from the workload power
    * - planning total, macros and logic
      - about 51 mW
@@ -423,7 +426,7 @@ a simulation without cell delays, so glitch power is left out.
 The measured total is above the planning figures because the macros took
 44.8 mW against about 16 mW planned. Both macro figures are estimates, since
 the macros have no characterized power. We suggest that the chip plans on the
-measured 72.8 mW per instance until characterized SRAM views exist.
+measured 72.9 mW per instance until characterized SRAM views exist.
 
 Supplies and feed points
 ------------------------
@@ -508,15 +511,15 @@ package to the bump is the chip's budget and comes on top. The two drops add,
 so the chip's IR-drop limit is shared out between the chip and the block, and
 the block's share is this 3%.
 
-Sign-off measured 12.0 mV (1.71%) on VDD and 9.4 mV (1.35%) on VSS for this
-scheme in run 06b, at its workload power of 72.8 mW (run 06a: 1.69% and
-1.23%). Any IR figure
-of the block is an estimate, because it rests on the macros' power.
+Sign-off measured 12.0 mV (1.72%) on VDD and 8.9 mV (1.28%) on VSS for this
+scheme in run 09, at its workload power of 72.9 mW (run 06b, release 1.0:
+1.71% and 1.35%). Any IR figure of the block is an estimate, because it rests
+on the macros' power.
 
 Abstract and routing over the block
 -----------------------------------
 
-The block routes its signals on M1 to M7 (run 06b put 514 um of signal wire on
+The block routes its signals on M1 to M7 (run 09 put 808 um of signal wire on
 M7 and none above). Its signal pins are on M4 on the west and east edges and on
 M5 on the north edge. The abstract obstructs M1 to M7 over the whole die and
 carries the supply pins on M9. M8 and M9 hold the block's supply mesh, so
@@ -542,7 +545,7 @@ because the pipeline advances with the symbols.
      - source
    * - measured latency
      - 57
-     - testbench ``workload``, sign-off of run 06b (57 for every symbol at the
+     - testbench ``workload``, sign-off of run 09 (57 for every symbol at the
        full rate; 52 before the carry-save stages, run 05)
    * - limit, 64 + 3(S - 8)
      - 58
@@ -643,13 +646,17 @@ not a list of points, a feed point off its strap, a LEF short of one VSS pin, a
 LEF obstruction short of the die, a truncated model, slacks that don't match
 the writing session, and a session that exits cleanly but prints an error line.
 
-In run 06b's ``make signoff`` the views were written from the release layout
-and read back as follows: the LEF with 136 pins and 91 supply pin shapes at the
-91 feed points, obstructions on M1 to M7; each of the four models with the 134
-ports and 218 arc sets; the netlist with SPEF and SDC in OpenSTA with 81,694
-cells, setup +5.4 ps and hold +14.8 ps (func, SS), +456.4 and +14.8 ps (shift,
-SS), +217.5 and +9.7 ps (func, FF, netlist with supplies), equal to the
-sign-off's slack.
+In run 09's ``make signoff`` the views were written from the release layout
+and read back as follows:
+
+* the LEF with 136 pins and 91 supply pin shapes at the 91 feed points,
+  obstructions on M1 to M7
+* each of the four models with the 134 ports and 218 arc sets
+* the netlist with SPEF and SDC in OpenSTA with 82,267 cells, setup +40.8 ps
+  and hold +21.1 ps (func, SS), +448.6 and +21.1 ps (shift, SS), +218.5 and
+  +10.9 ps (func, FF, netlist with supplies), equal to the sign-off's slack
+
+The FF sessions' SDCs differed from the SS sessions' in 262 lines in each mode.
 
 Development on run 05
 ~~~~~~~~~~~~~~~~~~~~~
