@@ -17,8 +17,8 @@ corrections stores on the north edge in the west half, the tap store north in
 the middle, and the four centroid macros on the south edge, flush east.
 
 **Status: SIGNOFF OPEN on one tool row.** Run 09 (release 2.0), a clean
-checkout beside the project folder taken through `make signoff`, passes 28
-checks; frozen, antenna, rebuilt, levels and record have nothing to judge. The
+checkout beside the project folder taken through `make grt` and `make signoff`
+as its record describes, passes 28 checks; frozen, antenna, rebuilt, levels and record have nothing to judge. The
 one open check is `rtl`, whose verdict on this design follows the database and
 not the logic: it fails on run 09's layout and on run 08's placed database,
 and passed on run 08's layout, while `equiv` proves every register of run 09's
@@ -27,7 +27,7 @@ attributes aside. It stands in `signoff/pending` as a tool row, and the own
 check `synth-identity` stands in for it. Every own check passes but the
 layer fit's M6 capacitance (10.1% against 10%), which is listed too. Run 08
 (commit 5d83776) is the last layout that read SIGNOFF PASS; its own checks
-missed hold at placement, which run 09 closes. Release 1.0 (run 06b) is
+missed hold at placement, which run 09 closes, and the same M6 fit (10.2%). Release 1.0 (run 06b) is
 described in `doc/release_1.0.rst`, release 2.0 in `doc/release_2.0.rst`.
 
 ## Targets and results
