@@ -208,6 +208,70 @@ foreach entry $::macro_clock_pins {
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# FAR REGISTERS
+# The tree builder can hang a register on a leaf whose buffer is far away. In run 10, two clip stage
+# registers sat 86 um from their leaf buffers, and after routing their clock pins read 64.9 and
+# 62.8 ps of slew at SS with their drivers already on SLVT, where the ECO aims at 58 ps and sign-off
+# holds 60 ps at TT; the next, 69 um from its leaf buffer, read 56.8 ps. A register more than 75 um
+# from its leaf driver gets a BUFx4 of its own beside it, fed from the same net; far registers of
+# one net within 15 um of each other share one. The own buffer makes such a register later, so the
+# balancing below can move it onto a nearer net; a far buffer left driving nothing there is removed.
+set far_register_reach 75.0
+set far_group_reach 15.0
+set far_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set net [$clock_pin getNet]
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$clock_pin getAvgXY] found x y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+  if {$distance > $far_register_reach} {
+    dict lappend far_nets [$net getName] [list $clock_pin $x $y $distance]
+  }
+}
+set far_buffer_count 0
+dict for {net_name far} $far_nets {
+  while {[llength $far]} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry pin x y
+      if {(abs($x - $first_x) + abs($y - $first_y)) / $dbu <= $far_group_reach} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set name far_clock_[incr far_buffer_count]
+    set buffer [clock_buffer $name $first [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    set own_net [[$buffer findITerm Y] getNet]
+    set names {}
+    foreach entry $group {
+      set pin [lindex $entry 0]
+      if {$pin ne $first} {
+        $pin disconnect
+        $pin connect $own_net
+      }
+      lappend names [format "%s (%.1f um)" [[$pin getInst] getName] [lindex $entry 3]]
+    }
+    puts "far_register: $name on $net_name drives [join $names {, }]"
+  }
+}
+puts "far_register: $far_buffer_count buffers for registers more than $far_register_reach um from their leaf driver"
+estimate_parasitics -placement
+
 # SCAN ORDER BY LEAF
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
@@ -464,6 +528,15 @@ foreach clock_name {clk_mod clk_frm} {
   }
 }
 puts "port_balance: [llength $port_instances] port registers, $moved moved"
+for {set index 1} {$index <= $far_buffer_count} {incr index} {
+  set buffer [$block findInst far_clock_$index]
+  if {$buffer eq "NULL"} continue
+  set own_net [[$buffer findITerm Y] getNet]
+  if {$own_net ne "NULL" && [llength [$own_net getITerms]] > 1} continue
+  puts "far_register: far_clock_$index drives nothing after the balancing, removed"
+  odb::dbInst_destroy $buffer
+  if {$own_net ne "NULL"} { odb::dbNet_destroy $own_net }
+}
 global_connect
 
 # PORT BUDGETS AFTER THE TREE
