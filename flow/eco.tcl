@@ -19,7 +19,8 @@ read_spef $spef
 # VT SWAPS
 # Twins of one cell share footprint and pins, so the routed wires stand as they are; only the GDS
 # changes. Setup: cells on paths under the routing margin go to SLVT. Hold: cells on paths under
-# the hold margin go to RVT, the slowest flavour. Clock-tree cells and registers are left alone, and a round
+# the hold margin go to RVT, the slowest flavour. Clock-tree cells and registers are left alone (a later round
+# slows the launching registers of hold paths that have no data cell left to slow), and a round
 # that makes the other side, or hold itself, worse than before is taken back.
 set setup_target $::env(ECO_SETUP_TARGET)
 set block [ord::get_db_block]
@@ -106,6 +107,7 @@ proc slack_ps {side} {
   return [expr {[sta::worst_slack_cmd $side] * 1e12}]
 }
 
+utl::info FLW 939 [format "eco: before the swaps setup WNS %.1f ps, hold WNS %.1f ps" [slack_ps max] [slack_ps min]]
 for {set round 1} {$round <= 12} {incr round} {
   # Any other slack query turns the path ends stale, so it comes first.
   set hold_before [slack_ps min]
@@ -145,6 +147,65 @@ for {set round 1} {$round <= 12} {incr round} {
   record_swaps $changed
   utl::info FLW 941 [format "eco: hold round %d, %d cells to RVT, setup %.1f ps, hold %.1f ps" \
     $round [dict size $changed] [slack_ps max] [slack_ps min]]
+}
+
+# LAUNCH REGISTERS
+# A hold path with no data cell left to slow keeps its slack through the hold rounds: a scan hop
+# from one register's output straight to the next one's SI, or a register feeding another through
+# a cell already on RVT. Run 10's routed database stayed at 7.3 ps in this session (8.1 ps in the
+# own check) on such paths, a scan hop between two units and a store's write data. The launching
+# register of each path still under the hold target goes to RVT, which lengthens its clock-to-output,
+# unless any of its pins carries a path within 30 ps of the setup target; a round is taken back if
+# setup falls under its target or hold does not rise.
+for {set round 1} {$round <= 3} {incr round} {
+  set setup_before [slack_ps max]
+  set hold_before [slack_ps min]
+  set changed {}
+  foreach path_end [sta::find_timing_paths -path_delay min -sort_by_slack -group_path_count 300 \
+    -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    set sta_inst [[get_property $path_end startpoint] instance]
+    if {$sta_inst eq "NULL" || $sta_inst eq ""} continue
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDF|DFF)} $master]} continue
+    if {[dict exists $changed $name] || [dict exists $kept_back $name]} continue
+    set new [twin $master R]
+    if {$new eq ""} continue
+    dict set changed $name [list $sta_inst $master $new]
+  }
+  # A slower flop also needs more setup at its own D and SI pins, so every data pin counts.
+  dict for {name entry} $changed {
+    set worst ""
+    foreach pin [get_pins -of_objects [lindex $entry 0]] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} continue
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && [string is double $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+    if {$worst ne "" && $worst < $setup_target + 30.0} {
+      dict unset changed $name
+      dict set kept_back $name $entry
+    }
+  }
+  if {![dict size $changed]} { break }
+  dict for {name entry} $changed {
+    replace_cell [lindex $entry 0] [lindex [get_lib_cells */[lindex $entry 2]] 0]
+  }
+  set setup_now [slack_ps max]
+  set hold_now [slack_ps min]
+  # On run 10's routed database the first round took hold from 7.3 to 10.7 ps here, and two more
+  # rounds of 242 and 214 registers gained nothing; a round that gains under 0.1 ps ends the rounds.
+  if {($setup_now < $setup_target && $setup_now < $setup_before) || $hold_now < $hold_before + 0.1} {
+    take_back $changed
+    set kept_back [dict merge $kept_back $changed]
+    utl::info FLW 940 [format "eco: launch register round %d took back %d swaps (setup %.1f ps, hold %.1f ps, before %.1f and %.1f ps)" \
+      $round [dict size $changed] $setup_now $hold_now $setup_before $hold_before]
+    break
+  }
+  record_swaps $changed
+  utl::info FLW 950 [format "eco: launch register round %d, %d registers to RVT, setup %.1f ps, hold %.1f ps: %s" \
+    $round [dict size $changed] $setup_now $hold_now [lrange [dict keys $changed] 0 9]]
 }
 
 # SRAM CLOCK BUFFERS
