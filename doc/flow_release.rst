@@ -1,11 +1,11 @@
-Flow release 1.0
+Flow release 1.1
 ================
 
 The technology set-up of ``goldenrod_cfr`` is generated from the installed
 ASAP7 platform by ``flow/tech_setup.tcl`` on every make run, and is replaced in
 ``build/tech`` only when its content changes. It holds the cells the flow may
 not use, the per-layer R and C that the flow's estimates use, and the setup and
-hold margins of each stage. Release 1.0 is that set-up as it stands, bundled
+hold margins of each stage. Release 1.1 is that set-up as it stands, bundled
 with its generator so that the next block starts from the same cell choice,
 parasitics and margins.
 
@@ -109,82 +109,106 @@ values in kohm/um and fF/um. The kit's ``setRC.tcl`` overstated capacitance
 against OpenRCX by 37% in sum on run 05, which is why global route read setup
 about 40 ps worse than sign-off. ``scripts/rc_fit.py`` (``make rc-fit``) fits
 each layer's R and C to the extraction of the final database, on global-route
-lengths. The fit of run 05 is ``runs/05_rc_fit.txt``:
+lengths, and judges the set-up in use against the fit: every layer with at
+least 2% of the routed length, and both wire classes, within 10%.
+
+Release 1.0 took the fit of run 05 (``runs/05_rc_fit.txt``). Runs 06 to 09
+were made with it. On run 09 every layer and wire class stayed within 5.8% of
+a new fit but M6, whose capacitance the set-up put 10.1% under the fit (run 08:
+10.2%). M6 carries 4.9% of run 09's wire, against 3.9% in run 05. Release 1.1
+takes the whole fit of run 09 (``runs/09_rc_fit.txt``), so that every value
+comes from one regression:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 18 18 18 16
+   :widths: 14 10 14 14 14 14 14
 
    * - layer
-     - share of length
+     - share (run 09)
      - R kit
-     - R fitted
-     - C kit
-     - C fitted
+     - R release 1.0 (run 05)
+     - R release 1.1 (run 09)
+     - C release 1.0 (run 05)
+     - C release 1.1 (run 09)
    * - M2
-     - 49.1%
+     - 48.2%
      - 4.6231e-02
      - 3.6683e-02
-     - 1.8454e-01
+     - 3.8600e-02
      - 1.1153e-01
+     - 1.1841e-01
    * - M3
-     - 33.9%
+     - 33.1%
      - 3.6325e-02
      - 3.8877e-02
-     - 1.5396e-01
+     - 3.8580e-02
      - 1.6342e-01
+     - 1.5960e-01
    * - M4
-     - 8.6%
+     - 10.1%
      - 2.0308e-02
      - 1.8571e-02
-     - 1.8943e-01
+     - 1.9116e-02
      - 1.5835e-01
+     - 1.6215e-01
    * - M5
-     - 4.4%
+     - 3.5%
      - 1.9301e-02
      - 1.9073e-02
-     - 1.7159e-01
+     - 1.8738e-02
      - 1.2910e-01
+     - 1.2557e-01
    * - M6
-     - 3.9%
+     - 4.9%
      - 1.1862e-02
      - 1.1553e-02
-     - 1.7615e-01
+     - 1.1776e-02
      - 1.5411e-01
+     - 1.7145e-01
    * - M7
-     - 0.1%
+     - 0.2%
      - 1.2531e-02
      - 9.1861e-03
-     - 1.4703e-01
+     - 1.2904e-02
      - 1.4213e-01
+     - 1.9702e-01
    * - signal wires
      - --
      - 3.2315e-02
      - 4.1994e-02
-     - 1.7332e-01
+     - 4.3792e-02
      - 1.4093e-01
+     - 1.4372e-01
    * - clock wires
      - --
      - 5.1397e-02
      - 3.8720e-02
-     - 1.4455e-01
+     - 4.0409e-02
      - 1.2863e-01
+     - 1.3481e-01
 
-The fit explains the extraction with R^2 of 0.938 for resistance and 0.954 for
-capacitance over 92,582 nets, and brings the summed capacitance error from
-+37.1% to +7.0%. M7 carries too little wire to be judged. M8 and M9 have no
-resistance in the kit's ``setRC.tcl``, which stops the flow's power-grid
-analysis (PSM-0021), so the generator takes their sheet values from the
-kit's ``rcx_patterns.rules``.
+The kit's capacitance of M2 to M7 was 1.8454e-01, 1.5396e-01, 1.8943e-01,
+1.7159e-01, 1.7615e-01 and 1.4703e-01 fF/um, and 1.7332e-01 and 1.4455e-01
+for the two wire classes. Run 09's fit explains the extraction with R^2 of
+0.939 for resistance and 0.953 for capacitance over 82,672 nets. M7 carries
+too little wire to be judged, and its value moves most between fits. M8 and
+M9 have no resistance in the kit's ``setRC.tcl``, which stops the flow's
+power-grid analysis (PSM-0021), so the generator takes their sheet values
+from the kit's ``rcx_patterns.rules``.
 
-**Accepting run: 06a.** ``flow/rc_fit.tcl`` holds the fitted values above,
-and ``tech_setup.tcl`` puts them in place of the kit's for M2 to M7 and both
-wire classes, keeping the kit's vias and M1. Run 06a (d5de491) is the first
-run that used them from synthesis on. Its ``make rc-correlation`` record
-compares the global-route estimate with OpenRCX on the 500 worst setup paths:
-mean arrival error 2.44% (at most 5%) and worst 9.93%, with no path beyond
-10%. Run 05, on the kit's values, gave 6.63% and 29.94%. The fit therefore
-stands as release 1.0's layer RC (``runs/06_closure.rst``).
+``flow/rc_fit.tcl`` holds the fitted values, and ``tech_setup.tcl`` puts them
+in place of the kit's for M2 to M7 and both wire classes, keeping the kit's
+vias and M1. Release 1.0's fit was accepted on run 06a (d5de491), the first
+run that used it from synthesis on: its ``make rc-correlation`` record gave a
+mean arrival error of 2.44% (at most 5%) and a worst of 9.93% on the 500 worst
+setup paths, against 6.63% and 29.94% for run 05 on the kit's values
+(``runs/06_closure.rst``).
+
+Release 1.1's fit was accepted on run 10 (e6162a8), the first run that used it
+from synthesis on: a new fit on run 10's own extraction
+(``runs/10_rc_fit.txt``) puts every judged layer and both wire classes within
+3.1% of the set-up (M6 +0.9%), and the path correlation reads a mean of 1.91%
+and a worst of 3.95% (``runs/10_layer_fit.rst``).
 
 Margin ladder
 -------------

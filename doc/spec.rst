@@ -332,6 +332,9 @@ step, with these settings and targets:
        arrival of its flops is within 10 ps of the clock's own tree
    * - moved port registers
      - on a leaf within 30 um, through a BUFx4 of their own beyond 12 um
+   * - far registers
+     - more than 75 um from their leaf driver: a BUFx4 of their own beside
+       them, before the balancing
 
 The leaf size is set by slew. In run 05 the tree builder chose leaves of up to
 30 sinks over 50 um, and one of them gave 76.7 ps at three clock pins at TT.
@@ -361,6 +364,15 @@ of 17 registers, clocked 60 ps after the mean, and the skew rose from 42 to
 20 ps after the median of the leaf inputs moves to the nearest pin, within
 40 um, of another net one level above the leaves whose arrival there is nearer
 that median. Buffers left driving nothing are removed.
+
+Far registers come next. The tree builder puts a register in the nearest
+cluster of its own gate, however far that is: in run 10 two clip-stage
+registers hung 86 um from their leaf buffers, whose other registers lay within
+20 um, and one read 60.2 ps of clock-pin slew at TT after routing. A register
+more than 75 um from its leaf driver gets a BUFx4 of its own beside it, fed from
+the same net (registers of one net within 15 um of each other share one). The
+buffer makes it later, so the balancing below may move it onto a nearer net;
+a far buffer that is then left driving nothing is removed.
 
 Port registers are then balanced. A port register more than 20 ps from the mean
 moves to a leaf behind the same gate whose arrival is nearer the mean. Beyond

@@ -142,7 +142,7 @@ views-fail: views
 # The technology set-up, its generator and its note, with the checksum of every kit file the
 # set-up was generated from. The kit itself stays out of the bundle.
 RELEASE_DIR = $(BUILD_DIR)/flow_release
-RELEASE_VERSION = 1.0
+RELEASE_VERSION = 1.1
 
 .PHONY: flow-release flow-release-fail
 

@@ -112,8 +112,17 @@ after routing. Cells are standard-cell instances without fill.
      - 0 beyond stock classes
      - 82,258
      - die 199.0 x 159.3, utilization 57.4%
+   * - 10
+     - sign-off (FAIL: clock-pin slew 60.2 ps)
+     - +40.8
+     - 0
+     - +8.1 at FF
+     - 0 (global route)
+     - 0 beyond stock classes
+     - 82,034
+     - die 199.0 x 159.3, utilization 57.3%
 
 Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``,
 ``03_booth_and_channels.rst``, ``04_first_clock_tree.rst``,
 ``05_first_full_pass.rst``, ``06_closure.rst``, ``07_clock_tree.rst``,
-``09_hold_at_placement.rst``.
+``09_hold_at_placement.rst``, ``10_layer_fit.rst``.
