@@ -156,7 +156,7 @@ for {set round 1} {$round <= 12} {incr round} {
 # own check) on such paths, a scan hop between two units and a store's write data. The launching
 # register of each path still under the hold target goes to RVT, which lengthens its clock-to-output,
 # unless any of its pins carries a path within 30 ps of the setup target; a round is taken back if
-# setup falls under its target or hold does not rise.
+# setup falls under its target or hold gets worse.
 for {set round 1} {$round <= 3} {incr round} {
   set setup_before [slack_ps max]
   set hold_before [slack_ps min]
@@ -194,9 +194,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set setup_now [slack_ps max]
   set hold_now [slack_ps min]
-  # On run 10's routed database the first round took hold from 7.3 to 10.7 ps here, and two more
-  # rounds of 242 and 214 registers gained nothing; a round that gains under 0.1 ps ends the rounds.
-  if {($setup_now < $setup_target && $setup_now < $setup_before) || $hold_now < $hold_before + 0.1} {
+  if {($setup_now < $setup_target && $setup_now < $setup_before) || $hold_now < $hold_before} {
     take_back $changed
     set kept_back [dict merge $kept_back $changed]
     utl::info FLW 940 [format "eco: launch register round %d took back %d swaps (setup %.1f ps, hold %.1f ps, before %.1f and %.1f ps)" \
@@ -206,6 +204,13 @@ for {set round 1} {$round <= 3} {incr round} {
   record_swaps $changed
   utl::info FLW 950 [format "eco: launch register round %d, %d registers to RVT, setup %.1f ps, hold %.1f ps: %s" \
     $round [dict size $changed] $setup_now $hold_now [lrange [dict keys $changed] 0 9]]
+  # A round slows the launch of every path it touches, so it stands even when the worst path of this
+  # session stays where it was: on run 11's routed database the first round of 331 registers left
+  # that at 9.6 ps and was taken back, and sign-off then read 9.7 ps on the scan hop from
+  # u_matched.taps[0][20]_reg, a register that run 10's first round had put on RVT. On run 10's
+  # database, two more rounds of 242 and 214 registers gained nothing, so a round that gains under
+  # 0.1 ps ends the rounds.
+  if {$hold_now < $hold_before + 0.1} { break }
 }
 
 # SRAM CLOCK BUFFERS
