@@ -121,8 +121,26 @@ after routing. Cells are standard-cell instances without fill.
      - 0 beyond stock classes
      - 82,034
      - die 199.0 x 159.3, utilization 57.3%
+   * - 11a
+     - sign-off (OPEN, tool row; own route hold 9.7 ps)
+     - +42.0
+     - 0
+     - +9.7 at FF
+     - 0 (global route)
+     - 0 beyond stock classes
+     - 82,000
+     - die 199.0 x 159.3, utilization 57.3%
+   * - 11b
+     - sign-off (OPEN, tool row)
+     - +42.0
+     - 0
+     - +12.7 at FF
+     - 0 (global route)
+     - 0 beyond stock classes
+     - 82,000
+     - die 199.0 x 159.3, utilization 57.3%
 
 Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``,
 ``03_booth_and_channels.rst``, ``04_first_clock_tree.rst``,
 ``05_first_full_pass.rst``, ``06_closure.rst``, ``07_clock_tree.rst``,
-``09_hold_at_placement.rst``, ``10_layer_fit.rst``.
+``09_hold_at_placement.rst``, ``10_layer_fit.rst``, ``11_far_registers.rst``.
