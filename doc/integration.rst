@@ -9,8 +9,8 @@ that the chip's own timing, power and test plans need. Ports and behaviour are
 in ``interface.rst``, the arithmetic, pipeline and floorplan in ``spec.rst``.
 
 Figures that change from run to run are quoted with the run that gave them.
-Unless stated otherwise they come from run 09, the release 2.0 run
-(``runs/09_hold_at_placement.rst``), and are taken again from the records of
+Unless stated otherwise they come from run 11b, the release 2.1 run
+(``runs/11_far_registers.rst``), and are taken again from the records of
 each later run. Figures that rest on the SRAM macros' Liberty views, which are
 typical only and carry no characterized power, are marked as estimates.
 
@@ -155,7 +155,7 @@ from functional flops.
      - M5
      - x 26.9 to 27.4
 
-Positions are pin centres from the die origin on the final layout of run 09,
+Positions are pin centres from the die origin on the final layout of run 11b,
 the same as on run 05's.
 ``flow/pins.tcl`` places the pins relative to the macros, and the outline and
 macro placement are fixed since RTL freeze, so the pins stay in these windows:
@@ -190,7 +190,7 @@ For the chip's clock tree, each clock pin of an instance has the insertion
 delays below. The mean is the reference of the port budgets, so it is the
 figure that the chip balances against its own registers on the interface
 paths. The figures are the sign-off's clock arrivals at every register clock
-pin of run 09's routed layout (the ``sink`` rows of
+pin of run 11b's routed layout (the ``sink`` rows of
 ``build/signoff/goldenrod_cfr/timing/func/<corner>/sta.tsv``), with propagated
 clocks and extracted parasitics, in the functional mode. The shift mode gives
 the same figures, since the trees are the same.
@@ -207,49 +207,49 @@ the same figures, since the trees are the same.
      - skew (ps)
    * - ``clk_mod``
      - SS
-     - 272.5
-     - 298.7
-     - 322.7
-     - 50.2
+     - 292.6
+     - 315.3
+     - 335.1
+     - 42.5
    * - ``clk_mod``
      - TT
-     - 201.8
-     - 220.6
-     - 246.2
-     - 44.3
+     - 216.3
+     - 233.0
+     - 254.4
+     - 38.1
    * - ``clk_mod``
      - FF
-     - 158.9
-     - 176.1
-     - 205.0
-     - 46.1
+     - 172.6
+     - 186.0
+     - 209.3
+     - 36.7
    * - ``clk_frm``
      - SS
-     - 199.5
-     - 206.8
-     - 226.5
-     - 27.0
+     - 200.2
+     - 207.0
+     - 221.9
+     - 21.7
    * - ``clk_frm``
      - TT
-     - 145.7
-     - 152.0
-     - 168.9
-     - 23.2
+     - 146.2
+     - 152.2
+     - 165.3
+     - 19.1
    * - ``clk_frm``
      - FF
-     - 115.2
-     - 121.1
-     - 136.7
-     - 21.5
+     - 115.6
+     - 121.4
+     - 133.8
+     - 18.2
 
 The SRAM clock pins load the tree with their typical-view capacitance at every
 corner, so these figures are estimates.
 
-In run 09 every port register is clocked within 23.0 ps of its clock's mean
+In run 11b every port register is clocked within 19.8 ps of its clock's mean
 arrival at every corner, inside the sign-off's 50 ps on ``clk_mod`` and 80 ps
 on ``clk_frm`` and the 30 ps of *Clock trees* in ``spec.rst``. The furthest is
-``u_mapper.points_store.read_data[22]_reg`` on ``clk_mod``, 23.0 ps after the
-mean at FF (at SS, ``u_cfg_apply.waiting_fence[6]_reg``, 17.2 ps before it).
+``smp_valid_reg`` on ``clk_mod``, 19.8 ps before the mean at SS (at FF,
+``u_frame_store.upper.read_data[29]_reg``, 18.6 ps after it).
 The block's own timing already includes these offsets, so the chip does not
 add them.
 
@@ -304,7 +304,7 @@ placement (``flow/scan_stitch.tcl``), eight on ``clk_mod`` and two on
 ``clk_frm``. Once the clock tree exists, each chain is walked again leaf net by
 leaf net (``flow/scan_reorder.tcl``). Each run writes the order to
 ``scan_chains.txt`` in its results folder, so the lengths and order below are
-those of run 09 and change with each placement. The run's scan shift
+those of run 11b and change with each placement. The run's scan shift
 simulation (``scripts/scan_shift_sim.py``) shifts every chain through its
 length with its parity on the final netlist.
 
@@ -404,19 +404,19 @@ a simulation without cell delays, so glitch power is left out.
      - source
    * - workload power at TT (estimate)
      - 72.9 mW
-     - 584 mW
-     - sign-off, run 09
+     - 583 mW
+     - sign-off, run 11b
    * - of which in the SRAM macros (estimate)
      - 44.8 mW
      - 358 mW
-     - sign-off, run 09
+     - sign-off, run 11b
    * - of which in cells, clock 7.4 mW and leakage 1.2 mW included
      - 28.1 mW
      - 225 mW
-     - sign-off, run 09
+     - sign-off, run 11b
    * - VDD current at 0.70 V (estimate)
      - 104.2 mA
-     - 834 mA
+     - 833 mA
      - from the workload power
    * - planning total, macros and logic
      - about 51 mW
@@ -512,14 +512,14 @@ so the chip's IR-drop limit is shared out between the chip and the block, and
 the block's share is this 3%.
 
 Sign-off measured 12.0 mV (1.72%) on VDD and 8.9 mV (1.28%) on VSS for this
-scheme in run 09, at its workload power of 72.9 mW (run 06b, release 1.0:
+scheme in run 11b, at its workload power of 72.9 mW (run 06b, release 1.0:
 1.71% and 1.35%). Any IR figure of the block is an estimate, because it rests
 on the macros' power.
 
 Abstract and routing over the block
 -----------------------------------
 
-The block routes its signals on M1 to M7 (run 09 put 808 um of signal wire on
+The block routes its signals on M1 to M7 (run 11b put 748 um of signal wire on
 M7 and none above). Its signal pins are on M4 on the west and east edges and on
 M5 on the north edge. The abstract obstructs M1 to M7 over the whole die and
 carries the supply pins on M9. M8 and M9 hold the block's supply mesh, so
@@ -545,7 +545,7 @@ because the pipeline advances with the symbols.
      - source
    * - measured latency
      - 57
-     - testbench ``workload``, sign-off of run 09 (57 for every symbol at the
+     - testbench ``workload``, sign-off of run 11b (57 for every symbol at the
        full rate; 52 before the carry-save stages, run 05)
    * - limit, 64 + 3(S - 8)
      - 58
@@ -646,15 +646,15 @@ not a list of points, a feed point off its strap, a LEF short of one VSS pin, a
 LEF obstruction short of the die, a truncated model, slacks that don't match
 the writing session, and a session that exits cleanly but prints an error line.
 
-In run 09's ``make signoff`` the views were written from the release layout
+In run 11b's ``make signoff`` the views were written from the release layout
 and read back as follows:
 
 * the LEF with 136 pins and 91 supply pin shapes at the 91 feed points,
   obstructions on M1 to M7
 * each of the four models with the 134 ports and 218 arc sets
-* the netlist with SPEF and SDC in OpenSTA with 82,267 cells, setup +40.8 ps
-  and hold +21.1 ps (func, SS), +448.6 and +21.1 ps (shift, SS), +218.5 and
-  +10.9 ps (func, FF, netlist with supplies), equal to the sign-off's slack
+* the netlist with SPEF and SDC in OpenSTA with 82,009 cells, setup +42.0 ps
+  and hold +29.6 ps (func, SS), +456.6 and +29.6 ps (shift, SS), +224.8 and
+  +12.7 ps (func, FF, netlist with supplies), equal to the sign-off's slack
 
 The FF sessions' SDCs differed from the SS sessions' in 262 lines in each mode.
 

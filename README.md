@@ -11,54 +11,54 @@ taken through OpenROAD-flow-scripts.
 
 ![Routed layout](doc/images/goldenrod_cfr_routed.png)
 
-The picture is the routed design of run 09, written by `make picture` from
+The picture is the routed design of run 11b, written by `make picture` from
 `6_final.odb`: frame-store register files on the west edge, points and
 corrections stores on the north edge in the west half, the tap store north in
 the middle, and the four centroid macros on the south edge, flush east.
 
-**Status: SIGNOFF OPEN on one tool row.** Run 09 (release 2.0), a clean
+**Status: SIGNOFF OPEN on one tool row.** Run 11b (release 2.1), a clean
 checkout beside the project folder taken through `make grt` and `make signoff`
-as its record describes, passes 28 checks; frozen, antenna, rebuilt, levels and record have nothing to judge. The
-one open check is `rtl`, whose verdict on this design follows the database and
-not the logic: it fails on run 09's layout and on run 08's placed database,
-and passed on run 08's layout, while `equiv` proves every register of run 09's
+as its record describes, passes 28 checks; frozen, antenna, rebuilt, levels and
+record have nothing to judge. The one open check is `rtl`, whose verdict on
+this design follows the database and not the logic: it fails in the same way
+on the layouts of runs 09, 10 and 11 and on run 08's placed database, and
+passed on run 08's layout, while `equiv` proves every register of run 11b's
 layout equal to a synthesized netlist that is run 08's netlist, source
 attributes aside. It stands in `signoff/pending` as a tool row, and the own
-check `synth-identity` stands in for it. Every own check passes but the
-layer fit's M6 capacitance (10.1% against 10%), which is listed too. Run 08
-(commit 5d83776) is the last layout that read SIGNOFF PASS; its own checks
-missed hold at placement, which run 09 closes, and the same M6 fit (10.2%). Release 1.0 (run 06b) is
-described in `doc/release_1.0.rst`, release 2.0 in `doc/release_2.0.rst`.
+check `synth-identity` stands in for it. Every own check passes. Run 08
+(commit 5d83776) is the last layout that read SIGNOFF PASS. Release 1.0 (run
+06b), 2.0 (run 09) and 2.1 (run 11b) are described in `doc/release_1.0.rst`,
+`doc/release_2.0.rst` and `doc/release_2.1.rst`.
 
 ## Targets and results
 
-Figures are from run 09 (ECO and sign-off at 8969be5 and e0df850,
-`runs/09_hold_at_placement.rst`) unless the row names another run.
+Figures are from run 11b (checkout of 6abb0ec to global route, a900454 from the
+ECO on, `runs/11_far_registers.rst`) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_mod setup, slow corner | 1.0 GHz, 30 ps uncertainty, 5% derates | +40.8 ps at SS in func (sign-off, extracted); shift +448.6 ps | 09 |
-| hold, every corner | 8 ps uncertainty | +10.9 ps at FF; 36 of 36 slack items pass | 09 |
-| clk_frm setup | 625 MHz | met with the rest of `slack` | 09 |
-| stage margins, setup | non-negative against 80 / 50 / 30 ps | +85.4, +59.5 and +40.8 ps | 09 |
-| stage margins, hold | 10 ps (the project's) | +14.1 ps at placement (ideal clocks), +15.0 ps after the tree, +10.9 ps after routing; run 08: -14.6 ps at placement | 09 |
-| SLVT share | at most 32% of instances | 3.5% on the final netlist | 09 |
-| RC correlation | 500 worst paths within 5%, none beyond 10% | mean 1.90%, worst 4.26% | 09 |
-| layer fit | every layer within 10% of the fit to OpenRCX | M6 capacitance 10.1% (open); the rest within 5.8% | 09 |
-| clock tree | clock-pin slew 60 ps at every corner | 58.6 ps at TT (sign-off); clk_mod skew 50.2 ps at SS, insertion 298.7 ps mean and 322.7 ps at the latest register (own clock report) | 09 |
-| port registers | within 30 ps of the mean arrival (review R5); sign-off 50 ps | 23.0 ps at FF (sign-off); -17.2 to +14.3 ps at SS after routing (own check) | 09 |
-| max slew | the kit's 320 ps | 271.7 ps at SS | 09 |
-| throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | 09, bench `workload` |
-| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 57 cycles | 09, bench `workload` |
+| clk_mod setup, slow corner | 1.0 GHz, 30 ps uncertainty, 5% derates | +42.0 ps at SS in func (sign-off, extracted); shift +456.6 ps | 11b |
+| hold, every corner | 8 ps uncertainty | +12.7 ps at FF; 36 of 36 slack items pass | 11b |
+| clk_frm setup | 625 MHz | met with the rest of `slack` | 11b |
+| stage margins, setup | non-negative against 80 / 50 / 30 ps | +85.1 / +60.1 / +42.0 ps | 11b |
+| stage margins, hold | 10 ps (the project's) | +13.4 / +15.0 / +12.7 ps (placement with ideal clocks, tree, routing) | 11b |
+| SLVT share | at most 32% of instances | 3.51% on the final netlist | 11b |
+| RC correlation | 500 worst paths within 5%, none beyond 10% | mean 1.90%, worst 4.23% | 11b |
+| layer fit | every layer within 10% of the fit to OpenRCX | every judged layer and wire class within 2.1% (M6 capacitance +0.8%); run 09: M6 capacitance 10.1% | 11b |
+| clock tree | clock-pin slew 60 ps at every corner | 53.7 ps at TT (sign-off); clk_mod skew 42.5 ps at SS, insertion 315.3 ps mean and 335.1 ps at the latest register (sign-off's sink arrivals) | 11b |
+| port registers | within 30 ps of the mean arrival (review R5); sign-off 50 ps | 19.7 ps at SS (sign-off); -19.7 to +17.5 ps at SS after routing (own check) | 11b |
+| max slew | the kit's 320 ps | 303.3 ps at SS | 11b |
+| throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | 11b, bench `workload` |
+| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 57 cycles | 11b, bench `workload` |
 | shaping-filter span | 6 to 10 symbols | 6 | `rtl/cfr_pkg.sv` |
-| size | about 50,000 cells (estimate), 100,000 locked | 77,653 after synthesis (72,795 without buffers and ties), 82,258 placed | 09 |
-| outline | 1.25:1, long side east-west, 54% at the start, fixed at freeze | die 198.990 x 159.300 um (31,699 um2, aspect 1.249), 57.4% at the end | 09 |
-| power | -- | 72.9 mW on the workload at 1 GHz, 44.8 mW of it in the macros (estimate) | 09 |
-| static IR drop | 3% per rail | 1.72% (12.0 mV) on VDD, 1.28% on VSS | 09 |
-| DRC | no class beyond a stock block's | none | 09 |
-| LVS, routing | clean | LVS 7 of 7, routing 6 of 6, no router marker | 09 |
-| RTL against layout | proved equal | `rtl` open (tool row); `equiv` 6 of 6 against synthesis; synthesis equal to run 08's, whose layout `rtl` proved | 09 |
-| coverage, mutants | 90% of lines and branches; 85% / 70% of mutants | 99.9% lines, 99.0% branches; 93.3% and 95% of mutants | 09 |
+| size | about 50,000 cells (estimate), 100,000 locked | 77,653 after synthesis (72,795 without buffers and ties), 82,000 placed | 11b |
+| outline | 1.25:1, long side east-west, 54% at the start, fixed at freeze | die 198.990 x 159.300 um (31,699 um2, aspect 1.249), 57.3% at the end | 11b |
+| power | -- | 72.9 mW on the workload at 1 GHz, 44.8 mW of it in the macros (estimate) | 11b |
+| static IR drop | 3% per rail | 1.72% (12.0 mV) on VDD, 1.28% on VSS | 11b |
+| DRC | no class beyond a stock block's | none | 11b |
+| LVS, routing | clean | LVS 7 of 7, routing 6 of 6, no router marker | 11b |
+| RTL against layout | proved equal | `rtl` open (tool row); `equiv` 6 of 6 against synthesis; synthesis equal to run 08's, whose layout `rtl` proved | 11b |
+| coverage, mutants | 90% of lines and branches; 85% / 70% of mutants | 99.9% lines, 99.0% branches; 93.3% and 95% of mutants | 11b |
 
 ## Closed and open
 
@@ -91,32 +91,50 @@ Closed since release 1.0 (run 06b), each at its cause:
   routing. The ECO's hold round now leaves registers and setup-near cells
   alone, and an SRAM with an input under the margin gets its clock buffer in
   SLVT: +10.9 ps.
+- **Layer fit** (run 10): the set-up put M6's capacitance 10.1% under the fit
+  to OpenRCX (run 09). Flow release 1.1 takes run 09's whole fit; on run 10's
+  extraction every judged layer is within 3.1% (M6 +0.9%), and the path
+  correlation reads 1.91% mean and 3.95% worst.
+- **Clock-pin slew** (run 11): run 10 read 60.2 ps at TT at a clip-stage
+  register that the tree builder hung 86 um from its leaf buffer. A register
+  more than 75 um from its leaf driver now gets a buffer of its own, and the
+  balancing then moves it nearer: 53.7 ps, and clk_mod's skew after the tree
+  38.3 ps at SS against 53.2.
+- **Hold after routing, again** (run 11): on the new set-up hold after routing
+  read 8.1 ps (run 10) and 9.7 ps (run 11a) on paths with no data cell left to
+  slow, a scan hop between units among them. The ECO now puts the launching
+  register of such a path on RVT when none of its pins is near the setup
+  target: +12.7 ps.
 
 Open (in `signoff/pending` with its figure):
 
-- **`rtl`** (tool row): on run 09's layout signoff's rtl check leaves 475 RTL
-  and 259 netlist registers without a partner and reports 2,907 registers and
-  106 SRAM inputs as differing. `equiv` proves the same layout equal to the
-  synthesized netlist, that netlist equals run 08's but for its source
-  attributes, and the rtl check proved run 08's layout equal to the RTL. The
-  check fails the same way on run 08's placed database and on run 09's placed,
-  tree and global-route databases. `make synth-identity` stands in: it fails
-  unless the run's synthesized netlist is the one recorded in
-  `runs/rtl_proved_synth.txt` (run 08's), so an RTL or synthesis change needs
-  the rtl check to pass again.
-- **Layer fit, M6 capacitance**: the technology set-up is 10.1% under the fit
-  to OpenRCX on M6 (4.9% of the wire), against 10%; run 08 read 10.2%. A refit
-  changes the set-up and every stage, and has not been run.
+- **`rtl`** (tool row): on the layouts of runs 09, 10 and 11 signoff's rtl
+  check leaves 475 to 479 RTL and 259 to 263 netlist registers without a
+  partner and reports about 2,900 registers and 106 SRAM inputs as differing.
+  `equiv` proves each layout equal to the synthesized netlist, that netlist
+  equals run 08's but for its source attributes, and the rtl check proved run
+  08's layout equal to the RTL. The check fails the same way on run 08's placed
+  database and on run 09's placed, tree and global-route databases, and gave
+  the same lists when run again on run 09's layout with signoff 1.6d. `make
+  synth-identity` stands in: it fails unless the run's synthesized netlist is
+  the one recorded in `runs/rtl_proved_synth.txt` (run 08's), so an RTL or
+  synthesis change needs the rtl check to pass again.
 
 Weak points (none fails a check):
 
-- Clock-pin slew is 58.6 ps at TT against 60 ps (run 08: 55.6 ps), and hold
-  after routing meets its 10 ps margin by 0.9 ps.
-- The latest clk_mod register is clocked 322.7 ps after the port at SS, over
-  the 320 ps insertion target if that is read at the latest register (mean
-  298.7 ps). The clock report prints it and does not judge it.
-- One trunk net of clk_mod reaches 129.6 ps of slew at SS at an SRAM clock
-  buffer's input (own clock report, routed); no limit judges it.
+- The clk_mod insertion at SS is 315.3 ps on the mean and 335.1 ps at the
+  latest register, against the specification's 320 ps if that is read at the
+  latest register (run 09: 298.7 and 322.7 ps). The mean rose about 17 ps
+  with release 1.1's layer values (run 10: 315.9 ps), and the cause has not
+  been traced.
+- Hold after routing meets its 10 ps margin by 2.7 ps, and in the ECO's own
+  session the worst hold path stayed at 9.6 ps through the launch register
+  round; sign-off reads that session's paths higher.
+- Max slew is 303.3 ps at SS against 320 ps; the ECO's slew round, which aims
+  at 300 ps, left 9 pins between 300 and 304 ps.
+- A trunk net of clk_mod reaches 105.8 ps of slew at SS at a leaf
+  buffer's input (`clkbuf_leaf_23_clk_mod_regs/A`, own clock report, routed;
+  run 09: 129.6 ps at an SRAM clock buffer); no limit judges it.
 - The clock-report insertion and port figures, like every figure that rests
   on the SRAMs' typical-only views, are estimates.
 
@@ -164,11 +182,12 @@ line before any beat reads it. Three fault patches show the reset checks of the 
 the supply pins at the feed points, Liberty models at SS and FF for both
 modes, the netlist with and without supplies, SPEF per corner and SDC per
 mode into `build/views/`, and reads each back with the tool that consumes it.
-`make flow-release` writes flow release 1.0 (technology set-up, cell lists,
+`make flow-release` writes flow release 1.1 (technology set-up, cell lists,
 fitted layer RC, margin ladder, and checksums of the kit files it came from)
 into `build/flow_release/`. `doc/integration.rst` is the chip team's note,
-`doc/flow_release.rst` the release's, and `doc/release_1.0.rst` and
-`doc/release_2.0.rst` say what each block release holds.
+`doc/flow_release.rst` the release's, and `doc/release_1.0.rst`,
+`doc/release_2.0.rst` and `doc/release_2.1.rst` say what each block release
+holds.
 
 ## Tests
 
