@@ -295,6 +295,7 @@ own-checks-fail-cases:
 	python3 scripts/synth_identity.py $(SYNTH_CASES)/two_buffers.v $(SYNTH_CASES)/reference_moved.txt
 	$(call expect_fail,python3 scripts/synth_identity.py $(SYNTH_CASES)/two_buffers.v $(SYNTH_CASES)/reference_resized.txt,synth_resized,^FAIL  .*differs from the netlist of run resized)
 	$(call expect_fail,python3 scripts/rc_correlation.py --pending /dev/null --tables $(RC_CASES)/grt_paths.tsv $(RC_CASES)/rcx_paths.tsv,rc_paths,^FAIL  worst arrival error 11.98%)
+	$(call expect_fail,python3 scripts/rc_correlation.py --pending /dev/null --tables $(RC_CASES)/data_path_grt.tsv $(RC_CASES)/data_path_rcx.tsv,rc_data_path,^FAIL  worst data-path error 11.11%)
 	$(call expect_fail,python3 scripts/rc_correlation.py --tables $(RC_CASES)/truncated_grt_paths.tsv $(RC_CASES)/rcx_paths.tsv,rc_truncated,declares 7 rows)
 	$(call expect_fail,python3 scripts/rc_fit.py --pending /dev/null --min-nets 20 --out $(OWN_FAIL_DIR)/rc_cases --table $(RC_CASES)/fit_nets.tsv --setup $(RC_CASES)/fit_setup.tcl,rc_fit,^FAIL  M2 (31.2% of the length))
 	$(call expect_fail,python3 scripts/rc_fit.py --min-nets 20 --out $(OWN_FAIL_DIR)/rc_cases --table $(RC_CASES)/fit_nets_mangled.tsv --setup $(RC_CASES)/fit_setup.tcl,rc_fit_mangled,17 fields$(comma) 20 expected)

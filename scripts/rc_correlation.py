@@ -119,8 +119,8 @@ def compare(grt_path, rcx_path, pending):
     print(f"note  global route: {grt_header.get('database', '?')}, {grt_header.get('parasitics', '?')}")
     print(f"note  extracted:    {rcx_header.get('database', '?')}, {rcx_header.get('parasitics', '?')}")
     print(f"note  compared: data arrival time at the endpoint (clock edge, launch clock latency, "
-          f"clock to output and data path), slow corner, setup, worst path to each endpoint; "
-          f"error = |grt - rcx| / rcx")
+          f"clock to output and data path), and the data path alone (startpoint pin to endpoint), "
+          f"slow corner, setup, worst path to each endpoint; error = |grt - rcx| / rcx")
 
     errors = []
     for endpoint, path in grt.items():
@@ -159,16 +159,13 @@ def compare(grt_path, rcx_path, pending):
     other_start = sum(1 for _, path, other in errors if path["startpoint"] != other["startpoint"])
     print(f"note  {other_start} matched endpoints have another worst startpoint after routing")
     slack_shift = [other["slack"] - path["slack"] for _, path, other in errors]
-    start_shift = [100.0 * abs((path["arrival"] - path["start_arrival"]) - (other["arrival"] - other["start_arrival"]))
-                   / max(other["arrival"] - other["start_arrival"], 1.0) for _, path, other in errors]
     grt_wns = min(path["slack"] for path in grt.values())
     rcx_wns = min(other["slack"] for _, _, other in errors)
     print(f"note  worst slack {grt_wns:.1f} ps global route, {rcx_wns:.1f} ps extracted (matched endpoints)")
     print(f"note  slack extracted minus global route: mean {sum(slack_shift) / len(slack_shift):+.1f} ps, "
           f"range {min(slack_shift):+.1f} to {max(slack_shift):+.1f} ps (not judged)")
-    print(f"note  startpoint-pin-to-endpoint delay error: mean {sum(start_shift) / len(start_shift):.2f}%, "
-          f"worst {max(start_shift):.2f}% (not judged)")
 
+    # ARRIVAL
     mean = sum(error for error, _, _ in errors) / len(errors)
     errors.sort(key=lambda entry: -entry[0])
     worst = errors[0][0]
@@ -178,6 +175,26 @@ def compare(grt_path, rcx_path, pending):
     for error, path, other in errors[:5]:
         print(f"note    {error:6.2f}%  {path['endpoint']}  grt {path['arrival']:.1f} ps  "
               f"rcx {other['arrival']:.1f} ps  slack {path['slack']:.1f} -> {other['slack']:.1f} ps")
+
+    # DATA PATH
+    # The launch clock latency is left out, so an error of the clock tree's wires cannot hide one of
+    # the data wires. A path whose extracted data delay is under 1 ps is taken as 1 ps.
+    data_errors = []
+    for _, path, other in errors:
+        grt_delay = path["arrival"] - path["start_arrival"]
+        rcx_delay = other["arrival"] - other["start_arrival"]
+        data_errors.append((100.0 * abs(grt_delay - rcx_delay) / max(rcx_delay, 1.0), path, grt_delay, rcx_delay))
+    data_mean = sum(entry[0] for entry in data_errors) / len(data_errors)
+    data_errors.sort(key=lambda entry: -entry[0])
+    data_worst = data_errors[0][0]
+    data_beyond = [entry for entry in data_errors if entry[0] > WORST_LIMIT]
+    check(data_mean <= MEAN_LIMIT,
+          f"mean data-path error {data_mean:.2f}% over {len(data_errors)} paths (at most {MEAN_LIMIT:.0f}%)")
+    check(not data_beyond,
+          f"worst data-path error {data_worst:.2f}%, {len(data_beyond)} paths beyond {WORST_LIMIT:.0f}%")
+    for error, path, grt_delay, rcx_delay in data_errors[:5]:
+        print(f"note    {error:6.2f}%  {path['startpoint']} -> {path['endpoint']}  grt {grt_delay:.1f} ps  "
+              f"rcx {rcx_delay:.1f} ps")
 
     if failures:
         print(f"rc_correlation: {failures} checks failed")
