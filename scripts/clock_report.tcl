@@ -10,8 +10,14 @@ set mode [input CHECK_MODE func]
 set sdc [input CHECK_SDC [file join $::repo constraints $mode.sdc]]
 set odb [input CHECK_DATABASE [stage_odb $stage]]
 set port_spread_limit 30.0                              ;# ps, design review R5
-set signoff_clock_slew 60.0                             ;# ps at typical, the sign-off's ASAP7 bar
 read_pending
+
+# LIMITS
+# Specification, Clock trees table. They hold after the tree and after routing alike.
+set insertion_limit {clk_mod 320.0 clk_frm 220.0}       ;# ps at SS, latest register
+set skew_limit 80.0                                     ;# ps at SS, all registers of a clock
+set tree_slew_limit 60.0                                ;# ps at every tree pin and corner
+set limit_corner slow
 
 # DESIGN AND CONSTRAINTS
 read_design $odb
@@ -20,6 +26,10 @@ read_mode_sdc $sdc 1
 set parasitics [stage_parasitics $stage $odb]
 note "$stage stage, mode $mode ([file tail $sdc]), propagated clocks, $parasitics, $odb"
 set corners [sta::scenes]
+if {$limit_corner ni $corners} {
+  stop "no $limit_corner corner among [join $corners {, }] to judge insertion and skew at"
+}
+note "corners [join $corners {, }]; insertion and skew judged at $limit_corner, tree slew at each"
 
 # UTILIZATION
 # Standard cells are every instance but macros, fillers and decaps; taps count as cells.
@@ -96,43 +106,109 @@ proc rise_latency {pin clock_name} {
   }]
 }
 
-set macro_masters [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}}]]
-set registers [dict create]
-set register_of [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property [$pin instance] ref_name] ni $macro_masters} {
-    dict set registers [get_full_name $pin] 1
-    dict set register_of [get_full_name [$pin instance]] [get_full_name $pin]
-  }
-}
-
 # INSERTION DELAY, SKEW AND SLEW
+# The SDC's clock-path transition limit binds where it is tighter than the specification's.
 set channel [open $sdc]
 set sdc_text [read $channel]
 close $channel
-set slew_limit ""
+set sdc_slew_limit ""
 foreach line [regexp -all -inline -line {^\s*set_max_transition\s.*-clock_path.*$} $sdc_text] {
+  set value ""
   foreach word [lrange $line 1 end] {
     if {[string is double -strict $word]} {
-      set slew_limit $word
+      set value $word
       break
     }
   }
+  if {$value eq ""} {
+    stop "$sdc: no limit read from: [string trim $line]"
+  }
+  set sdc_slew_limit $value
 }
-if {$slew_limit ne ""} {
-  note "$sdc limits clock-path slew to $slew_limit ps"
+if {$sdc_slew_limit eq ""} {
+  set slew_limit $tree_slew_limit
+  note "[file tail $sdc] sets no clock-path transition limit; tree slew judged against the specification's $tree_slew_limit ps"
 } else {
-  note "$sdc sets no clock-path slew limit; slew is shown against the sign-off's $signoff_clock_slew ps at typical, for information"
+  set slew_limit [expr {min($sdc_slew_limit, $tree_slew_limit)}]
+  note "[file tail $sdc] limits clock-path transition to $sdc_slew_limit ps; tree slew judged against $slew_limit ps"
 }
+
+# Kinds of tree pin, by cell and by the names that flow/cts_post.tcl gives its own buffers.
+set macro_masters [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}}]]
+set buffer_kinds {
+  sram_clock "SRAM clock buffers"
+  gate_delay "gate delay buffers"
+  far_clock "far register buffers"
+  port_clock "port register buffers"
+}
+proc pin_kind {pin} {
+  if {[$pin is_top_level_port]} {
+    return ports
+  }
+  set inst [$pin instance]
+  set inst_name [get_full_name $inst]
+  set cell [get_property $inst ref_name]
+  if {$cell in $::macro_masters} {
+    return macros
+  }
+  if {[dict exists $::register_of $inst_name]} {
+    return registers
+  }
+  if {[string match ICG* $cell]} {
+    return "clock gates"
+  }
+  if {[regexp {^([a-z_]+)_\d+$} $inst_name -> prefix] && [dict exists $::buffer_kinds $prefix]} {
+    return [dict get $::buffer_kinds $prefix]
+  }
+  if {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+    return "tree buffers and inverters"
+  }
+  return "other cells ($cell)"
+}
+
+# Every pin that some clock must reach: register, macro and clock-gate clock pins, and the inputs
+# of the buffers that the clock step adds by name.
+set registers [dict create]
+set register_of [dict create]
+set expected [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {[get_property [$pin instance] ref_name] ni $macro_masters} {
+    dict set registers $name 1
+    dict set register_of [get_full_name [$pin instance]] $name
+    dict set expected $name registers
+  } else {
+    dict set expected $name macros
+  }
+}
+# Names come from the timer, since the database escapes the brackets of hierarchical names.
+foreach inst [get_cells -hierarchical *] {
+  set inst_name [get_full_name $inst]
+  if {[string match ICG* [get_property $inst ref_name]]} {
+    dict set expected $inst_name/CLK "clock gates"
+  } elseif {[regexp {^([a-z_]+)_\d+$} $inst_name -> prefix] && [dict exists $buffer_kinds $prefix]} {
+    dict set expected $inst_name/A [dict get $buffer_kinds $prefix]
+  }
+}
+set macro_count [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+set macro_clocked [llength [lsort -unique [lmap {name kind} $expected {expr {$kind eq "macros" ? [file dirname $name] : [continue]}}]]]
+check [expr {$macro_clocked == $macro_count}] "$mode: $macro_clocked of $macro_count macros have a clock pin" clock_tree_coverage
 
 # Arrivals exist only after a timing update, which a slack query forces.
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 set latency [dict create]
 set means [dict create]
+set reached [dict create]
 foreach clock [sta::all_clocks] {
   set clock_name [sta::get_name $clock]
   set network [clock_network $clock]
+  set kinds [dict create]
+  dict for {name pin} $network {
+    dict incr kinds [pin_kind $pin]
+    dict set reached $name 1
+  }
+  note "$mode $clock_name [dict size $network] tree pins at [join [lmap {kind count} [lsort -stride 2 $kinds] {string cat $kind " " $count}] {, }]"
   set sinks [dict filter $network script {name pin} {dict exists $registers $name}]
   if {![dict size $sinks]} {
     stop "$mode $clock_name: no register clock pin reached"
@@ -143,6 +219,9 @@ foreach clock [sta::all_clocks] {
   if {![dict size $repeaters]} {
     stop "$mode $clock_name: no buffer between the clock source and its [dict size $sinks] registers, so no tree to report"
   }
+  if {![dict exists $insertion_limit $clock_name]} {
+    stop "$mode $clock_name: no insertion limit for this clock"
+  }
   dict for {name pin} $sinks {
     dict for {corner value} [rise_latency $pin $clock_name] {
       dict set latency $clock_name $name $corner $value
@@ -151,9 +230,14 @@ foreach clock [sta::all_clocks] {
   foreach corner $corners {
     set values {}
     set unclocked {}
+    set latest ""
     dict for {name pin} $sinks {
       if {[dict exists $latency $clock_name $name $corner]} {
-        lappend values [dict get $latency $clock_name $name $corner]
+        set value [dict get $latency $clock_name $name $corner]
+        if {![llength $values] || $value > [tcl::mathfunc::max {*}$values]} {
+          set latest $name
+        }
+        lappend values $value
       } else {
         lappend unclocked $name
       }
@@ -168,35 +252,61 @@ foreach clock [sta::all_clocks] {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set skew [expr {$high - $low}]
     dict set means $clock_name $corner $mean
     puts [format "figure %s %s %s insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps over %d register clock pins, %d tree repeaters" \
-      $mode $clock_name $corner $low $mean $high [expr {$high - $low}] [llength $values] [dict size $repeaters]]
+      $mode $clock_name $corner $low $mean $high $skew [llength $values] [dict size $repeaters]]
+    if {$corner eq $limit_corner} {
+      set limit [dict get $insertion_limit $clock_name]
+      check [expr {$high <= $limit}] [format "%s %s %s insertion %.1f ps at the latest register %s, at most %s ps" \
+        $mode $clock_name $corner $high $latest $limit] clock_insertion
+      check [expr {$skew <= $skew_limit}] [format "%s %s %s skew %.1f ps over %d register clock pins, at most %s ps" \
+        $mode $clock_name $corner $skew [llength $values] $skew_limit] clock_skew
+    }
 
     set scene [list [sta::find_scene $corner]]
     set worst -1
     set worst_pin ""
+    set over 0
     dict for {name pin} $network {
+      set pin_worst -1
       foreach vertex [$pin vertices] {
         foreach edge {rise fall} {
           set slew [$vertex slew_scenes_string $edge $scene max 0 3]
           if {![string is double -strict $slew]} {
             stop "$mode $clock_name $corner: no slew at $name"
           }
-          if {$slew > $worst} {
-            set worst $slew
-            set worst_pin $name
-          }
+          set pin_worst [expr {max($pin_worst, $slew)}]
         }
       }
+      if {$pin_worst > $slew_limit} {
+        incr over
+      }
+      if {$pin_worst > $worst} {
+        set worst $pin_worst
+        set worst_pin $name
+      }
     }
-    if {$slew_limit ne ""} {
-      check [expr {$worst <= $slew_limit}] [format "%s %s %s clock slew worst %.1f ps at %s over %d tree pins, SDC limit %s ps" \
-        $mode $clock_name $corner $worst $worst_pin [dict size $network] $slew_limit] clock_slew
-    } else {
-      puts [format "figure %s %s %s clock slew worst %.1f ps at %s over %d tree pins (sign-off: %s ps at typical)" \
-        $mode $clock_name $corner $worst $worst_pin [dict size $network] $signoff_clock_slew]
-    }
+    check [expr {$worst <= $slew_limit}] [format "%s %s %s tree slew worst %.1f ps at %s (%s), %d of %d tree pins over %s ps" \
+      $mode $clock_name $corner $worst $worst_pin [pin_kind [dict get $network $worst_pin]] $over [dict size $network] $slew_limit] clock_slew
   }
+}
+
+# Every expected pin must lie in some clock's network, or its slew and arrival went unjudged.
+set missed [dict create]
+dict for {name kind} $expected {
+  if {![dict exists $reached $name]} {
+    dict lappend missed $kind $name
+  }
+}
+set expected_kinds [dict create]
+dict for {name kind} $expected {
+  dict incr expected_kinds $kind
+}
+dict for {kind count} $expected_kinds {
+  set lost [expr {[dict exists $missed $kind] ? [dict get $missed $kind] : {}}]
+  check [expr {![llength $lost]}] [format "%s: %d of %d %s reached by a clock%s" $mode [expr {$count - [llength $lost]}] $count $kind \
+    [expr {[llength $lost] ? ", not [join [lrange $lost 0 2] {, }]" : ""}]] clock_tree_coverage
 }
 
 # PORT REGISTERS
