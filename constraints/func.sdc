@@ -4,6 +4,10 @@ create_clock -name clk_frm -period 1600 [get_ports clk_frm]
 set_clock_uncertainty -setup 30 [get_clocks {clk_mod clk_frm}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_mod clk_frm}]
 
+# CLOCK TREE
+# The specification's 60 ps clock-pin slew is held at every pin of the tree, so the flow builds and repairs the tree to it and the clock report judges it.
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
 # Mission mode holds the scan enable low, so the scan muxes and clock-gate test pins follow their functional inputs.
 set_case_analysis 0 [get_ports scan_en]

@@ -4,6 +4,10 @@ create_clock -name clk_frm -period 10000 [get_ports clk_frm]
 set_clock_uncertainty -setup 30 [get_clocks {clk_mod clk_frm}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_mod clk_frm}]
 
+# CLOCK TREE
+# The specification's 60 ps clock-pin slew is held at every pin of the tree, so the flow builds and repairs the tree to it and the clock report judges it.
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
 # Shift mode holds the scan enable high, so every flop takes its scan input and every clock gate stays open.
 set_case_analysis 1 [get_ports scan_en]
