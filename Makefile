@@ -303,14 +303,20 @@ own-checks-fail-cases:
 
 # Each bad input must fail, and for the reason it was made for. They read an empty pending list,
 # since a miss that the run lists as open would otherwise print OPEN and not fail.
-own-checks-fail: own-checks-fail-cases
+own-checks-fail: own-checks-fail-cases $(VIEWS_KIT)
 	mkdir -p $(OWN_FAIL_DIR)
 	$(call expect_fail,$(call own_check,stage_margins,place,func) TECH_MK=$(CURDIR)/tests/cases/own_checks/margins_impossible.mk PENDING_FILE=/dev/null RUN_LOG_NAME_STEM=bad_margins_impossible,margins_impossible,^FAIL  place func slow hold)
 	$(call expect_fail,$(call own_check,stage_margins,route,func) TECH_MK=$(CURDIR)/tests/cases/own_checks/margins_unreadable.mk PENDING_FILE=/dev/null RUN_LOG_NAME_STEM=bad_margins_unreadable,margins_unreadable,^FAIL  no numeric ROUTE_SETUP_MARGIN)
 	IN_DB=$(OWN_DB_cts) OUT_DB=$(OWN_FAIL_DIR)/slvt_heavy.odb openroad -exit -no_init -threads $(NUM_CORES) tests/cases/own_checks/slvt_swap.tcl
 	$(call expect_fail,CHECK_STAGE=cts CHECK_DATABASE=$(OWN_FAIL_DIR)/slvt_heavy.odb openroad -exit -no_init -threads $(NUM_CORES) scripts/slvt_share.tcl,slvt_heavy,^FAIL  cts SLVT share)
-	$(call expect_fail,$(call own_check,clock_report,cts,func) CHECK_SDC=$(CURDIR)/tests/cases/own_checks/func_clock_slew_20ps.sdc PENDING_FILE=/dev/null RUN_LOG_NAME_STEM=bad_clock_slew_20ps,clock_slew_20ps,^FAIL  func clk_mod slow clock slew)
-	$(call expect_fail,$(call own_check,clock_report,cts,func) CHECK_DATABASE=$(OWN_DB_place) PENDING_FILE=/dev/null RUN_LOG_NAME_STEM=bad_clock_no_tree,clock_no_tree,^FAIL  func clk_mod: no buffer)
+	$(call expect_fail,$(call own_check,clock_report,cts,func) OWN_KIT=$(VIEWS_KIT) CHECK_SDC=$(CURDIR)/tests/cases/own_checks/func_clock_slew_20ps.sdc PENDING_FILE=/dev/null RUN_LOG_NAME_STEM=bad_clock_slew_20ps,clock_slew_20ps,^FAIL  func clk_mod slow tree slew)
+	for buffer in root leaf; do \
+	  IN_DB=$(OWN_DB_cts) OUT_DB=$(OWN_FAIL_DIR)/clock_slow_$$buffer.odb SLOW_BUFFER=$$buffer \
+	    openroad -exit -no_init -threads $(NUM_CORES) tests/cases/own_checks/clock_slow_buffer.tcl; \
+	done
+	$(call expect_fail,$(call own_check,clock_report,cts,func) OWN_KIT=$(VIEWS_KIT) CHECK_DATABASE=$(OWN_FAIL_DIR)/clock_slow_root.odb PENDING_FILE=/dev/null RUN_LOG_NAME_STEM=bad_clock_slow_root,clock_slow_root,^FAIL  func clk_mod slow insertion)
+	$(call expect_fail,$(call own_check,clock_report,cts,func) OWN_KIT=$(VIEWS_KIT) CHECK_DATABASE=$(OWN_FAIL_DIR)/clock_slow_leaf.odb PENDING_FILE=/dev/null RUN_LOG_NAME_STEM=bad_clock_slow_leaf,clock_slow_leaf,^FAIL  func clk_mod slow skew)
+	$(call expect_fail,$(call own_check,clock_report,cts,func) OWN_KIT=$(VIEWS_KIT) CHECK_DATABASE=$(OWN_DB_place) PENDING_FILE=/dev/null RUN_LOG_NAME_STEM=bad_clock_no_tree,clock_no_tree,^FAIL  func clk_mod: no buffer)
 	! python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(OWN_FAIL_DIR)/scan_shift --break swap
 	$(call expect_fail,$(RC_SETTINGS) python3 scripts/rc_correlation.py --threads $(NUM_CORES) --pending /dev/null --out $(OWN_FAIL_DIR)/rc_swaps --swaps $(RC_CASES)/swaps_unknown_cell.txt,rc_swaps,which the global-route database does not hold)
 
