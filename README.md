@@ -160,9 +160,9 @@ The project's own checks cover what signoff does not make:
 | four-state reset | `scripts/four_state_sim.sh` | no control output unknown after each reset, RTL in Icarus |
 | scan shift | `scripts/scan_shift_sim.py` | every chain of both domains shifts its length with its parity, final netlist |
 | stage margins | `scripts/stage_margins.tcl` | setup against 80 / 50 / 30 ps at placement, clock tree and routing, hold against 10 ps |
-| clock report | `scripts/clock_report.tcl` | insertion delay, skew and clock-pin slew per clock, corner and mode; port registers within 30 ps of the mean arrival |
+| clock report | `scripts/clock_report.tcl` | after the tree and after routing, per clock and mode: insertion at the latest register (320 ps clk_mod, 220 ps clk_frm) and skew (80 ps) at SS, slew at every tree pin at every corner (60 ps, or the SDC's clock-path limit if tighter), every register, macro, clock-gate and clock-step buffer reached by a tree; port registers within 30 ps of the mean arrival |
 | SLVT share | `scripts/slvt_share.tcl` | at most 32% of standard-cell instances |
-| RC correlation | `scripts/rc_correlation.py`, `rc_fit.py` | global-route against extracted delay on the 500 worst setup paths; per-layer R and C fitted to OpenRCX |
+| RC correlation | `scripts/rc_correlation.py`, `rc_fit.py` | global-route against extracted delay on the 500 worst setup paths, arrival and data path (startpoint pin to endpoint) each within 5% on the mean and 10% at worst; per-layer R and C fitted to OpenRCX |
 | floorplan and scan | `scripts/check_floorplan.tcl` | outline, macro placement, pin sides, utilization, scan chains |
 | synthesis identity | `scripts/synth_identity.py` | the synthesized netlist is the one whose layout signoff's rtl check proved equal to the RTL (stands in for `rtl`) |
 
