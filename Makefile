@@ -24,6 +24,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 .PHONY: feed-points
+.PHONY: eco-sources eco-patch eco-model eco-test
 .PHONY: help synth floorplan place cts grt route eco final picture signoff own-checks scan-shift slvt-share rc-correlation rc-fit own-checks-fail own-checks-fail-cases ci-flow four-state model model-check test clean FORCE
 
 help:
@@ -343,6 +344,56 @@ test: model-check
 # Four-state reset check of the RTL in Icarus: no control output unknown after any reset.
 four-state:
 	WORK=$(BUILD_DIR)/four_state scripts/four_state_sim.sh
+
+# ECO: ADAPTATION STEP
+# The change is eco/adaptation_step.patch, applied to a fresh copy of the frozen sources under
+# build/eco/src, so the frozen design and make signoff stay as they were. The patch is
+# generated, never edited by hand: make eco-sources, change the copy (or one given as ECO_TREE),
+# then make eco-patch, which diffs it against the frozen files.
+ECO_PATCH = eco/adaptation_step.patch
+ECO_COPIED = rtl model tb sim tests/cases
+ECO_SRC = $(BUILD)/eco/src
+ECO_TREE ?= $(ECO_SRC)
+ECO_CONFIG = signoff/goldenrod_cfr_step.toml
+
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model tb sim $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	rm -rf $(ECO_SRC)/model/__pycache__
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 eco/eco_design.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json.new
+	mv $(ECO_SRC)/design.json.new $(ECO_SRC)/design.json
+
+eco-patch:
+	rm -rf $(BUILD_DIR)/eco/diff
+	mkdir -p $(BUILD_DIR)/eco/diff
+	ln -s $(CURDIR) $(BUILD_DIR)/eco/diff/a
+	ln -s $(abspath $(ECO_TREE)) $(BUILD_DIR)/eco/diff/b
+	cd $(BUILD_DIR)/eco/diff && for dir in $(ECO_COPIED); do \
+	  diff -ruN -x __pycache__ -x '*.pyc' a/$$dir b/$$dir || [ $$? -eq 1 ]; \
+	done | sed -E 's/^((---|\+\+\+) [^\t]+)\t.*/\1/' > $(CURDIR)/$(ECO_PATCH)
+	@wc -l $(ECO_PATCH)
+
+# The patched model must give every committed case bit for bit from the frozen generator (its
+# runs never set a step), and the patched generator must give the patched cases.
+ECO_K0 = $(BUILD_DIR)/eco/k0
+
+eco-model: eco-sources
+	python3 $(ECO_SRC)/model/test_model.py
+	rm -rf $(ECO_K0)
+	mkdir -p $(ECO_K0)/model $(ECO_K0)/rtl
+	cp model/gen_cases.py model/cfr_schedule.py $(ECO_K0)/model/
+	cp $(ECO_SRC)/model/cfr_model.py $(ECO_K0)/model/
+	cp rtl/cfr_pkg.sv $(ECO_K0)/rtl/
+	python3 $(ECO_K0)/model/gen_cases.py --out tests/cases --check
+	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases --check
+
+eco-test: eco-model
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out $(BUILD_DIR)/signoff/step_test
+	@echo "eco-test: PASS"
 
 # Any ORFS target with the project's settings, for work on one step (make orfs-do-2_4_floorplan_pdn).
 orfs-%:
