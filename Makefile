@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 .PHONY: feed-points
-.PHONY: eco-sources eco-patch eco-model eco-test
+.PHONY: eco-sources eco-patch eco-model eco-faults eco-test
 .PHONY: help synth floorplan place cts grt route eco final picture signoff own-checks scan-shift slvt-share rc-correlation rc-fit own-checks-fail own-checks-fail-cases ci-flow four-state model model-check test clean FORCE
 
 help:
@@ -377,7 +377,8 @@ eco-patch:
 	@wc -l $(ECO_PATCH)
 
 # The patched model must give every committed case bit for bit from the frozen generator (its
-# runs never set a step), and the patched generator must give the patched cases.
+# runs never set a step), the patched generator must give the patched cases, and each patched
+# case must keep its committed part.
 ECO_K0 = $(BUILD_DIR)/eco/k0
 
 eco-model: eco-sources
@@ -389,6 +390,26 @@ eco-model: eco-sources
 	cp rtl/cfr_pkg.sv $(ECO_K0)/rtl/
 	python3 $(ECO_K0)/model/gen_cases.py --out tests/cases --check
 	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases --check
+	python3 eco/case_prefix.py tests/cases $(ECO_SRC)/tests/cases
+
+# Bad inputs of the step stretches: each RTL fault in eco/faults must fail its bench run, and the
+# committed cases taken as the patched ones must fail the check that the committed part stands.
+ECO_FAULT_RUNS = literal_16bit:fold_flag step_zero_rounds:workload step_at_fold:one_context \
+  blend_empty_lanes:one_context
+ECO_FAULT_DIR = $(BUILD)/eco/fault
+
+eco-faults: eco-sources
+	mkdir -p $(OWN_FAIL_DIR)
+	$(call expect_fail,python3 eco/case_prefix.py $(ECO_SRC)/tests/cases tests/cases,eco_case_prefix,^FAIL  one_context: exp.hex differs)
+	@status=0; for entry in $(ECO_FAULT_RUNS); do \
+	  fault=$${entry%%:*}; run=$${entry#*:}; tree=$(ECO_FAULT_DIR)/$$fault; \
+	  rm -rf $$tree; mkdir -p $$tree; cp -r $(ECO_SRC)/. $$tree/; \
+	  patch -p1 -s -d $$tree < eco/faults/$$fault.patch; \
+	  python3 eco/eco_design.py design.json $$tree > $$tree/design.json; \
+	  sed 's#^design = .*#design = "'$$tree'/design.json"#' $(ECO_CONFIG) > $$tree/step.toml; \
+	  signoff run $$tree/step.toml --only bench -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/eco_fault_$$fault > /dev/null || true; \
+	  python3 eco/fault_verdict.py $(BUILD_DIR)/signoff/eco_fault_$$fault/report.json $$fault test=$$run || status=1; \
+	done; exit $$status
 
 eco-test: eco-model
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
