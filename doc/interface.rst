@@ -194,9 +194,11 @@ The header's bits 3:0 give the type:
      - header fields and payload
    * - 0
      - control
-     - bit 8: adaptation enable. Bits 11:9: roll-off set. Bits 31:16: clip
-       threshold. The payload is ignored. Every control packet writes all
-       three registers and loads the named roll-off set from the tap store
+     - bit 8: adaptation enable. Bits 11:9: roll-off set. Bits 13:12:
+       adaptation step *k* (ECO release; the released design ignores them).
+       Bits 15:14 are ignored. Bits 31:16: clip threshold. The payload is
+       ignored. Every control packet writes all of these registers and loads
+       the named roll-off set from the tap store
    * - 1
      - points
      - bits 15:8: first label address *A*. *P* must be 2, 4 or 6. Payload beats
@@ -244,6 +246,12 @@ Registers
      - 16
      - 0xFFFF
      - magnitude above which a trial sample is clipped; 0xFFFF never clips
+   * - adaptation step (ECO release)
+     - 2
+     - 0
+     - a fold writes each lane with a count as c + rnd(f - c, k), or f for
+       k = 0 (``spec.rst``, *Fold*); the released design always folds as
+       k = 0
 
 The points, corrections and tap stores are SRAM and hold unknown data after
 power-up. They keep their contents across either reset, except for words that a
@@ -251,6 +259,11 @@ packet cut by ``rst_mod_n`` was writing. The two tap banks of each filter start
 unknown and must be loaded again by a control packet after ``rst_mod_n``. The
 configuration order at start-up is: taps, a control packet (which loads them),
 then points and corrections while adaptation is stopped.
+
+In the ECO release every corrections word that labels will use must be written
+before adaptation starts. A fold at k = 0 replaces a word's power-up value in
+one block, but at k = 3 each copy moves by an eighth of its residual every
+second block, so an unwritten word takes about 150 blocks to settle.
 
 Store words
 -----------
@@ -365,6 +378,14 @@ since the previous boundary, whichever is first. After ``rst_mod_n`` the first
 label symbol is a boundary. Fill symbols are not counted, and a refused boundary
 restarts the count like an accepted one. ``rst_mod_n`` makes copy 0 the active
 correction copy and pair A the active pair.
+
+In the ECO release a fold uses the adaptation step that was in force when its
+boundary symbol was taken, latched when that boundary is accepted. A control
+packet behind the boundary symbol changes only the next fold, even though the
+fold starts about 23 symbols later. Because the two copies alternate, each copy
+moves by 1/2^k of its own residual every second block, a time constant of about
+2^(k+1) blocks, and a lane stops moving within -(2^(k-1) - 1) to +2^(k-1) of its
+fold value (-3 to +4 at k = 3).
 
 When adaptation is disabled by a control packet, any fold is abandoned, the
 copies stop swapping, and all four pair macros are cleared (256 cycles). A

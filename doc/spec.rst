@@ -134,6 +134,37 @@ the one that was active while the idle pair collected, and corrections change
 only while adaptation is stopped, so writing the mean of z equals adding the
 mean residual error to the correction that was in force.
 
+**Adaptation step (ECO release).** The ECO release adds the adaptation step k
+(0 to 3) of the control packet (``interface.rst``). The released design behaves
+as k = 0. Let f be the mean above and c the lane's value in the shadow word,
+which is the correction in force while the pair collected. Each lane whose
+count n is not zero is written with
+
+    k = 0:       f
+    k = 1 to 3:  c + rnd(f - c, k)
+
+A lane with n = 0 keeps c. For k = 0 the fold writes f without rounding, since
+rnd(x, 0) would need a shift of -1. The difference f - c needs 17 bits. The
+result always lies between c and f, so it needs no saturation.
+
+The RTL computes the same value as rnd(f + (2^k - 1) c, k), which is exactly
+equal because c is an integer. Its sum (19 bits before the shift) needs one
+carry chain, where the literal form needs three. The literal form was estimated
+at about 32 gate levels in the fold's merge stage, about 170 ps over the
+1.0 ns period, so the one-chain form is used and the merge keeps its single
+stage (see *Adaptation* for the estimate).
+
+Three consequences follow from the formula:
+
+* The two copies alternate, so each copy moves by 1/2^k of its own residual
+  every second block. The time constant is about 2^(k+1) blocks.
+* rnd leaves a dead zone. A lane stops moving once rnd(f - c, k) = 0, that is
+  once c - f lies in [-(2^(k-1) - 1), 2^(k-1)]. At k = 3, c settles within -3
+  to +4 of f.
+* Every corrections word in use must be written before adaptation starts. At
+  k = 3 an unwritten word takes about 150 blocks to leave its power-up value,
+  where at k = 0 one fold replaces it.
+
 Pipeline and latency
 --------------------
 
@@ -255,6 +286,47 @@ old pair's last write has left the write buffer. It reads 512 pair words,
 clears them and writes 128 shadow words in the corrections store's free cycles.
 At the full rate every second corrections cycle is free, and the fold takes
 about 1,300 cycles, against 2,880 for a full block.
+
+In the ECO release a fold uses the adaptation step that was in force when its
+boundary symbol was taken. The step travels with each symbol, like the
+adaptation enable, and is latched beside the accept decision (``fold_step`` in
+``cfr_context``) when the boundary symbol is accepted. It then holds until the
+next accepted boundary, which cannot come before the fold's last write. A
+control packet behind the boundary symbol therefore changes only the next fold,
+although the fold starts about 23 symbols after the accept. The step travels
+with the symbol because a boundary is normally the first label of a frame-store
+word, but after a ``rst_frm_n`` that drops part of a word the label count is
+offset, and a boundary can then be a word's last label with a packet right
+behind it.
+
+The blend of c and f is computed in the merge stage, in the cycle that already
+selects between the mean and the shadow lane, and no stage is added. The
+stage's inputs are all flops (the mean and shadow slots and ``fold_step``).
+The fold's schedule would have room for one more cycle a word, since it ends
+after about 1,300 of the block's 2,880 cycles, but the stage would add a
+128-bit register and change the slot bookkeeping, which the ECO would have to
+place and route as well. We chose the single stage because the one-chain form
+fits on LVT cells. The stand-alone estimate
+``eco/merge_timing/run.sh`` (Yosys and ABC on one half-lane, OpenSTA at SS, no
+wires, ideal clock) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - LVT arrival (ps)
+     - RVT arrival (ps)
+   * - rnd(f + (2^k - 1) c, k), one carry chain
+     - 800
+     - 1,087
+   * - c + rnd(f - c, k), literal
+     - 870
+     - 1,170
+
+So the one-chain form fits 1.0 ns with about 190 ps to spare on LVT cells and
+misses by about 100 ps on RVT cells, and its path must be built from LVT or
+faster cells. The figure after the ECO's placement and repair is in its run
+record.
 
 Clocks and resets
 -----------------
@@ -510,6 +582,14 @@ signal is high for one cycle per symbol or sample.
    * - ``fence_hold``
      - 1
      - to the symbol source: the head word is behind a packet not yet applied
+   * - ``adapt_step``
+     - 2
+     - ECO release: adaptation step register, written by every control packet;
+       taken with each symbol as ``sym_step``, ``map_step``, ``held_step``
+   * - ``fold_step``
+     - 2
+     - ECO release: from ``cfr_context`` to ``cfr_fold``, the step of the last
+       accepted boundary, held for the whole fold
 
 Floorplan
 ---------
@@ -735,6 +815,27 @@ or corrections table reaches. The earlier part of each run is unchanged.
   in each lane, signs chosen so that every lane saturates one way in ``i``
   and in ``q``, and plays 240 symbols of slot 2 whose rings repeat 0, 0, k.
   Every third symbol then falls in context k.
+
+The ECO release's bench (``eco/adaptation_step.patch``) appends two more
+stretches for the adaptation step, again with the earlier part unchanged:
+
+* ``one_context`` goes on for 6,000 random labels with adaptation at steps 1,
+  2 and 3. The packets that set 2 and 3 come two words behind an accepted
+  boundary, before its fold starts, so that fold must keep the step before.
+* ``fold_flag`` goes on with adaptation stopped, loads a tap set with every
+  tap at 8,191, writes contexts 0, 1 and 64 with +32,767 and context 8 with
+  -32,768, and plays slot 2 with 128 isolated ring-1 symbols a block at a
+  clip threshold of 0. Each trial sample beside such a symbol saturates high,
+  so z is +32,767 in context 8 and its fold value is f = +32,767 against
+  c = -32,768. The fold at k = 0 writes +32,767 into one copy, the fold at
+  k = 3 writes -24,576 into the other. The last block plays on set 0 without
+  clipping, with ring-2 symbols that read context 2, which had n = 0 in the
+  k = 3 fold.
+
+The generator records each fold write of note (a move at each step, a
+negative difference that rounds, the dead zone, a lane with n = 0, the
+extreme pair, a step kept while a packet changes it) and fails when a later
+symbol does not read one that the run is meant to show.
 
 Resets
 ~~~~~~
