@@ -213,3 +213,79 @@ Second review
        one ``sts_underflow`` pulse.
      - bench run ``underflow_full``
      - passes, bench run ``underflow_full`` (42468e3)
+
+Adaptation step (ECO)
+---------------------
+
+The adaptation step of the ECO release (``spec.rst``, *Fold* and
+*Adaptation*) was read against the specification, the model and the RTL
+before the patch was written. Each case below was worked through with concrete
+values. The ECO's tests run on the patched sources that ``make eco-sources``
+writes to ``build/eco/src``; ``make eco-model``, ``make eco-faults`` and
+``make eco-test`` run them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 27 28 14
+
+   * - case
+     - failing case
+     - fix or reason
+     - covered by
+     - result
+   * - S1
+     - Under the specification's rnd, k = 0 needs a shift of -1: the model
+       raises on it, and a 2-bit RTL shift count of k - 1 wraps to 3.
+     - k = 0 bypasses rnd and writes f, in the model (``fold_value``) and in
+       the RTL (the step-0 arm of the merge select).
+     - model test ``test_step_zero_writes_the_mean``; every committed case
+       reproduced bit for bit by the patched model and passed by the patched
+       RTL; fault ``step_zero_rounds`` must fail ``workload``
+     - passes; the fault fails 4 of 12 runs
+   * - S2
+     - The moment a fold takes k was undefined. The RTL's fold starts about
+       23 symbols after the boundary is accepted and the model folds at the
+       boundary, so a control packet between them gives 100 in the model and
+       13 in the RTL for c = 0, f = 100 and k from 0 to 3.
+     - k travels with each symbol and is latched beside the accept decision
+       (``fold_step`` in ``cfr_context``); the model stores it with the fold
+       job at the boundary. A packet behind the boundary symbol changes only
+       the next fold.
+     - bench run ``one_context``: packets setting k = 2 and k = 3 two words
+       behind an accepted boundary; the generator requires later reads of
+       those folds' writes; fault ``step_at_fold`` (the fold reads the live
+       register) must fail ``one_context``
+     - passes; the fault fails ``one_context``. A packet right behind a
+       boundary that ends a frame-store word, which only a ``rst_frm_n``
+       dropping part of a word makes possible, has no case, open
+   * - S3
+     - sat16 can never act, since the result lies between c and f, and a
+       16-bit difference breaks at c = -20,000, f = +20,000.
+     - The difference is 17 bits and nothing saturates. The RTL's one-chain
+       sum is 19 bits before the shift.
+     - model test ``test_step_one_chain_form_is_exact`` (corners and 20,000
+       random pairs for k = 1 to 3: equal forms, result between c and f,
+       widths); bench run ``fold_flag``: c = -32,768, f = +32,767 at k = 0
+       and k = 3, read back on the pins; fault ``literal_16bit`` must fail
+       ``fold_flag``
+     - passes; the fault fails ``fold_flag``
+   * - S4
+     - The bench is at its cap of twelve runs, and a change of k shows only in
+       the third block after it (collect, fold, swap).
+     - The k stretches are appended to ``one_context`` and ``fold_flag``, as
+       ``rolloff`` and ``slot_reload`` were extended, with their earlier part
+       unchanged, and every run stays inside the bench's 40 s.
+     - ``eco/case_prefix.py`` in ``make eco-model`` (the committed part of
+       every case stands); the generator's list of cases that a later symbol
+       must read (k = 1 to 3 moves, negative differences that round, dead
+       zones, lanes with n = 0)
+     - passes; signoff's bench on the patched design passes all 12 runs
+   * - S5
+     - The literal form c + rnd(f - c, k) needs three carry chains and does
+       not fit the fold's merge stage at 1.0 GHz.
+     - The RTL computes rnd(f + (2^k - 1) c, k), equal for every c, f and k,
+       with one carry chain, in the existing merge stage.
+     - ``eco/merge_timing/run.sh`` (stand-alone estimate at SS); the ECO
+       layout's sign-off timing
+     - estimate: 800 ps on LVT, 1,087 ps on RVT (literal 870 and 1,170 ps);
+       timing after the ECO's placement is open

@@ -228,6 +228,10 @@ needs and calls it.
 | `make flow-release`, `make flow-release-fail` | the flow release bundle, and a moved-kit manifest that must fail |
 | `make feed-points` | the `[power.sources]` table from the floorplan's grid |
 | `make ci-flow` | the flow through global placement with its checks |
+| `make eco-sources` | the adaptation-step ECO's sources: `eco/adaptation_step.patch` on a copy of `rtl/`, `model/`, `tb/`, `sim/` and `tests/cases/` in `build/eco/src/` |
+| `make eco-patch` | remakes the patch from a changed copy (`ECO_TREE`) |
+| `make eco-model`, `make eco-test` | the patched model's checks, then design, bench, coverage and mutants of `signoff/goldenrod_cfr_step.toml` |
+| `make eco-faults` | the ECO bench's RTL faults in `eco/faults/`, each of which must fail its run |
 
 `build/` is not committed.
 
@@ -247,3 +251,4 @@ needs and calls it.
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review, flow release, release note |
 | `runs/` | run table and records |
+| `eco/` | the adaptation-step ECO: its patch, helpers, bench faults and merge-stage estimate |
