@@ -392,8 +392,9 @@ eco-model: eco-sources
 	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases --check
 	python3 eco/case_prefix.py tests/cases $(ECO_SRC)/tests/cases
 
-# Bad inputs of the step stretches: each RTL fault in eco/faults must fail its bench run, and the
-# committed cases taken as the patched ones must fail the check that the committed part stands.
+# Bad inputs of the step stretches: each RTL fault in eco/faults must fail its bench run, the
+# committed cases taken as the patched ones must fail the check that the committed part stands,
+# and fold_flag, which has no fold at k = 1, must fail a demand for one.
 ECO_FAULT_RUNS = literal_16bit:fold_flag step_zero_rounds:workload step_at_fold:one_context \
   blend_empty_lanes:one_context
 ECO_FAULT_DIR = $(BUILD)/eco/fault
@@ -401,6 +402,7 @@ ECO_FAULT_DIR = $(BUILD)/eco/fault
 eco-faults: eco-sources
 	mkdir -p $(OWN_FAIL_DIR)
 	$(call expect_fail,python3 eco/case_prefix.py $(ECO_SRC)/tests/cases tests/cases,eco_case_prefix,^FAIL  one_context: exp.hex differs)
+	$(call expect_fail,python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases --check --only fold_flag --step-case 'fold_flag=k1 moves',eco_step_case,no symbol reads a fold write of: k1 moves)
 	@status=0; for entry in $(ECO_FAULT_RUNS); do \
 	  fault=$${entry%%:*}; run=$${entry#*:}; tree=$(ECO_FAULT_DIR)/$$fault; \
 	  rm -rf $$tree; mkdir -p $$tree; cp -r $(ECO_SRC)/. $$tree/; \
