@@ -348,8 +348,9 @@ four-state:
 # ECO: ADAPTATION STEP
 # The change is eco/adaptation_step.patch, applied to a fresh copy of the frozen sources under
 # build/eco/src, so the frozen design and make signoff stay as they were. The patch is
-# generated, never edited by hand: make eco-sources, change the copy (or one given as ECO_TREE),
-# then make eco-patch, which diffs it against the frozen files.
+# generated, never edited by hand: copy build/eco/src after make eco-sources, change the copy,
+# then make eco-patch ECO_TREE=that-copy, which diffs it against the frozen files. Work in a copy,
+# since every eco target below makes build/eco/src afresh.
 ECO_PATCH = eco/adaptation_step.patch
 ECO_COPIED = rtl model tb sim tests/cases
 ECO_SRC = $(BUILD)/eco/src
