@@ -261,9 +261,8 @@ configuration order at start-up is: taps, a control packet (which loads them),
 then points and corrections while adaptation is stopped.
 
 In the ECO release every corrections word that labels will use must be written
-before adaptation starts. A fold at k = 0 replaces a word's power-up value in
-one block, but at k = 3 each copy moves by an eighth of its residual every
-second block, so an unwritten word takes about 150 blocks to settle.
+before adaptation starts, because at k > 0 a fold moves a word only part of the
+way from its power-up value (``spec.rst``, *Fold*).
 
 Store words
 -----------
@@ -382,10 +381,8 @@ correction copy and pair A the active pair.
 In the ECO release a fold uses the adaptation step that was in force when its
 boundary symbol was taken, latched when that boundary is accepted. A control
 packet behind the boundary symbol changes only the next fold, even though the
-fold starts about 23 symbols later. Because the two copies alternate, each copy
-moves by 1/2^k of its own residual every second block, a time constant of about
-2^(k+1) blocks, and a lane stops moving within -(2^(k-1) - 1) to +2^(k-1) of its
-fold value (-3 to +4 at k = 3).
+fold starts about 23 symbols later. The loop's time constant and dead zone at
+each step are given in ``spec.rst``, *Fold*.
 
 When adaptation is disabled by a control packet, any fold is abandoned, the
 copies stop swapping, and all four pair macros are cleared (256 cycles). A

@@ -152,7 +152,8 @@ equal because c is an integer. Its sum (19 bits before the shift) needs one
 carry chain, where the literal form needs three. The literal form was estimated
 at about 32 gate levels in the fold's merge stage, about 170 ps over the
 1.0 ns period, so the one-chain form is used and the merge keeps its single
-stage (see *Adaptation* for the estimate).
+stage. The stand-alone estimate under *Adaptation* puts the one-chain form
+70 to 80 ps ahead of the literal one.
 
 Three consequences follow from the formula:
 
@@ -323,10 +324,10 @@ wires, ideal clock) gives:
      - 870
      - 1,170
 
-So the one-chain form fits 1.0 ns with about 190 ps to spare on LVT cells and
-misses by about 100 ps on RVT cells, and its path must be built from LVT or
-faster cells. The figure after the ECO's placement and repair is in its run
-record.
+So before wires, clock skew and derate the one-chain form fits 1.0 ns with
+about 190 ps to spare on LVT cells and misses by about 100 ps on RVT cells,
+and its path must be built from LVT or faster cells. The figure after the
+ECO's placement and repair is in its run record.
 
 Clocks and resets
 -----------------
