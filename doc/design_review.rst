@@ -292,8 +292,32 @@ writes to ``build/eco/src``; ``make eco-model``, ``make eco-faults`` and
      - estimate: 800 ps on LVT, 1,087 ps on RVT (literal 870 and 1,170 ps);
        timing after the ECO's placement is open
 
-On the patched RTL, ``make eco-test`` passes coverage (one point not reached,
-the same ``cfg_check`` branch as in the release) and mutants: 28 of 30 caught
-(93.3%) and 19 of 20 in control logic (95%). The three survivors are the
-release's own, with their proofs in ``spec.rst``, *Mutants*. No mutant of that
-draw lies in the new logic, so the faults of ``make eco-faults`` stand for it.
+On the patched RTL, ``make eco-test`` passes coverage and mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release
+     - ECO release
+   * - lines covered
+     - 1,341 of 1,343
+     - 1,356 of 1,356
+   * - branches covered
+     - 473 of 478
+     - 481 of 482
+   * - mutants caught, all
+     - not run here
+     - 28 of 30 (93.3%)
+   * - mutants caught, control
+     - not run here
+     - 19 of 20 (95%)
+
+The ``fold_flag`` stretch reaches the centroid's sum saturation and the
+subtract's saturation, which the release's bench left out. The branch still not
+reached is the release's ``cfg_check`` fence reset. The three mutant survivors
+are the release's own, with their proofs in ``spec.rst``, *Mutants*. No mutant
+of the draw lies in the new logic, so the faults of ``make eco-faults`` stand
+for it. A second draw (``--seed 2``) caught 28 of 30 and 20 of 20, again none
+in the new logic. Its two survivors, in ``cfr_sync`` and ``cfr_tap_loader``,
+are in released logic and have no case yet.
