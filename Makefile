@@ -24,6 +24,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 .PHONY: feed-points
+.PHONY: eco-sources eco-patch eco-model eco-faults eco-test
 .PHONY: help synth floorplan place cts grt route eco final picture signoff own-checks scan-shift slvt-share rc-correlation rc-fit own-checks-fail own-checks-fail-cases ci-flow four-state model model-check test clean FORCE
 
 help:
@@ -350,6 +351,80 @@ test: model-check
 # Four-state reset check of the RTL in Icarus: no control output unknown after any reset.
 four-state:
 	WORK=$(BUILD_DIR)/four_state scripts/four_state_sim.sh
+
+# ECO: ADAPTATION STEP
+# The change is eco/adaptation_step.patch, applied to a fresh copy of the frozen sources under
+# build/eco/src, so the frozen design and make signoff stay as they were. The patch is
+# generated, never edited by hand: copy build/eco/src after make eco-sources, change the copy,
+# then make eco-patch ECO_TREE=that-copy, which diffs it against the frozen files. Work in a copy,
+# since every eco target below makes build/eco/src afresh.
+ECO_PATCH = eco/adaptation_step.patch
+ECO_COPIED = rtl model tb sim tests/cases
+ECO_SRC = $(BUILD)/eco/src
+ECO_TREE ?= $(ECO_SRC)
+ECO_CONFIG = signoff/goldenrod_cfr_step.toml
+
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model tb sim $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	rm -rf $(ECO_SRC)/model/__pycache__
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 eco/eco_design.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json.new
+	mv $(ECO_SRC)/design.json.new $(ECO_SRC)/design.json
+
+eco-patch:
+	rm -rf $(BUILD_DIR)/eco/diff
+	mkdir -p $(BUILD_DIR)/eco/diff
+	ln -s $(CURDIR) $(BUILD_DIR)/eco/diff/a
+	ln -s $(abspath $(ECO_TREE)) $(BUILD_DIR)/eco/diff/b
+	cd $(BUILD_DIR)/eco/diff && for dir in $(ECO_COPIED); do \
+	  diff -ruN -x __pycache__ -x '*.pyc' a/$$dir b/$$dir || [ $$? -eq 1 ]; \
+	done | sed -E 's/^((---|\+\+\+) [^\t]+)\t.*/\1/' > $(CURDIR)/$(ECO_PATCH)
+	@wc -l $(ECO_PATCH)
+
+# The patched model must give every committed case bit for bit from the frozen generator (its
+# runs never set a step), the patched generator must give the patched cases, and each patched
+# case must keep its committed part.
+ECO_K0 = $(BUILD_DIR)/eco/k0
+
+eco-model: eco-sources
+	python3 $(ECO_SRC)/model/test_model.py
+	rm -rf $(ECO_K0)
+	mkdir -p $(ECO_K0)/model $(ECO_K0)/rtl
+	cp model/gen_cases.py model/cfr_schedule.py $(ECO_K0)/model/
+	cp $(ECO_SRC)/model/cfr_model.py $(ECO_K0)/model/
+	cp rtl/cfr_pkg.sv $(ECO_K0)/rtl/
+	python3 $(ECO_K0)/model/gen_cases.py --out tests/cases --check
+	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases --check
+	python3 eco/case_prefix.py tests/cases $(ECO_SRC)/tests/cases
+
+# Bad inputs of the step stretches: each RTL fault in eco/faults must fail its bench run, the
+# committed cases taken as the patched ones must fail the check that the committed part stands,
+# and fold_flag, which has no fold at k = 1, must fail a demand for one.
+ECO_FAULT_RUNS = literal_16bit:fold_flag step_zero_rounds:workload step_at_fold:one_context \
+  blend_empty_lanes:one_context
+ECO_FAULT_DIR = $(BUILD)/eco/fault
+
+eco-faults: eco-sources
+	mkdir -p $(OWN_FAIL_DIR)
+	$(call expect_fail,python3 eco/case_prefix.py $(ECO_SRC)/tests/cases tests/cases,eco_case_prefix,^FAIL  one_context: exp.hex differs)
+	$(call expect_fail,python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases --check --only fold_flag --step-case 'fold_flag=k1 moves',eco_step_case,no symbol reads a fold write of: k1 moves)
+	@status=0; for entry in $(ECO_FAULT_RUNS); do \
+	  fault=$${entry%%:*}; run=$${entry#*:}; tree=$(ECO_FAULT_DIR)/$$fault; \
+	  rm -rf $$tree; mkdir -p $$tree; cp -r $(ECO_SRC)/. $$tree/; \
+	  patch -p1 -s -d $$tree < eco/faults/$$fault.patch; \
+	  python3 eco/eco_design.py design.json $$tree > $$tree/design.json; \
+	  sed 's#^design = .*#design = "'$$tree'/design.json"#' $(ECO_CONFIG) > $$tree/step.toml; \
+	  signoff run $$tree/step.toml --only bench -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/eco_fault_$$fault > /dev/null || true; \
+	  python3 eco/fault_verdict.py $(BUILD_DIR)/signoff/eco_fault_$$fault/report.json $$fault test=$$run || status=1; \
+	done; exit $$status
+
+eco-test: eco-model
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out $(BUILD_DIR)/signoff/step_test
+	@echo "eco-test: PASS"
 
 # Any ORFS target with the project's settings, for work on one step (make orfs-do-2_4_floorplan_pdn).
 orfs-%:
