@@ -232,8 +232,8 @@ module cfr_fold
   logic                     partial_slot;
   logic                     partial_nonzero;
   logic [3:0]               partial_exponent;
-  logic [PRODUCT_WIDTH-1:0] partial_i [2];
-  logic [PRODUCT_WIDTH-1:0] partial_q [2];
+  logic [1:0][PRODUCT_WIDTH-1:0] partial_i;
+  logic [1:0][PRODUCT_WIDTH-1:0] partial_q;
 
   assign mean_product_i = product14(CS_WIDTH'($signed(table_sum_i)), {2'b00, table_reciprocal}, 1'b0);
   assign mean_product_q = product14(CS_WIDTH'($signed(table_sum_q)), {2'b00, table_reciprocal}, 1'b0);
@@ -325,8 +325,8 @@ module cfr_fold
 
   // MEAN SLOTS
   // Two slots by word parity collect the four lanes of a word.
-  logic [31:0] mean_lane [2][4];
-  logic [3:0]  mean_keep [2];               // lane has a count and takes the mean
+  logic [1:0][3:0][31:0] mean_lane;
+  logic [1:0][3:0] mean_keep;               // lane has a count and takes the mean
   logic [1:0]  mean_slot_full;
 
   // SHADOW SLOTS
@@ -334,7 +334,7 @@ module cfr_fold
   logic [7:0]   return_word;                // next shadow word to come back
   logic [1:0]   shadow_slot_busy;
   logic [1:0]   shadow_slot_valid;
-  logic [127:0] shadow_slot [2];
+  logic [1:0][127:0] shadow_slot;
 
   // MERGE
   logic [7:0]   merge_word;

@@ -52,7 +52,7 @@ module cfr_interp
 
   // TAP BANKS
   logic                 tap_clk;
-  logic [TAP_WIDTH-1:0] taps [2][TAPS];
+  logic [1:0][TAPS-1:0][TAP_WIDTH-1:0] taps;
 
   cfr_clock_gate tap_gate (
     .clk         (clk),
@@ -74,9 +74,9 @@ module cfr_interp
   // SYMBOL LINE
   logic                    line_clk;
   logic [KEPT_WIDTH-1:0]   kept_side;
-  logic [SAMPLE_WIDTH-1:0] line_i [SPAN];
-  logic [SAMPLE_WIDTH-1:0] line_q [SPAN];
-  logic [KEPT_WIDTH-1:0]   line_side [HALF_SPAN];
+  logic [SPAN-1:0][SAMPLE_WIDTH-1:0] line_i;
+  logic [SPAN-1:0][SAMPLE_WIDTH-1:0] line_q;
+  logic [HALF_SPAN-1:0][KEPT_WIDTH-1:0] line_side;
   logic [HALF_SPAN-1:0]    line_present;          // the symbol exists since reset
 
   if (FINAL) begin : g_kept_bank
@@ -226,9 +226,9 @@ module cfr_interp
   logic                        p_clk;
   logic                        p_valid;
   logic                        p_phase;
-  logic signed [PRE_WIDTH-1:0] p_sum_i [LANES];
-  logic signed [PRE_WIDTH-1:0] p_sum_q [LANES];
-  logic signed [TAP_WIDTH-1:0] p_tap [LANES];
+  logic [LANES-1:0][PRE_WIDTH-1:0] p_sum_i;
+  logic [LANES-1:0][PRE_WIDTH-1:0] p_sum_q;
+  logic [LANES-1:0][TAP_WIDTH-1:0] p_tap;
 
   cfr_clock_gate p_gate (
     .clk         (clk),
@@ -273,15 +273,15 @@ module cfr_interp
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_product
-    assign product_i[lane] = product14(CS_WIDTH'(p_sum_i[lane]), p_tap[lane], lane == 0);
-    assign product_q[lane] = product14(CS_WIDTH'(p_sum_q[lane]), p_tap[lane], lane == 0);
+    assign product_i[lane] = product14(CS_WIDTH'($signed(p_sum_i[lane])), p_tap[lane], lane == 0);
+    assign product_q[lane] = product14(CS_WIDTH'($signed(p_sum_q[lane])), p_tap[lane], lane == 0);
   end
 
   logic                          m_clk;
   logic                          m_valid;
   logic                          m_phase;
-  logic        [TOTAL_WIDTH-1:0] m_product_i [LANES][2];
-  logic        [TOTAL_WIDTH-1:0] m_product_q [LANES][2];
+  logic        [LANES-1:0][1:0][TOTAL_WIDTH-1:0] m_product_i;
+  logic        [LANES-1:0][1:0][TOTAL_WIDTH-1:0] m_product_q;
   logic        [CARRY_WIDTH-1:0] m_carry;
 
   cfr_clock_gate m_gate (
@@ -361,8 +361,8 @@ module cfr_interp
   logic                          t_clk;
   logic                          t_valid;
   logic                          t_phase;
-  logic        [TOTAL_WIDTH-1:0] t_tree_i [2];
-  logic        [TOTAL_WIDTH-1:0] t_tree_q [2];
+  logic        [1:0][TOTAL_WIDTH-1:0] t_tree_i;
+  logic        [1:0][TOTAL_WIDTH-1:0] t_tree_q;
   logic        [CARRY_WIDTH-1:0] t_carry;
 
   cfr_clock_gate t_gate (

@@ -41,7 +41,7 @@ module cfr_matched
 
   // TAP BANKS
   logic                 tap_clk;
-  logic [TAP_WIDTH-1:0] taps [2][TAPS];
+  logic [1:0][TAPS-1:0][TAP_WIDTH-1:0] taps;
 
   cfr_clock_gate tap_gate (
     .clk         (clk),
@@ -62,8 +62,8 @@ module cfr_matched
 
   // ERROR LINE
   logic                    error_clk;
-  logic [SAMPLE_WIDTH-1:0] error_i [2*SPAN];
-  logic [SAMPLE_WIDTH-1:0] error_q [2*SPAN];
+  logic [2*SPAN-1:0][SAMPLE_WIDTH-1:0] error_i;
+  logic [2*SPAN-1:0][SAMPLE_WIDTH-1:0] error_q;
 
   cfr_clock_gate error_gate (
     .clk         (clk),
@@ -92,7 +92,7 @@ module cfr_matched
   // One entry per instant, shifted with each phase-0 error.
   logic                    instant_valid;
   logic                    symbol_clk;
-  logic [CENTRE_WIDTH-1:0] symbol_line [HALF_SPAN];
+  logic [HALF_SPAN-1:0][CENTRE_WIDTH-1:0] symbol_line;
   logic [HALF_SPAN-1:0]    symbol_present;        // the instant exists since reset
 
   assign instant_valid = clip_valid & ~clip_phase;
@@ -223,9 +223,9 @@ module cfr_matched
   logic                        p_clk;
   logic                        p_valid;
   logic                        p_group;
-  logic signed [PRE_WIDTH-1:0] p_sum_i [LANES];
-  logic signed [PRE_WIDTH-1:0] p_sum_q [LANES];
-  logic signed [TAP_WIDTH-1:0] p_tap [LANES];
+  logic [LANES-1:0][PRE_WIDTH-1:0] p_sum_i;
+  logic [LANES-1:0][PRE_WIDTH-1:0] p_sum_q;
+  logic [LANES-1:0][TAP_WIDTH-1:0] p_tap;
 
   cfr_clock_gate p_gate (
     .clk         (clk),
@@ -270,15 +270,15 @@ module cfr_matched
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_product
-    assign product_i[lane] = product14(CS_WIDTH'(p_sum_i[lane]), p_tap[lane], lane == 0 && !p_group);
-    assign product_q[lane] = product14(CS_WIDTH'(p_sum_q[lane]), p_tap[lane], lane == 0 && !p_group);
+    assign product_i[lane] = product14(CS_WIDTH'($signed(p_sum_i[lane])), p_tap[lane], lane == 0 && !p_group);
+    assign product_q[lane] = product14(CS_WIDTH'($signed(p_sum_q[lane])), p_tap[lane], lane == 0 && !p_group);
   end
 
   logic                          m_clk;
   logic                          m_valid;
   logic                          m_group;
-  logic        [TOTAL_WIDTH-1:0] m_product_i [LANES][2];
-  logic        [TOTAL_WIDTH-1:0] m_product_q [LANES][2];
+  logic        [LANES-1:0][1:0][TOTAL_WIDTH-1:0] m_product_i;
+  logic        [LANES-1:0][1:0][TOTAL_WIDTH-1:0] m_product_q;
   logic [CENTRE_WIDTH-1:0]       m_carry;
 
   cfr_clock_gate m_gate (
@@ -358,8 +358,8 @@ module cfr_matched
   logic                          t_clk;
   logic                          t_valid;
   logic                          t_group;
-  logic        [TOTAL_WIDTH-1:0] t_tree_i [2];
-  logic        [TOTAL_WIDTH-1:0] t_tree_q [2];
+  logic        [1:0][TOTAL_WIDTH-1:0] t_tree_i;
+  logic        [1:0][TOTAL_WIDTH-1:0] t_tree_q;
   logic [CENTRE_WIDTH-1:0]       t_carry;
 
   cfr_clock_gate t_gate (
@@ -398,8 +398,8 @@ module cfr_matched
   // OUTER SUM
   logic                          outer_enable;
   logic                          outer_clk;
-  logic        [TOTAL_WIDTH-1:0] outer_i [2];
-  logic        [TOTAL_WIDTH-1:0] outer_q [2];
+  logic        [1:0][TOTAL_WIDTH-1:0] outer_i;
+  logic        [1:0][TOTAL_WIDTH-1:0] outer_q;
 
   assign outer_enable = t_valid & ~t_group;
 
@@ -441,8 +441,8 @@ module cfr_matched
   logic                           total_enable;
   logic                           total_clk;
   logic                           total_valid;
-  logic [UPPER_WIDTH-1:0]         total_i [2];
-  logic [UPPER_WIDTH-1:0]         total_q [2];
+  logic [1:0][UPPER_WIDTH-1:0] total_i;
+  logic [1:0][UPPER_WIDTH-1:0] total_q;
   logic [SPLIT-ROUND_SHIFT:0]     total_low_i;
   logic [SPLIT-ROUND_SHIFT:0]     total_low_q;
   logic [CENTRE_WIDTH-1:0]        total_carry;
