@@ -155,8 +155,6 @@ module cfr_centroid
   assign bypass = last_valid & (last_pair == symbol_pair) & (last_context == pe_side[CONTEXT_WIDTH-1:0]);
 
   // ACCUMULATE PIPELINE
-  logic                     stage1_pair;
-  logic [CONTEXT_WIDTH-1:0] stage1_context;
   logic [SAMPLE_WIDTH-1:0]  stage1_i;
   logic [SAMPLE_WIDTH-1:0]  stage1_q;
   logic                     stage1_bypass;
@@ -178,15 +176,13 @@ module cfr_centroid
     if (accumulate) begin
       last_pair <= symbol_pair;
       last_context <= pe_side[CONTEXT_WIDTH-1:0];
-      stage1_pair <= symbol_pair;
-      stage1_context <= pe_side[CONTEXT_WIDTH-1:0];
       stage1_i <= pe_i;
       stage1_q <= pe_q;
       stage1_bypass <= bypass;
     end
     if (stage1_valid) begin
-      stage2_pair <= stage1_pair;
-      stage2_context <= stage1_context;
+      stage2_pair <= last_pair;
+      stage2_context <= last_context;
       stage2_i <= stage1_i;
       stage2_q <= stage1_q;
       stage2_bypass <= stage1_bypass;
@@ -249,7 +245,7 @@ module cfr_centroid
 
   always_comb begin
     old_pair_busy = 1'b0;
-    if (stage1_valid && stage1_pair != active_pair) begin
+    if (stage1_valid && last_pair != active_pair) begin
       old_pair_busy = 1'b1;
     end
     if (stage2_valid && stage2_pair != active_pair) begin

@@ -30,7 +30,6 @@ module cfr_cfg_apply
   output logic                       bank_switch,
   output logic                       tap_write_valid,
   output logic [5:0]                 tap_write_address,
-  output logic [27:0]                tap_write_data,
   input  logic                       tap_write_ready,
 
   // KIND_POINTS AND KIND_CORRECTIONS STORES
@@ -95,6 +94,7 @@ module cfr_cfg_apply
   // PACKET IN APPLICATION
   logic [1:0]   kind;
   logic [7:0]   base_address;
+  logic [7:4]   base_high;
   logic [3:0]   item_count;               // words or tap-store writes
   logic         next_adapt;
   logic [W-1:0] fence;
@@ -105,15 +105,19 @@ module cfr_cfg_apply
 
   assign at_fence = fence_reached | (read_pointer == fence);
 
+  // The low address bits are loaded from the same fields as next_adapt and copy_roll_off, so
+  // those registers are reused to avoid duplicate flops.
+  assign base_address = {base_high, copy_roll_off, next_adapt};
+
   always_ff @(posedge clk) begin
     if (take) begin
       kind <= packet_type;
       next_adapt <= packet_fields[0];
       fence <= packet_fence;
       case (packet_type)
-        KIND_POINTS:      base_address <= packet_fields[7:0];
-        KIND_CORRECTIONS: base_address <= {1'b0, packet_fields[6:0]};
-        default:          base_address <= {2'b00, packet_fields[5:0]};
+        KIND_POINTS:      base_high <= packet_fields[7:4];
+        KIND_CORRECTIONS: base_high <= {1'b0, packet_fields[6:4]};
+        default:          base_high <= {2'b00, packet_fields[5:4]};
       endcase
       if (packet_type == KIND_TAPS) begin
         item_count <= {packet_payload_count, 1'b0};
@@ -272,7 +276,6 @@ module cfr_cfg_apply
   assign cor_wr_data = word_data;
   assign tap_write_valid = word_valid & (kind == KIND_TAPS);
   assign tap_write_address = word_address[5:0];
-  assign tap_write_data = word_data[27:0];
 
   assign pass = control_pass | reject | writes_done;
 

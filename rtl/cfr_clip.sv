@@ -46,7 +46,7 @@ module cfr_clip
 
   // THRESHOLD BANKS
   logic                       tap_clk;
-  logic [MAGNITUDE_WIDTH-1:0] threshold [2];
+  logic [1:0][MAGNITUDE_WIDTH-1:0] threshold;
 
   cfr_clock_gate tap_gate (
     .clk         (clk),
@@ -112,8 +112,21 @@ module cfr_clip
   assign trial_pass = {trial_phase, trial_i, trial_q, trial_centre_i, trial_centre_q, trial_centre_side};
 
   // 1: ABSOLUTE VALUES
-  logic [MAGNITUDE_WIDTH-1:0] s1_abs_i;
-  logic [MAGNITUDE_WIDTH-1:0] s1_abs_q;
+  logic [MAGNITUDE_WIDTH-1:1] s1_abs_i;
+  logic [MAGNITUDE_WIDTH-1:1] s1_abs_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [MAGNITUDE_WIDTH-1:0] trial_abs_i;
+  logic [MAGNITUDE_WIDTH-1:0] trial_abs_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [MAGNITUDE_WIDTH-1:0] s1_magnitude_i;
+  logic [MAGNITUDE_WIDTH-1:0] s1_magnitude_q;
+
+  // Bit 0 of a magnitude equals bit 0 of the sample, which s1_pass already holds, so it is not
+  // registered twice.
+  assign trial_abs_i = trial_i[SAMPLE_WIDTH-1] ? -trial_i : trial_i;
+  assign trial_abs_q = trial_q[SAMPLE_WIDTH-1] ? -trial_q : trial_q;
+  assign s1_magnitude_i = {s1_abs_i, s1_pass[CENTRE_WIDTH + SAMPLE_WIDTH]};
+  assign s1_magnitude_q = {s1_abs_q, s1_pass[CENTRE_WIDTH]};
 
   always_ff @(posedge stage_clk[1]) begin
     if (rst) begin
@@ -121,8 +134,8 @@ module cfr_clip
       s1_abs_q <= '0;
       s1_pass <= '0;
     end else begin
-      s1_abs_i <= trial_i[SAMPLE_WIDTH-1] ? -trial_i : trial_i;
-      s1_abs_q <= trial_q[SAMPLE_WIDTH-1] ? -trial_q : trial_q;
+      s1_abs_i <= trial_abs_i[MAGNITUDE_WIDTH-1:1];
+      s1_abs_q <= trial_abs_q[MAGNITUDE_WIDTH-1:1];
       s1_pass <= trial_pass;
     end
   end
@@ -140,9 +153,9 @@ module cfr_clip
       s2_q_major <= '0;
       s2_pass <= '0;
     end else begin
-      s2_i_larger <= s1_abs_i >= s1_abs_q;
-      s2_i_major <= s1_abs_i + (s1_abs_q >> 2) + (s1_abs_q >> 3);
-      s2_q_major <= s1_abs_q + (s1_abs_i >> 2) + (s1_abs_i >> 3);
+      s2_i_larger <= s1_magnitude_i >= s1_magnitude_q;
+      s2_i_major <= s1_magnitude_i + (s1_magnitude_q >> 2) + (s1_magnitude_q >> 3);
+      s2_q_major <= s1_magnitude_q + (s1_magnitude_i >> 2) + (s1_magnitude_i >> 3);
       s2_pass <= s1_pass;
     end
   end
@@ -223,7 +236,7 @@ module cfr_clip
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2*CS_WIDTH-1:0]    threshold_product;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [PRODUCT_WIDTH-1:0] s5_product [2];
+  logic [1:0][PRODUCT_WIDTH-1:0] s5_product;
   logic                     s5_over;
   logic [3:0]               s5_leading;
 
@@ -297,8 +310,8 @@ module cfr_clip
   logic [2*CS_WIDTH-1:0]          error_product_i;
   logic [2*CS_WIDTH-1:0]          error_product_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [ERROR_WIDTH-1:0]         s8_error_i [2];
-  logic [ERROR_WIDTH-1:0]         s8_error_q [2];
+  logic [1:0][ERROR_WIDTH-1:0] s8_error_i;
+  logic [1:0][ERROR_WIDTH-1:0] s8_error_q;
 
   assign x_i = s7_pass[PASS_WIDTH-2 -: SAMPLE_WIDTH];
   assign x_q = s7_pass[PASS_WIDTH-2-SAMPLE_WIDTH -: SAMPLE_WIDTH];

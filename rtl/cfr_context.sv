@@ -36,6 +36,7 @@ module cfr_context
   input  logic                    pair_busy,
   input  logic                    fold_busy,
   output logic                    block_swap_pulse,
+  input  logic                    swap_delayed,        // block_swap_pulse one cycle later (the status flop)
   output logic                    fold_overrun_pulse,
 
   // FOLD ACCESS
@@ -128,7 +129,6 @@ module cfr_context
   // The registered busy level lags the accept by up to three cycles, so the
   // last two swap pulses keep the decision busy in between.
   logic busy_level;
-  logic swap_delayed;
   logic busy;
   logic boundary;
   logic adaptive;
@@ -142,10 +142,8 @@ module cfr_context
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_level <= 1'b1;
-      swap_delayed <= 1'b0;
     end else begin
       busy_level <= pair_busy | fold_busy;
-      swap_delayed <= block_swap_pulse;
     end
   end
 
@@ -230,12 +228,13 @@ module cfr_context
   assign store_enable = symbol_read | config_write | fold_grant;
 
   cfr_sram_256x128 corrections_store (
-    .clk        (clk),
-    .enable     (store_enable),
-    .write      (store_write),
-    .address    (store_address),
-    .write_data (store_write_data),
-    .read_data  (correction_word)
+    .clk             (clk),
+    .enable          (store_enable),
+    .write           (store_write),
+    .address         (store_address),
+    .write_data      (store_write_data),
+    .write_data_held (),
+    .read_data       (correction_word)
   );
 
   always_ff @(posedge gated_clk) begin

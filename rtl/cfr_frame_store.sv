@@ -110,7 +110,7 @@ module cfr_frame_store
 
   // SIDEBAND FLOPS
   logic       sideband_clk;
-  logic [2:0] sideband [STORE_WORDS];       // {slot, flag} per word
+  logic [STORE_WORDS-1:0][2:0] sideband;       // {slot, flag} per word
 
   cfr_clock_gate sideband_gate (
     .clk         (frm_clk),
@@ -175,28 +175,41 @@ module cfr_frame_store
   end
 
   // REGISTER FILES
+  // Both files see the same address and data, so one set of request flops feeds the two macros.
+  logic [6:0]  write_address_q;
+  logic [63:0] write_data_q;
+  logic [6:0]  read_address_q;
   logic [63:0] lower_data;
   logic [63:0] upper_data;
+
+  always_ff @(posedge frm_clk) begin
+    write_address_q <= write_pointer[6:0];
+    write_data_q <= write_data;
+  end
+
+  always_ff @(posedge mod_clk) begin
+    read_address_q <= issue_pointer[6:0];
+  end
 
   cfr_regfile_128x64 lower (
     .write_clk     (frm_clk),
     .write_enable  (write_valid & ~write_pointer[7]),
-    .write_address (write_pointer[6:0]),
-    .write_data    (write_data),
+    .write_address (write_address_q),
+    .write_data    (write_data_q),
     .read_clk      (mod_clk),
     .read_enable   (issue & ~issue_pointer[7]),
-    .read_address  (issue_pointer[6:0]),
+    .read_address  (read_address_q),
     .read_data     (lower_data)
   );
 
   cfr_regfile_128x64 upper (
     .write_clk     (frm_clk),
     .write_enable  (write_valid & write_pointer[7]),
-    .write_address (write_pointer[6:0]),
-    .write_data    (write_data),
+    .write_address (write_address_q),
+    .write_data    (write_data_q),
     .read_clk      (mod_clk),
     .read_enable   (issue & issue_pointer[7]),
-    .read_address  (issue_pointer[6:0]),
+    .read_address  (read_address_q),
     .read_data     (upper_data)
   );
 

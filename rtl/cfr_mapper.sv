@@ -20,6 +20,7 @@ module cfr_mapper
   input  logic                   pts_wr_valid,
   input  logic [7:0]             pts_wr_addr,
   input  logic [127:0]           pts_wr_data,
+  output logic [27:0]            tap_write_data,   // pts_wr_data[27:0] one cycle later, for the tap store
   output logic                   pts_wr_ready,
   output logic                   pts_idle,
 
@@ -70,13 +71,22 @@ module cfr_mapper
   assign pts_wr_ready = pts_wr_valid & ~label_read;
   assign pts_idle = ~label_read;
 
+  // The tap store is written from the same configuration word, so it takes its write data from
+  // this store's data flops instead of a second copy of them.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0] points_write_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign tap_write_data = points_write_data[27:0];
+
   cfr_sram_256x128 points_store (
-    .clk        (clk),
-    .enable     (label_read | pts_wr_valid),
-    .write      (~label_read),
-    .address    (label_read ? sym_label : pts_wr_addr),
-    .write_data (pts_wr_data),
-    .read_data  (points_word)
+    .clk             (clk),
+    .enable          (label_read | pts_wr_valid),
+    .write           (~label_read),
+    .address         (label_read ? sym_label : pts_wr_addr),
+    .write_data      (pts_wr_data),
+    .write_data_held (points_write_data),
+    .read_data       (points_word)
   );
 
   // SIDE BITS

@@ -5,6 +5,7 @@ module cfr_sram_256x128 (
   input  logic write,
   input  logic [7:0] address,
   input  logic [127:0] write_data,
+  output logic [127:0] write_data_held,       // write_data one cycle later
   output logic [127:0] read_data              // valid after the second edge
 );
 
@@ -20,6 +21,8 @@ module cfr_sram_256x128 (
     address_q <= address;
     write_data_q <= write_data;
   end
+
+  assign write_data_held = write_data_q;
 
   // MACRO
   logic [127:0] macro_data;

@@ -4,7 +4,7 @@ module cfr_sram_64x28 (
   input  logic enable,                // read or write this cycle
   input  logic write,
   input  logic [5:0] address,
-  input  logic [27:0] write_data,
+  input  logic [27:0] write_data,       // held by the caller: one cycle after the request
   output logic [27:0] read_data              // valid after the second edge
 );
 
@@ -12,13 +12,11 @@ module cfr_sram_64x28 (
   logic enable_q;
   logic write_q;
   logic [5:0] address_q;
-  logic [27:0] write_data_q;
 
   always_ff @(posedge clk) begin
     enable_q <= enable;
     write_q <= write;
     address_q <= address;
-    write_data_q <= write_data;
   end
 
   // MACRO
@@ -29,7 +27,7 @@ module cfr_sram_64x28 (
     .ce_in   (enable_q),
     .we_in   (write_q),
     .addr_in (address_q),
-    .wd_in   (write_data_q),
+    .wd_in   (write_data),
     .rd_out  (macro_data)
   );
 

@@ -30,25 +30,23 @@ module cfr_symbol_source (
 );
 
   // STROBE
-  logic taken_q;
   logic take;
   logic label_ready;
   logic take_label;
   logic [2:0] position;
 
-  assign take = strobe_trunk & ~taken_q;
+  // sym_valid is set exactly when a strobe was taken, so it doubles as the taken flag.
+  assign take = strobe_trunk & ~sym_valid;
   assign label_ready = head_valid & ~fence_hold;
   assign take_label = take & label_ready;
   assign head_pop = take_label & (position == 3'd7);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      taken_q <= 1'b0;
       position <= 3'd0;
       sym_valid <= 1'b0;
       underflow_pulse <= 1'b0;
     end else begin
-      taken_q <= take;
       if (!head_valid) begin
         position <= 3'd0;
       end else if (take_label) begin

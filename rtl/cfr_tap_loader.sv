@@ -14,7 +14,7 @@ module cfr_tap_loader (
   // TAPS PACKET WRITES
   input  logic        tap_write_valid,
   input  logic [5:0]  tap_write_address,
-  input  logic [27:0] tap_write_data,
+  input  logic [27:0] tap_write_data,       // one cycle after tap_write_valid, from the points store's data flops
   output logic        tap_write_ready,
 
   // TAP LOAD BUS
