@@ -325,8 +325,8 @@ module cfr_fold
 
   // MEAN SLOTS
   // Two slots by word parity collect the four lanes of a word.
-  logic [1:0][3:0][31:0] mean_lane;
-  logic [1:0][3:0] mean_keep;               // lane has a count and takes the mean
+  logic [7:0][31:0] mean_lane;             // {slot, lane}
+  logic [7:0]  mean_keep;                   // lane has a count and takes the mean
   logic [1:0]  mean_slot_full;
 
   // SHADOW SLOTS
@@ -339,12 +339,14 @@ module cfr_fold
   // MERGE
   logic [7:0]   merge_word;
   logic         merge_slot;
+  logic [127:0] merge_shadow;
   logic         merge;
   logic         out_valid;
   logic [6:0]   out_word;
   logic [127:0] out_data;
 
   assign merge_slot = merge_word[0];
+  assign merge_shadow = shadow_slot[merge_slot];
   assign merge = ~merge_word[7] & mean_slot_full[merge_slot] & shadow_slot_valid[merge_slot] & ~out_valid;
 
   // COMMANDS
@@ -428,8 +430,8 @@ module cfr_fold
   // SLOT DATA
   always_ff @(posedge gated_clk) begin
     if (shift_valid) begin
-      mean_lane[shift_slot][shift_lane] <= {mean_q, mean_i};
-      mean_keep[shift_slot][shift_lane] <= shift_nonzero;
+      mean_lane[{shift_slot, shift_lane}] <= {mean_q, mean_i};
+      mean_keep[{shift_slot, shift_lane}] <= shift_nonzero;
     end
     if (fold_read_valid) begin
       shadow_slot[return_word[0]] <= fold_read_word;
@@ -437,7 +439,7 @@ module cfr_fold
     if (merge) begin
       out_word <= merge_word[6:0];
       for (int lane = 0; lane < 4; lane++) begin
-        out_data[32 * lane +: 32] <= mean_keep[merge_slot][lane] ? mean_lane[merge_slot][lane] : shadow_slot[merge_slot][32 * lane +: 32];
+        out_data[32 * lane +: 32] <= mean_keep[{merge_slot, 2'(lane)}] ? mean_lane[{merge_slot, 2'(lane)}] : merge_shadow[32 * lane +: 32];
       end
     end
   end

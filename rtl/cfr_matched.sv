@@ -41,7 +41,7 @@ module cfr_matched
 
   // TAP BANKS
   logic                 tap_clk;
-  logic [1:0][TAPS-1:0][TAP_WIDTH-1:0] taps;
+  logic [2*TAPS-1:0][TAP_WIDTH-1:0] taps;   // bank 1 above bank 0
 
   cfr_clock_gate tap_gate (
     .clk         (clk),
@@ -54,7 +54,7 @@ module cfr_matched
     for (int bank = 0; bank < 2; bank++) begin
       for (int tap = 0; tap < TAPS; tap++) begin
         if (tap_load_valid && tap_load_bank == 1'(bank) && tap_load_index == 5'(tap)) begin
-          taps[bank][tap] <= tap_load_data[TAP_WIDTH-1:0];
+          taps[TAPS*bank + tap] <= tap_load_data[TAP_WIDTH-1:0];
         end
       end
     end
@@ -169,6 +169,14 @@ module cfr_matched
 
   assign bank = beat1 ? p_carry[SIDE_BANK] : symbol_line[HALF_SPAN-1][SIDE_BANK];
 
+  logic [TAPS-1:0][TAP_WIDTH-1:0] bank_taps;
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      bank_taps[tap] = bank ? taps[TAPS + tap] : taps[tap];
+    end
+  end
+
   // In the first beat lane k pairs e(2m+j) with e(2m-j) for j = SPAN/2 + k,
   // in the second for j = k. The last lane idles in the second beat. Both
   // beats are added and beat1 picks a sum, so the beat select stays out of
@@ -201,9 +209,9 @@ module cfr_matched
     earlier1_q[HALF_SPAN] = '0;
 
     for (int lane = 0; lane < HALF_SPAN; lane++) begin
-      lane_tap[lane] = beat1 ? taps[bank][lane] : taps[bank][HALF_SPAN+lane];
+      lane_tap[lane] = beat1 ? bank_taps[lane] : bank_taps[HALF_SPAN+lane];
     end
-    lane_tap[HALF_SPAN] = taps[bank][SPAN];
+    lane_tap[HALF_SPAN] = bank_taps[SPAN];
   end
 
   logic signed [PRE_WIDTH-1:0] sum0_i [LANES];
@@ -277,8 +285,8 @@ module cfr_matched
   logic                          m_clk;
   logic                          m_valid;
   logic                          m_group;
-  logic        [LANES-1:0][1:0][TOTAL_WIDTH-1:0] m_product_i;
-  logic        [LANES-1:0][1:0][TOTAL_WIDTH-1:0] m_product_q;
+  logic        [2*LANES-1:0][TOTAL_WIDTH-1:0] m_product_i;   // rows 2k and 2k+1 of lane k
+  logic        [2*LANES-1:0][TOTAL_WIDTH-1:0] m_product_q;
   logic [CENTRE_WIDTH-1:0]       m_carry;
 
   cfr_clock_gate m_gate (
@@ -298,20 +306,16 @@ module cfr_matched
 
   always_ff @(posedge m_clk) begin
     if (rst) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int row = 0; row < 2; row++) begin
-          m_product_i[lane][row] <= '0;
-          m_product_q[lane][row] <= '0;
-        end
-      end
+      m_product_i <= '0;
+      m_product_q <= '0;
       m_group <= 1'b0;
       m_carry <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        m_product_i[lane][0] <= product_i[lane][TOTAL_WIDTH-1:0];
-        m_product_i[lane][1] <= product_i[lane][CS_WIDTH +: TOTAL_WIDTH];
-        m_product_q[lane][0] <= product_q[lane][TOTAL_WIDTH-1:0];
-        m_product_q[lane][1] <= product_q[lane][CS_WIDTH +: TOTAL_WIDTH];
+        m_product_i[2*lane] <= product_i[lane][TOTAL_WIDTH-1:0];
+        m_product_i[2*lane+1] <= product_i[lane][CS_WIDTH +: TOTAL_WIDTH];
+        m_product_q[2*lane] <= product_q[lane][TOTAL_WIDTH-1:0];
+        m_product_q[2*lane+1] <= product_q[lane][CS_WIDTH +: TOTAL_WIDTH];
       end
       m_group <= p_group;
       m_carry <= p_carry;
@@ -347,8 +351,8 @@ module cfr_matched
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rows
     for (genvar row = 0; row < 2; row++) begin : g_row
-      assign products_i[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_i[lane][row];
-      assign products_q[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_q[lane][row];
+      assign products_i[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_i[2*lane+row];
+      assign products_q[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_q[2*lane+row];
     end
   end
 
