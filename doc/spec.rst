@@ -537,6 +537,44 @@ after the freeze (see *Pipeline and latency*). Synthesis of the changed RTL
 gives 78,054 cells and 10,925 flops. The outline stays as frozen, so the
 starting utilization rises to about 55.7%.
 
+After run 11 the RTL changed once more, for register names only. The
+RTL-to-layout check pairs registers by name, and on the layouts of runs 09 to
+11 it could not pair a few hundred of them, so it reported the registers and
+macro inputs behind them as different. We changed the RTL, not its function:
+
+* Unpacked register arrays are packed vectors now (tap banks, symbol and error
+  lines, filter products and adder-tree rows, clip products and errors, the
+  fold's partial products and mean slots, clip thresholds, frame-store
+  sideband). The RTL reader and the memory passes of synthesis flattened
+  them into different names, and one fold memory read gained a flop without a
+  name.
+* A register that only repeated another one is gone, and its readers take the
+  kept register. This covers the symbol source's taken flag (``sym_valid``),
+  the centroid's first-stage pair and context (``last_pair``,
+  ``last_context``), the low bits of the configuration word address
+  (``next_adapt``, ``copy_roll_off``), the context's delayed swap pulse (the
+  ``sts_block_swap`` port flop), bit 0 of the clip magnitudes (in ``s1_pass``),
+  the upper register file's address and data flops (one set in the frame
+  store now) and the tap store's write-data flops (the points store's).
+
+No register-to-register path gained logic. Synthesis gives 77,403 standard
+cells (run 11: 77,653) and 10,926 flops, and each of its flops has a register
+of the same name in the RTL. On the floorplan database of that netlist
+signoff's rtl check passes (11,081 of 11,081 registers and 907 of 907 macro
+inputs proved equal to the RTL) and so does equiv. Nineteen low-order bits of
+carry-save rows (``u_fold.partial_i``, ``t_tree`` of the trial and final
+filters, ``u_clip.s5_product`` and ``s8_error``) have no partner there,
+because synthesis drops them as unobservable, and the check proves them
+instead. Constant bits of the carry rows are still registered in the RTL.
+
+The bench, coverage and mutants checks, ``make model-check`` and
+``make four-state`` pass on the changed RTL. The mutant check draws from the
+new RTL and leaves other survivors than in *Mutants* below
+(``u_clip.s5_over`` stuck at 1 and one bit of ``u_matched.p_tap`` stuck at 1,
+besides ``config_ready``), at the same scores. Those two have neither a proof
+nor a new test yet. Placement, routing and the layout checks were not run on
+the changed RTL.
+
 * Frame store: both register files on the west edge, stacked near mid-height,
   pins facing east. The lower one is in R180 and the upper one in MY, so both
   read-data groups meet at mid-height where the read head sits. The pin order

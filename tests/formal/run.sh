@@ -83,8 +83,8 @@ for name in "${@:-ready_reset fold_start reset_line}"; do
       fold_start)
         # The bad variant also forgets a write in the last stage, so it may start early.
         mutate fold_start rtl/cfr_centroid.sv cfr_centroid \
-          "    if (stage1_valid && stage1_pair != active_pair) begin" \
-          "    if (stage1_valid && stage1_pair != 1'b0) begin" \
+          "    if (stage1_valid && last_pair != active_pair) begin" \
+          "    if (stage1_valid && last_pair != 1'b0) begin" \
           "    if (stage3_valid && stage3_pair != active_pair) begin" \
           "    if (1'b0) begin" || { status=1; continue; }
         ;;
