@@ -232,8 +232,10 @@ module cfr_fold
   logic                     partial_slot;
   logic                     partial_nonzero;
   logic [3:0]               partial_exponent;
-  logic [1:0][PRODUCT_WIDTH-1:0] partial_i;
-  logic [1:0][PRODUCT_WIDTH-1:0] partial_q;
+  logic [PRODUCT_WIDTH-1:0] partial_i;         // sum row
+  logic [PRODUCT_WIDTH-1:0] partial_q;
+  logic [PRODUCT_WIDTH-5:0] partial_carry_i;   // carry row without bits 5, 3, 1 and 0, which are zero
+  logic [PRODUCT_WIDTH-5:0] partial_carry_q;
 
   assign mean_product_i = product14(CS_WIDTH'($signed(table_sum_i)), {2'b00, table_reciprocal}, 1'b0);
   assign mean_product_q = product14(CS_WIDTH'($signed(table_sum_q)), {2'b00, table_reciprocal}, 1'b0);
@@ -248,10 +250,10 @@ module cfr_fold
     partial_slot <= table_slot;
     partial_nonzero <= table_nonzero;
     partial_exponent <= table_exponent;
-    partial_i[0] <= mean_product_i[PRODUCT_WIDTH-1:0];
-    partial_i[1] <= mean_product_i[CS_WIDTH +: PRODUCT_WIDTH];
-    partial_q[0] <= mean_product_q[PRODUCT_WIDTH-1:0];
-    partial_q[1] <= mean_product_q[CS_WIDTH +: PRODUCT_WIDTH];
+    partial_i <= mean_product_i[PRODUCT_WIDTH-1:0];
+    partial_carry_i <= {mean_product_i[CS_WIDTH + 6 +: PRODUCT_WIDTH - 6], mean_product_i[CS_WIDTH + 4], mean_product_i[CS_WIDTH + 2]};
+    partial_q <= mean_product_q[PRODUCT_WIDTH-1:0];
+    partial_carry_q <= {mean_product_q[CS_WIDTH + 6 +: PRODUCT_WIDTH - 6], mean_product_q[CS_WIDTH + 4], mean_product_q[CS_WIDTH + 2]};
   end
 
   logic                            product_valid;
@@ -272,8 +274,8 @@ module cfr_fold
     product_slot <= partial_slot;
     product_nonzero <= partial_nonzero;
     product_exponent <= partial_exponent;
-    product_i <= partial_i[0] + partial_i[1];
-    product_q <= partial_q[0] + partial_q[1];
+    product_i <= partial_i + {partial_carry_i[PRODUCT_WIDTH-5:2], 1'b0, partial_carry_i[1], 1'b0, partial_carry_i[0], 2'b00};
+    product_q <= partial_q + {partial_carry_q[PRODUCT_WIDTH-5:2], 1'b0, partial_carry_q[1], 1'b0, partial_carry_q[0], 2'b00};
   end
 
   // Shift by 10 + e

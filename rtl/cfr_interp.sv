@@ -285,11 +285,28 @@ module cfr_interp
     assign product_q[lane] = product14(CS_WIDTH'($signed(p_sum_q[lane])), p_tap[lane], lane == 0);
   end
 
+  // Bits 0, 1, 3 and 5 of a product14 carry row are always zero: the last two full-adder levels
+  // see no carry at bits 0 and 2, and the Booth rows above row 0 start at bit 2. Those bits are
+  // not registered.
+  localparam int KEPT_CARRY = TOTAL_WIDTH - 4;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [KEPT_CARRY-1:0] kept_carry(input logic [TOTAL_WIDTH-1:0] row);
+    return {row[TOTAL_WIDTH-1:6], row[4], row[2]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [TOTAL_WIDTH-1:0] full_carry(input logic [KEPT_CARRY-1:0] kept);
+    return {kept[KEPT_CARRY-1:2], 1'b0, kept[1], 1'b0, kept[0], 2'b00};
+  endfunction
+
   logic                          m_clk;
   logic                          m_valid;
   logic                          m_phase;
-  logic        [2*LANES-1:0][TOTAL_WIDTH-1:0] m_product_i;   // rows 2k and 2k+1 of lane k
-  logic        [2*LANES-1:0][TOTAL_WIDTH-1:0] m_product_q;
+  logic        [LANES-1:0][TOTAL_WIDTH-1:0] m_product_i;         // sum row of each lane
+  logic        [LANES-1:0][TOTAL_WIDTH-1:0] m_product_q;
+  logic        [LANES-1:0][KEPT_CARRY-1:0]  m_product_carry_i;   // carry row, see kept_carry
+  logic        [LANES-1:0][KEPT_CARRY-1:0]  m_product_carry_q;
   logic        [CARRY_WIDTH-1:0] m_carry;
 
   cfr_clock_gate m_gate (
@@ -311,14 +328,16 @@ module cfr_interp
     if (rst) begin
       m_product_i <= '0;
       m_product_q <= '0;
+      m_product_carry_i <= '0;
+      m_product_carry_q <= '0;
       m_phase <= 1'b0;
       m_carry <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        m_product_i[2*lane] <= product_i[lane][TOTAL_WIDTH-1:0];
-        m_product_i[2*lane+1] <= product_i[lane][CS_WIDTH +: TOTAL_WIDTH];
-        m_product_q[2*lane] <= product_q[lane][TOTAL_WIDTH-1:0];
-        m_product_q[2*lane+1] <= product_q[lane][CS_WIDTH +: TOTAL_WIDTH];
+        m_product_i[lane] <= product_i[lane][TOTAL_WIDTH-1:0];
+        m_product_carry_i[lane] <= kept_carry(product_i[lane][CS_WIDTH +: TOTAL_WIDTH]);
+        m_product_q[lane] <= product_q[lane][TOTAL_WIDTH-1:0];
+        m_product_carry_q[lane] <= kept_carry(product_q[lane][CS_WIDTH +: TOTAL_WIDTH]);
       end
       m_phase <= p_phase;
       m_carry <= p_carry;
@@ -353,10 +372,10 @@ module cfr_interp
   logic [2*LANES*TOTAL_WIDTH-1:0] products_q;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rows
-    for (genvar row = 0; row < 2; row++) begin : g_row
-      assign products_i[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_i[2*lane+row];
-      assign products_q[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_q[2*lane+row];
-    end
+    assign products_i[2*lane*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_i[lane];
+    assign products_i[(2*lane+1)*TOTAL_WIDTH +: TOTAL_WIDTH] = full_carry(m_product_carry_i[lane]);
+    assign products_q[2*lane*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_q[lane];
+    assign products_q[(2*lane+1)*TOTAL_WIDTH +: TOTAL_WIDTH] = full_carry(m_product_carry_q[lane]);
   end
 
   assign tree_i = lane_tree(products_i);
@@ -365,8 +384,10 @@ module cfr_interp
   logic                          t_clk;
   logic                          t_valid;
   logic                          t_phase;
-  logic        [1:0][TOTAL_WIDTH-1:0] t_tree_i;
-  logic        [1:0][TOTAL_WIDTH-1:0] t_tree_q;
+  logic        [TOTAL_WIDTH-1:0] t_tree_i;         // sum row
+  logic        [TOTAL_WIDTH-1:0] t_tree_q;
+  logic        [TOTAL_WIDTH-1:2] t_tree_carry_i;   // carry row; its bits 1:0 are zero
+  logic        [TOTAL_WIDTH-1:2] t_tree_carry_q;
   logic        [CARRY_WIDTH-1:0] t_carry;
 
   cfr_clock_gate t_gate (
@@ -386,17 +407,17 @@ module cfr_interp
 
   always_ff @(posedge t_clk) begin
     if (rst) begin
-      for (int row = 0; row < 2; row++) begin
-        t_tree_i[row] <= '0;
-        t_tree_q[row] <= '0;
-      end
+      t_tree_i <= '0;
+      t_tree_q <= '0;
+      t_tree_carry_i <= '0;
+      t_tree_carry_q <= '0;
       t_phase <= 1'b0;
       t_carry <= '0;
     end else begin
-      t_tree_i[0] <= tree_i[TOTAL_WIDTH-1:0];
-      t_tree_i[1] <= tree_i[CS_WIDTH +: TOTAL_WIDTH];
-      t_tree_q[0] <= tree_q[TOTAL_WIDTH-1:0];
-      t_tree_q[1] <= tree_q[CS_WIDTH +: TOTAL_WIDTH];
+      t_tree_i <= tree_i[TOTAL_WIDTH-1:0];
+      t_tree_carry_i <= tree_i[CS_WIDTH + 2 +: TOTAL_WIDTH - 2];
+      t_tree_q <= tree_q[TOTAL_WIDTH-1:0];
+      t_tree_carry_q <= tree_q[CS_WIDTH + 2 +: TOTAL_WIDTH - 2];
       t_phase <= m_phase;
       t_carry <= m_carry;
     end
@@ -417,8 +438,8 @@ module cfr_interp
   logic signed [ROUNDED_WIDTH-1:0] s_rounded_q;
   logic        [CARRY_WIDTH-1:0]   s_carry;
 
-  assign total_i = add_select(cs_row_t'(t_tree_i[0]), cs_row_t'(t_tree_i[1]), ROUND_SHIFT);
-  assign total_q = add_select(cs_row_t'(t_tree_q[0]), cs_row_t'(t_tree_q[1]), ROUND_SHIFT);
+  assign total_i = add_select(cs_row_t'(t_tree_i), cs_row_t'({t_tree_carry_i, 2'b00}), ROUND_SHIFT);
+  assign total_q = add_select(cs_row_t'(t_tree_q), cs_row_t'({t_tree_carry_q, 2'b00}), ROUND_SHIFT);
 
   cfr_clock_gate s_gate (
     .clk         (clk),
