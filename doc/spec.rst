@@ -537,44 +537,6 @@ after the freeze (see *Pipeline and latency*). Synthesis of the changed RTL
 gives 78,054 cells and 10,925 flops. The outline stays as frozen, so the
 starting utilization rises to about 55.7%.
 
-After run 11 the RTL changed once more, for register names only. The
-RTL-to-layout check pairs registers by name, and on the layouts of runs 09 to
-11 it could not pair a few hundred of them, so it reported the registers and
-macro inputs behind them as different. We changed the RTL, not its function:
-
-* Unpacked register arrays are packed vectors now (tap banks, symbol and error
-  lines, filter products and adder-tree rows, clip products and errors, the
-  fold's partial products and mean slots, clip thresholds, frame-store
-  sideband). The RTL reader and the memory passes of synthesis flattened
-  them into different names, and one fold memory read gained a flop without a
-  name.
-* A register that only repeated another one is gone, and its readers take the
-  kept register. This covers the symbol source's taken flag (``sym_valid``),
-  the centroid's first-stage pair and context (``last_pair``,
-  ``last_context``), the low bits of the configuration word address
-  (``next_adapt``, ``copy_roll_off``), the context's delayed swap pulse (the
-  ``sts_block_swap`` port flop), bit 0 of the clip magnitudes (in ``s1_pass``),
-  the upper register file's address and data flops (one set in the frame
-  store now) and the tap store's write-data flops (the points store's).
-
-No register-to-register path gained logic. Synthesis gives 77,403 standard
-cells (run 11: 77,653) and 10,926 flops, and each of its flops has a register
-of the same name in the RTL. On the floorplan database of that netlist
-signoff's rtl check passes (11,081 of 11,081 registers and 907 of 907 macro
-inputs proved equal to the RTL) and so does equiv. Nineteen low-order bits of
-carry-save rows (``u_fold.partial_i``, ``t_tree`` of the trial and final
-filters, ``u_clip.s5_product`` and ``s8_error``) have no partner there,
-because synthesis drops them as unobservable, and the check proves them
-instead. Constant bits of the carry rows are still registered in the RTL.
-
-The bench, coverage and mutants checks, ``make model-check`` and
-``make four-state`` pass on the changed RTL. The mutant check draws from the
-new RTL and leaves other survivors than in *Mutants* below
-(``u_clip.s5_over`` stuck at 1 and one bit of ``u_matched.p_tap`` stuck at 1,
-besides ``config_ready``), at the same scores. Those two have neither a proof
-nor a new test yet. Placement, routing and the layout checks were not run on
-the changed RTL.
-
 * Frame store: both register files on the west edge, stacked near mid-height,
   pins facing east. The lower one is in R180 and the upper one in MY, so both
   read-data groups meet at mid-height where the read head sits. The pin order
@@ -599,6 +561,54 @@ the changed RTL.
 
 The macros cover 6,270 um2 (2 x 281, 2 x 1,404, 4 x 702 and 88). The die size at
 54% is derived in ``runs/`` from the first netlist after scan substitution.
+
+**RTL change after run 11.** The RTL changed once more, so that its register
+names agree with the netlist's. The RTL-to-layout check pairs registers by
+name, and on the layouts of runs 09 to 11 it could not pair a few hundred of
+them, so it reported the registers and macro inputs behind them as different.
+We changed the RTL, not its function:
+
+* Unpacked register arrays are packed vectors now (tap banks, symbol and error
+  lines, filter products and adder-tree rows, clip products and errors, the
+  fold's partial products and mean slots, clip thresholds, frame-store
+  sideband). The RTL reader and the memory passes of synthesis flattened
+  them into different names, and one fold memory read gained a flop without a
+  name.
+* A register that only repeated another one is gone, and its readers take the
+  kept register. This covers the symbol source's taken flag (``sym_valid``),
+  the centroid's first-stage pair and context (``last_pair``,
+  ``last_context``), the low bits of the configuration word address
+  (``next_adapt``, ``copy_roll_off``), the context's delayed swap pulse (the
+  ``sts_block_swap`` port flop), bit 0 of the clip magnitudes (in ``s1_pass``),
+  the upper register file's address and data flops (one set in the frame
+  store now) and the tap store's write-data flops (the points store's).
+* Bits that are always zero are not registered. In a product14 carry row these
+  are bits 0, 1, 3 and 5, so the trial and final filters' ``m_product`` and the
+  fold's ``partial`` keep the carry row apart from the sum row without them,
+  and the adder-tree carry row ``t_tree_carry`` starts at bit 2.
+
+No register-to-register path gained logic. Synthesis gives 77,281 standard
+cells (run 11: 77,653) and 10,926 flops. Every flop but 26 ``cfr_sync`` stages
+has a register of the same name in the RTL. Those keep the ``stage`` array,
+whose first-stage names the scan scripts look for: a one-bit stage is
+``stage[0]`` in the RTL and ``stage[0][0]`` after synthesis, and a last stage
+takes the name of the net it drives. The check pairs them all the same.
+
+On the floorplan database of that netlist, signoff's rtl check passes
+(11,001 of 11,001 registers and 907 of 907 macro inputs proved equal to the
+RTL) and so does equiv. Seven low-order bits of ``u_clip.s5_product`` and
+``s8_error`` have no partner there, because synthesis drops them, and the
+check proves them instead. The matched filter's products and tree, and the
+clip's products and errors, still register constant bits that synthesis
+removes.
+
+The bench, coverage and mutants checks, ``make model-check`` and
+``make four-state`` pass on the changed RTL. The mutant check draws from the
+new RTL and leaves other survivors than in *Mutants* below
+(``u_clip.s5_over`` stuck at 1 and one bit of ``u_matched.p_tap`` stuck at 1,
+besides ``config_ready``), at the same scores. Those two have neither a proof
+nor a new test yet. Placement, routing and the layout checks were not run on
+the changed RTL.
 
 Power
 -----
