@@ -232,8 +232,10 @@ module cfr_fold
   logic                     partial_slot;
   logic                     partial_nonzero;
   logic [3:0]               partial_exponent;
-  logic [PRODUCT_WIDTH-1:0] partial_i [2];
-  logic [PRODUCT_WIDTH-1:0] partial_q [2];
+  logic [PRODUCT_WIDTH-1:0] partial_i;         // sum row
+  logic [PRODUCT_WIDTH-1:0] partial_q;
+  logic [PRODUCT_WIDTH-5:0] partial_carry_i;   // carry row without bits 5, 3, 1 and 0, which are zero
+  logic [PRODUCT_WIDTH-5:0] partial_carry_q;
 
   assign mean_product_i = product14(CS_WIDTH'($signed(table_sum_i)), {2'b00, table_reciprocal}, 1'b0);
   assign mean_product_q = product14(CS_WIDTH'($signed(table_sum_q)), {2'b00, table_reciprocal}, 1'b0);
@@ -248,10 +250,10 @@ module cfr_fold
     partial_slot <= table_slot;
     partial_nonzero <= table_nonzero;
     partial_exponent <= table_exponent;
-    partial_i[0] <= mean_product_i[PRODUCT_WIDTH-1:0];
-    partial_i[1] <= mean_product_i[CS_WIDTH +: PRODUCT_WIDTH];
-    partial_q[0] <= mean_product_q[PRODUCT_WIDTH-1:0];
-    partial_q[1] <= mean_product_q[CS_WIDTH +: PRODUCT_WIDTH];
+    partial_i <= mean_product_i[PRODUCT_WIDTH-1:0];
+    partial_carry_i <= {mean_product_i[CS_WIDTH + 6 +: PRODUCT_WIDTH - 6], mean_product_i[CS_WIDTH + 4], mean_product_i[CS_WIDTH + 2]};
+    partial_q <= mean_product_q[PRODUCT_WIDTH-1:0];
+    partial_carry_q <= {mean_product_q[CS_WIDTH + 6 +: PRODUCT_WIDTH - 6], mean_product_q[CS_WIDTH + 4], mean_product_q[CS_WIDTH + 2]};
   end
 
   logic                            product_valid;
@@ -272,8 +274,8 @@ module cfr_fold
     product_slot <= partial_slot;
     product_nonzero <= partial_nonzero;
     product_exponent <= partial_exponent;
-    product_i <= partial_i[0] + partial_i[1];
-    product_q <= partial_q[0] + partial_q[1];
+    product_i <= partial_i + {partial_carry_i[PRODUCT_WIDTH-5:2], 1'b0, partial_carry_i[1], 1'b0, partial_carry_i[0], 2'b00};
+    product_q <= partial_q + {partial_carry_q[PRODUCT_WIDTH-5:2], 1'b0, partial_carry_q[1], 1'b0, partial_carry_q[0], 2'b00};
   end
 
   // Shift by 10 + e
@@ -325,8 +327,8 @@ module cfr_fold
 
   // MEAN SLOTS
   // Two slots by word parity collect the four lanes of a word.
-  logic [31:0] mean_lane [2][4];
-  logic [3:0]  mean_keep [2];               // lane has a count and takes the mean
+  logic [7:0][31:0] mean_lane;             // {slot, lane}
+  logic [7:0]  mean_keep;                   // lane has a count and takes the mean
   logic [1:0]  mean_slot_full;
 
   // SHADOW SLOTS
@@ -334,17 +336,19 @@ module cfr_fold
   logic [7:0]   return_word;                // next shadow word to come back
   logic [1:0]   shadow_slot_busy;
   logic [1:0]   shadow_slot_valid;
-  logic [127:0] shadow_slot [2];
+  logic [1:0][127:0] shadow_slot;
 
   // MERGE
   logic [7:0]   merge_word;
   logic         merge_slot;
+  logic [127:0] merge_shadow;
   logic         merge;
   logic         out_valid;
   logic [6:0]   out_word;
   logic [127:0] out_data;
 
   assign merge_slot = merge_word[0];
+  assign merge_shadow = shadow_slot[merge_slot];
   assign merge = ~merge_word[7] & mean_slot_full[merge_slot] & shadow_slot_valid[merge_slot] & ~out_valid;
 
   // COMMANDS
@@ -428,8 +432,8 @@ module cfr_fold
   // SLOT DATA
   always_ff @(posedge gated_clk) begin
     if (shift_valid) begin
-      mean_lane[shift_slot][shift_lane] <= {mean_q, mean_i};
-      mean_keep[shift_slot][shift_lane] <= shift_nonzero;
+      mean_lane[{shift_slot, shift_lane}] <= {mean_q, mean_i};
+      mean_keep[{shift_slot, shift_lane}] <= shift_nonzero;
     end
     if (fold_read_valid) begin
       shadow_slot[return_word[0]] <= fold_read_word;
@@ -437,7 +441,7 @@ module cfr_fold
     if (merge) begin
       out_word <= merge_word[6:0];
       for (int lane = 0; lane < 4; lane++) begin
-        out_data[32 * lane +: 32] <= mean_keep[merge_slot][lane] ? mean_lane[merge_slot][lane] : shadow_slot[merge_slot][32 * lane +: 32];
+        out_data[32 * lane +: 32] <= mean_keep[{merge_slot, 2'(lane)}] ? mean_lane[{merge_slot, 2'(lane)}] : merge_shadow[32 * lane +: 32];
       end
     end
   end

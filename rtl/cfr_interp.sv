@@ -52,7 +52,7 @@ module cfr_interp
 
   // TAP BANKS
   logic                 tap_clk;
-  logic [TAP_WIDTH-1:0] taps [2][TAPS];
+  logic [2*TAPS-1:0][TAP_WIDTH-1:0] taps;   // bank 1 above bank 0
 
   cfr_clock_gate tap_gate (
     .clk         (clk),
@@ -65,7 +65,7 @@ module cfr_interp
     for (int bank = 0; bank < 2; bank++) begin
       for (int tap = 0; tap < TAPS; tap++) begin
         if (tap_load_valid && tap_load_bank == 1'(bank) && tap_load_index == 5'(tap)) begin
-          taps[bank][tap] <= tap_load_data[TAP_WIDTH-1:0];
+          taps[TAPS*bank + tap] <= tap_load_data[TAP_WIDTH-1:0];
         end
       end
     end
@@ -74,9 +74,9 @@ module cfr_interp
   // SYMBOL LINE
   logic                    line_clk;
   logic [KEPT_WIDTH-1:0]   kept_side;
-  logic [SAMPLE_WIDTH-1:0] line_i [SPAN];
-  logic [SAMPLE_WIDTH-1:0] line_q [SPAN];
-  logic [KEPT_WIDTH-1:0]   line_side [HALF_SPAN];
+  logic [SPAN-1:0][SAMPLE_WIDTH-1:0] line_i;
+  logic [SPAN-1:0][SAMPLE_WIDTH-1:0] line_q;
+  logic [HALF_SPAN-1:0][KEPT_WIDTH-1:0] line_side;
   logic [HALF_SPAN-1:0]    line_present;          // the symbol exists since reset
 
   if (FINAL) begin : g_kept_bank
@@ -172,6 +172,14 @@ module cfr_interp
 
   assign bank = beat1 ? p_carry[CARRY_BANK] : line_side[HALF_SPAN-1][KEPT_BANK];
 
+  logic [TAPS-1:0][TAP_WIDTH-1:0] bank_taps;
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      bank_taps[tap] = bank ? taps[TAPS + tap] : taps[tap];
+    end
+  end
+
   // Lane k pairs a(m+k) with a(m-k) on tap 2k in phase 0, and a(m+1+k)
   // with a(m-k) on tap 2k+1 in phase 1. The last lane idles in phase 1.
   // Both phases are added and beat1 picks a sum, so the phase select stays
@@ -200,9 +208,9 @@ module cfr_interp
     earlier1_q[HALF_SPAN] = '0;
 
     for (int lane = 0; lane < HALF_SPAN; lane++) begin
-      lane_tap[lane] = taps[bank][2*lane+int'(beat1)];
+      lane_tap[lane] = bank_taps[2*lane+int'(beat1)];
     end
-    lane_tap[HALF_SPAN] = taps[bank][SPAN];
+    lane_tap[HALF_SPAN] = bank_taps[SPAN];
   end
 
   logic signed [PRE_WIDTH-1:0] sum0_i [LANES];
@@ -226,9 +234,9 @@ module cfr_interp
   logic                        p_clk;
   logic                        p_valid;
   logic                        p_phase;
-  logic signed [PRE_WIDTH-1:0] p_sum_i [LANES];
-  logic signed [PRE_WIDTH-1:0] p_sum_q [LANES];
-  logic signed [TAP_WIDTH-1:0] p_tap [LANES];
+  logic [LANES-1:0][PRE_WIDTH-1:0] p_sum_i;
+  logic [LANES-1:0][PRE_WIDTH-1:0] p_sum_q;
+  logic [LANES-1:0][TAP_WIDTH-1:0] p_tap;
 
   cfr_clock_gate p_gate (
     .clk         (clk),
@@ -273,15 +281,32 @@ module cfr_interp
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_product
-    assign product_i[lane] = product14(CS_WIDTH'(p_sum_i[lane]), p_tap[lane], lane == 0);
-    assign product_q[lane] = product14(CS_WIDTH'(p_sum_q[lane]), p_tap[lane], lane == 0);
+    assign product_i[lane] = product14(CS_WIDTH'($signed(p_sum_i[lane])), p_tap[lane], lane == 0);
+    assign product_q[lane] = product14(CS_WIDTH'($signed(p_sum_q[lane])), p_tap[lane], lane == 0);
   end
+
+  // Bits 0, 1, 3 and 5 of a product14 carry row are always zero: the last two full-adder levels
+  // see no carry at bits 0 and 2, and the Booth rows above row 0 start at bit 2. Those bits are
+  // not registered.
+  localparam int KEPT_CARRY = TOTAL_WIDTH - 4;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [KEPT_CARRY-1:0] kept_carry(input logic [TOTAL_WIDTH-1:0] row);
+    return {row[TOTAL_WIDTH-1:6], row[4], row[2]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [TOTAL_WIDTH-1:0] full_carry(input logic [KEPT_CARRY-1:0] kept);
+    return {kept[KEPT_CARRY-1:2], 1'b0, kept[1], 1'b0, kept[0], 2'b00};
+  endfunction
 
   logic                          m_clk;
   logic                          m_valid;
   logic                          m_phase;
-  logic        [TOTAL_WIDTH-1:0] m_product_i [LANES][2];
-  logic        [TOTAL_WIDTH-1:0] m_product_q [LANES][2];
+  logic        [LANES-1:0][TOTAL_WIDTH-1:0] m_product_i;         // sum row of each lane
+  logic        [LANES-1:0][TOTAL_WIDTH-1:0] m_product_q;
+  logic        [LANES-1:0][KEPT_CARRY-1:0]  m_product_carry_i;   // carry row, see kept_carry
+  logic        [LANES-1:0][KEPT_CARRY-1:0]  m_product_carry_q;
   logic        [CARRY_WIDTH-1:0] m_carry;
 
   cfr_clock_gate m_gate (
@@ -301,20 +326,18 @@ module cfr_interp
 
   always_ff @(posedge m_clk) begin
     if (rst) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int row = 0; row < 2; row++) begin
-          m_product_i[lane][row] <= '0;
-          m_product_q[lane][row] <= '0;
-        end
-      end
+      m_product_i <= '0;
+      m_product_q <= '0;
+      m_product_carry_i <= '0;
+      m_product_carry_q <= '0;
       m_phase <= 1'b0;
       m_carry <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        m_product_i[lane][0] <= product_i[lane][TOTAL_WIDTH-1:0];
-        m_product_i[lane][1] <= product_i[lane][CS_WIDTH +: TOTAL_WIDTH];
-        m_product_q[lane][0] <= product_q[lane][TOTAL_WIDTH-1:0];
-        m_product_q[lane][1] <= product_q[lane][CS_WIDTH +: TOTAL_WIDTH];
+        m_product_i[lane] <= product_i[lane][TOTAL_WIDTH-1:0];
+        m_product_carry_i[lane] <= kept_carry(product_i[lane][CS_WIDTH +: TOTAL_WIDTH]);
+        m_product_q[lane] <= product_q[lane][TOTAL_WIDTH-1:0];
+        m_product_carry_q[lane] <= kept_carry(product_q[lane][CS_WIDTH +: TOTAL_WIDTH]);
       end
       m_phase <= p_phase;
       m_carry <= p_carry;
@@ -349,10 +372,10 @@ module cfr_interp
   logic [2*LANES*TOTAL_WIDTH-1:0] products_q;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rows
-    for (genvar row = 0; row < 2; row++) begin : g_row
-      assign products_i[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_i[lane][row];
-      assign products_q[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_q[lane][row];
-    end
+    assign products_i[2*lane*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_i[lane];
+    assign products_i[(2*lane+1)*TOTAL_WIDTH +: TOTAL_WIDTH] = full_carry(m_product_carry_i[lane]);
+    assign products_q[2*lane*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_q[lane];
+    assign products_q[(2*lane+1)*TOTAL_WIDTH +: TOTAL_WIDTH] = full_carry(m_product_carry_q[lane]);
   end
 
   assign tree_i = lane_tree(products_i);
@@ -361,8 +384,10 @@ module cfr_interp
   logic                          t_clk;
   logic                          t_valid;
   logic                          t_phase;
-  logic        [TOTAL_WIDTH-1:0] t_tree_i [2];
-  logic        [TOTAL_WIDTH-1:0] t_tree_q [2];
+  logic        [TOTAL_WIDTH-1:0] t_tree_i;         // sum row
+  logic        [TOTAL_WIDTH-1:0] t_tree_q;
+  logic        [TOTAL_WIDTH-1:2] t_tree_carry_i;   // carry row; its bits 1:0 are zero
+  logic        [TOTAL_WIDTH-1:2] t_tree_carry_q;
   logic        [CARRY_WIDTH-1:0] t_carry;
 
   cfr_clock_gate t_gate (
@@ -382,17 +407,17 @@ module cfr_interp
 
   always_ff @(posedge t_clk) begin
     if (rst) begin
-      for (int row = 0; row < 2; row++) begin
-        t_tree_i[row] <= '0;
-        t_tree_q[row] <= '0;
-      end
+      t_tree_i <= '0;
+      t_tree_q <= '0;
+      t_tree_carry_i <= '0;
+      t_tree_carry_q <= '0;
       t_phase <= 1'b0;
       t_carry <= '0;
     end else begin
-      t_tree_i[0] <= tree_i[TOTAL_WIDTH-1:0];
-      t_tree_i[1] <= tree_i[CS_WIDTH +: TOTAL_WIDTH];
-      t_tree_q[0] <= tree_q[TOTAL_WIDTH-1:0];
-      t_tree_q[1] <= tree_q[CS_WIDTH +: TOTAL_WIDTH];
+      t_tree_i <= tree_i[TOTAL_WIDTH-1:0];
+      t_tree_carry_i <= tree_i[CS_WIDTH + 2 +: TOTAL_WIDTH - 2];
+      t_tree_q <= tree_q[TOTAL_WIDTH-1:0];
+      t_tree_carry_q <= tree_q[CS_WIDTH + 2 +: TOTAL_WIDTH - 2];
       t_phase <= m_phase;
       t_carry <= m_carry;
     end
@@ -413,8 +438,8 @@ module cfr_interp
   logic signed [ROUNDED_WIDTH-1:0] s_rounded_q;
   logic        [CARRY_WIDTH-1:0]   s_carry;
 
-  assign total_i = add_select(cs_row_t'(t_tree_i[0]), cs_row_t'(t_tree_i[1]), ROUND_SHIFT);
-  assign total_q = add_select(cs_row_t'(t_tree_q[0]), cs_row_t'(t_tree_q[1]), ROUND_SHIFT);
+  assign total_i = add_select(cs_row_t'(t_tree_i), cs_row_t'({t_tree_carry_i, 2'b00}), ROUND_SHIFT);
+  assign total_q = add_select(cs_row_t'(t_tree_q), cs_row_t'({t_tree_carry_q, 2'b00}), ROUND_SHIFT);
 
   cfr_clock_gate s_gate (
     .clk         (clk),

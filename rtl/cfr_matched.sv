@@ -41,7 +41,7 @@ module cfr_matched
 
   // TAP BANKS
   logic                 tap_clk;
-  logic [TAP_WIDTH-1:0] taps [2][TAPS];
+  logic [2*TAPS-1:0][TAP_WIDTH-1:0] taps;   // bank 1 above bank 0
 
   cfr_clock_gate tap_gate (
     .clk         (clk),
@@ -54,7 +54,7 @@ module cfr_matched
     for (int bank = 0; bank < 2; bank++) begin
       for (int tap = 0; tap < TAPS; tap++) begin
         if (tap_load_valid && tap_load_bank == 1'(bank) && tap_load_index == 5'(tap)) begin
-          taps[bank][tap] <= tap_load_data[TAP_WIDTH-1:0];
+          taps[TAPS*bank + tap] <= tap_load_data[TAP_WIDTH-1:0];
         end
       end
     end
@@ -62,8 +62,8 @@ module cfr_matched
 
   // ERROR LINE
   logic                    error_clk;
-  logic [SAMPLE_WIDTH-1:0] error_i [2*SPAN];
-  logic [SAMPLE_WIDTH-1:0] error_q [2*SPAN];
+  logic [2*SPAN-1:0][SAMPLE_WIDTH-1:0] error_i;
+  logic [2*SPAN-1:0][SAMPLE_WIDTH-1:0] error_q;
 
   cfr_clock_gate error_gate (
     .clk         (clk),
@@ -92,7 +92,7 @@ module cfr_matched
   // One entry per instant, shifted with each phase-0 error.
   logic                    instant_valid;
   logic                    symbol_clk;
-  logic [CENTRE_WIDTH-1:0] symbol_line [HALF_SPAN];
+  logic [HALF_SPAN-1:0][CENTRE_WIDTH-1:0] symbol_line;
   logic [HALF_SPAN-1:0]    symbol_present;        // the instant exists since reset
 
   assign instant_valid = clip_valid & ~clip_phase;
@@ -169,6 +169,14 @@ module cfr_matched
 
   assign bank = beat1 ? p_carry[SIDE_BANK] : symbol_line[HALF_SPAN-1][SIDE_BANK];
 
+  logic [TAPS-1:0][TAP_WIDTH-1:0] bank_taps;
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      bank_taps[tap] = bank ? taps[TAPS + tap] : taps[tap];
+    end
+  end
+
   // In the first beat lane k pairs e(2m+j) with e(2m-j) for j = SPAN/2 + k,
   // in the second for j = k. The last lane idles in the second beat. Both
   // beats are added and beat1 picks a sum, so the beat select stays out of
@@ -201,9 +209,9 @@ module cfr_matched
     earlier1_q[HALF_SPAN] = '0;
 
     for (int lane = 0; lane < HALF_SPAN; lane++) begin
-      lane_tap[lane] = beat1 ? taps[bank][lane] : taps[bank][HALF_SPAN+lane];
+      lane_tap[lane] = beat1 ? bank_taps[lane] : bank_taps[HALF_SPAN+lane];
     end
-    lane_tap[HALF_SPAN] = taps[bank][SPAN];
+    lane_tap[HALF_SPAN] = bank_taps[SPAN];
   end
 
   logic signed [PRE_WIDTH-1:0] sum0_i [LANES];
@@ -223,9 +231,9 @@ module cfr_matched
   logic                        p_clk;
   logic                        p_valid;
   logic                        p_group;
-  logic signed [PRE_WIDTH-1:0] p_sum_i [LANES];
-  logic signed [PRE_WIDTH-1:0] p_sum_q [LANES];
-  logic signed [TAP_WIDTH-1:0] p_tap [LANES];
+  logic [LANES-1:0][PRE_WIDTH-1:0] p_sum_i;
+  logic [LANES-1:0][PRE_WIDTH-1:0] p_sum_q;
+  logic [LANES-1:0][TAP_WIDTH-1:0] p_tap;
 
   cfr_clock_gate p_gate (
     .clk         (clk),
@@ -270,15 +278,15 @@ module cfr_matched
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_product
-    assign product_i[lane] = product14(CS_WIDTH'(p_sum_i[lane]), p_tap[lane], lane == 0 && !p_group);
-    assign product_q[lane] = product14(CS_WIDTH'(p_sum_q[lane]), p_tap[lane], lane == 0 && !p_group);
+    assign product_i[lane] = product14(CS_WIDTH'($signed(p_sum_i[lane])), p_tap[lane], lane == 0 && !p_group);
+    assign product_q[lane] = product14(CS_WIDTH'($signed(p_sum_q[lane])), p_tap[lane], lane == 0 && !p_group);
   end
 
   logic                          m_clk;
   logic                          m_valid;
   logic                          m_group;
-  logic        [TOTAL_WIDTH-1:0] m_product_i [LANES][2];
-  logic        [TOTAL_WIDTH-1:0] m_product_q [LANES][2];
+  logic        [2*LANES-1:0][TOTAL_WIDTH-1:0] m_product_i;   // rows 2k and 2k+1 of lane k
+  logic        [2*LANES-1:0][TOTAL_WIDTH-1:0] m_product_q;
   logic [CENTRE_WIDTH-1:0]       m_carry;
 
   cfr_clock_gate m_gate (
@@ -298,20 +306,16 @@ module cfr_matched
 
   always_ff @(posedge m_clk) begin
     if (rst) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int row = 0; row < 2; row++) begin
-          m_product_i[lane][row] <= '0;
-          m_product_q[lane][row] <= '0;
-        end
-      end
+      m_product_i <= '0;
+      m_product_q <= '0;
       m_group <= 1'b0;
       m_carry <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        m_product_i[lane][0] <= product_i[lane][TOTAL_WIDTH-1:0];
-        m_product_i[lane][1] <= product_i[lane][CS_WIDTH +: TOTAL_WIDTH];
-        m_product_q[lane][0] <= product_q[lane][TOTAL_WIDTH-1:0];
-        m_product_q[lane][1] <= product_q[lane][CS_WIDTH +: TOTAL_WIDTH];
+        m_product_i[2*lane] <= product_i[lane][TOTAL_WIDTH-1:0];
+        m_product_i[2*lane+1] <= product_i[lane][CS_WIDTH +: TOTAL_WIDTH];
+        m_product_q[2*lane] <= product_q[lane][TOTAL_WIDTH-1:0];
+        m_product_q[2*lane+1] <= product_q[lane][CS_WIDTH +: TOTAL_WIDTH];
       end
       m_group <= p_group;
       m_carry <= p_carry;
@@ -347,8 +351,8 @@ module cfr_matched
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rows
     for (genvar row = 0; row < 2; row++) begin : g_row
-      assign products_i[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_i[lane][row];
-      assign products_q[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_q[lane][row];
+      assign products_i[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_i[2*lane+row];
+      assign products_q[(2*lane+row)*TOTAL_WIDTH +: TOTAL_WIDTH] = m_product_q[2*lane+row];
     end
   end
 
@@ -358,8 +362,8 @@ module cfr_matched
   logic                          t_clk;
   logic                          t_valid;
   logic                          t_group;
-  logic        [TOTAL_WIDTH-1:0] t_tree_i [2];
-  logic        [TOTAL_WIDTH-1:0] t_tree_q [2];
+  logic        [1:0][TOTAL_WIDTH-1:0] t_tree_i;
+  logic        [1:0][TOTAL_WIDTH-1:0] t_tree_q;
   logic [CENTRE_WIDTH-1:0]       t_carry;
 
   cfr_clock_gate t_gate (
@@ -398,8 +402,8 @@ module cfr_matched
   // OUTER SUM
   logic                          outer_enable;
   logic                          outer_clk;
-  logic        [TOTAL_WIDTH-1:0] outer_i [2];
-  logic        [TOTAL_WIDTH-1:0] outer_q [2];
+  logic        [1:0][TOTAL_WIDTH-1:0] outer_i;
+  logic        [1:0][TOTAL_WIDTH-1:0] outer_q;
 
   assign outer_enable = t_valid & ~t_group;
 
@@ -441,8 +445,8 @@ module cfr_matched
   logic                           total_enable;
   logic                           total_clk;
   logic                           total_valid;
-  logic [UPPER_WIDTH-1:0]         total_i [2];
-  logic [UPPER_WIDTH-1:0]         total_q [2];
+  logic [1:0][UPPER_WIDTH-1:0] total_i;
+  logic [1:0][UPPER_WIDTH-1:0] total_q;
   logic [SPLIT-ROUND_SHIFT:0]     total_low_i;
   logic [SPLIT-ROUND_SHIFT:0]     total_low_q;
   logic [CENTRE_WIDTH-1:0]        total_carry;
