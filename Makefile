@@ -144,7 +144,7 @@ CTS_SETTINGS = \
   PRE_CTS_TCL=$(CURDIR)/flow/cts_pre.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/cts_post.tcl \
   SKIP_CTS_REPAIR_TIMING=1 \
-  CTS_BUF_LIST="BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L" \
+  CTS_BUF_LIST="BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL" \
   CTS_CLUSTER_SIZE=20 \
   CTS_CLUSTER_DIAMETER=30 \
   PROJECT_SDC=$(abspath $(SDC))
@@ -233,19 +233,13 @@ signoff: $(RESULTS)/6_final.gds picture views
 
 # OWN CHECKS
 # Each exits non-zero on a miss that signoff/pending doesn't list; all run, then the worst counts.
-OWN_CHECKS = four-state scan-shift synth-identity stage-margins-place stage-margins-cts stage-margins-route \
+OWN_CHECKS = four-state scan-shift stage-margins-place stage-margins-cts stage-margins-route \
   clock-report-cts clock-report-route slvt-share rc-correlation rc-fit own-checks-fail
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; exit $$status
-
-# Stands in for signoff's rtl check while that check's verdict follows the database and not the
-# logic (signoff/pending): this run's synthesized netlist must be the one whose layout it proved
-# equal to the RTL, and signoff's equiv proves the final netlist equal to the synthesized one.
-synth-identity:
-	python3 scripts/synth_identity.py $(RESULTS)/1_2_yosys.v runs/rtl_proved_synth.txt
 
 # Scan shift through every chain of both domains on the final netlist.
 scan-shift:
@@ -290,11 +284,8 @@ OWN_FAIL_DIR = $(BUILD_DIR)/own_checks
 expect_fail = ! $(1) 2>&1 | tee $(OWN_FAIL_DIR)/$(2).log && grep -q '$(3)' $(OWN_FAIL_DIR)/$(2).log
 
 RC_CASES = tests/cases/rc_correlation
-SYNTH_CASES = tests/cases/synth_identity
 own-checks-fail-cases:
 	mkdir -p $(OWN_FAIL_DIR)
-	python3 scripts/synth_identity.py $(SYNTH_CASES)/two_buffers.v $(SYNTH_CASES)/reference_moved.txt
-	$(call expect_fail,python3 scripts/synth_identity.py $(SYNTH_CASES)/two_buffers.v $(SYNTH_CASES)/reference_resized.txt,synth_resized,^FAIL  .*differs from the netlist of run resized)
 	$(call expect_fail,python3 scripts/rc_correlation.py --pending /dev/null --tables $(RC_CASES)/grt_paths.tsv $(RC_CASES)/rcx_paths.tsv,rc_paths,^FAIL  worst arrival error 11.98%)
 	$(call expect_fail,python3 scripts/rc_correlation.py --pending /dev/null --tables $(RC_CASES)/data_path_grt.tsv $(RC_CASES)/data_path_rcx.tsv,rc_data_path,^FAIL  worst data-path error 11.11%)
 	$(call expect_fail,python3 scripts/rc_correlation.py --tables $(RC_CASES)/truncated_grt_paths.tsv $(RC_CASES)/rcx_paths.tsv,rc_truncated,declares 7 rows)

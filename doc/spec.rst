@@ -382,16 +382,17 @@ step, with these settings and targets:
 
    * - item
      - setting or target
-   * - insertion delay at SS
+   * - insertion delay at SS, at the latest register
      - at most 320 ps on clk_mod, 220 ps on clk_frm
    * - skew at SS, over all registers of a clock
      - at most 80 ps
-   * - slew at every clock pin, every corner
-     - at most 60 ps
+   * - slew at every pin of the tree, every corner
+     - at most 60 ps (``set_max_transition -clock_path`` in both modes)
    * - port registers
      - within 30 ps of the mean arrival (review R5)
    * - buffers
-     - BUFx12, BUFx8 and BUFx4, LVT
+     - BUFx12, BUFx8 and BUFx4, SLVT; drivers up to BUFx24 where a net is slow
+       (see below); gate delay chains and own register buffers BUFx4, LVT
    * - leaf clusters
      - at most 20 sinks within 30 um
    * - clock wires
@@ -408,6 +409,40 @@ step, with these settings and targets:
    * - far registers
      - more than 75 um from their leaf driver: a BUFx4 of their own beside
        them, before the balancing
+
+One slew limit holds for every pin of the tree: buffers, clock gates, delay
+buffers, SRAM clock buffers and the register and macro clock pins. The clock
+pins need 60 ps at every corner, and a slower edge inside the tree makes each
+stage's delay depend more on supply noise and on variation than the flat 5%
+derate allows, so the trunk is held to the same figure. The SDC states it with
+``set_max_transition -clock_path``, which OpenSTA stores but does not check on
+clock pins, so the clock report judges it at every tree pin, each corner and
+mode, and ``make signoff`` fails where one is over. The tree builder left the
+nets one level above the leaves at up to 89 ps at SS on run 11's estimate
+(106 ps after routing), so the clock step repairs the tree to 45 ps at SS on
+its estimate, which read up to 19% under the routed slew on those nets. A net
+over that gets the next larger driver, up to BUFx24. A net still over at BUFx24
+owes its slew to a long wire, and its loads are split between two BUFx16f at
+the centres of their halves. A net driven from the port gets one buffer beside
+the port. The repair runs before the gates are balanced and once more on the
+final tree.
+
+Insertion delay is stated at the latest register, since a top-level tree is
+balanced against each block's earliest and latest sinks. In run 10 the mean at
+SS rose from 298.7 ps (run 09) to 315.9 ps. The tree builder had put three
+delay buffers at the root of clk_mod's register tree where it put two in run
+09, to match its estimate of the gated sub-trees' latency on the new
+placement, and the gate balancing then raised every gated group to that free
+tree (319.3 ps in run 09, 337.9 ps in run 10, late arrival at SS on the
+clock step's estimate). The floor is set by the slowest gated sub-trees, the
+fold's 1,191 registers and the trial filter's 527 product registers behind
+three levels of gate tree: without any of the tree builder's delay buffers
+they still arrived at 342 ps on run 11's placement, so removing those buffers
+gained nothing. The tree's buffers are therefore SLVT. On run 11's placement,
+with the slew repair above, that lowered clk_mod's insertion after the tree
+from 337.4 to 313.6 ps at the latest register (mean 318.5 to 280.0 ps) and
+clk_frm's from 223.2 to 193.9 ps, with the worst tree pin at 44.6 ps (clock
+report on trials of the clock step alone, recorded in run 12's record).
 
 The leaf size is set by slew. In run 05 the tree builder chose leaves of up to
 30 sinks over 50 um, and one of them gave 76.7 ps at three clock pins at TT.

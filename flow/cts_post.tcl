@@ -203,7 +203,7 @@ foreach entry $::macro_clock_pins {
   }
   if {$best eq ""} { error "cts_post: no net above the leaves of $root_name for $inst_name/$mterm_name" }
   $iterm connect $best
-  clock_buffer sram_clock_[incr ::sram_clock_count] $iterm $pin_x $pin_y BUFx12_ASAP7_75t_L
+  clock_buffer sram_clock_[incr ::sram_clock_count] $iterm $pin_x $pin_y BUFx12_ASAP7_75t_SL
   puts [format "cts_post: %s/%s through its own buffer on %s, %.1f um from its nearest pin" $inst_name $mterm_name \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
@@ -337,6 +337,123 @@ proc clock_head {net} {
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# CLOCK TREE SLEW
+# The SDC limits every pin of the tree to 60 ps at every corner. The tree builder leaves nets
+# above the leaves at up to 89 ps at SS on this estimate (run 11, 106 ps after routing), and the
+# estimate read up to 19% under the routed slew on those nets, so each net over 45 ps gets a
+# larger driver, up to BUFx24. A net still over at BUFx24 has a long wire, and its loads are split
+# between two buffers at the centres of their halves; a net driven from the port gets one buffer
+# beside the port.
+set ::tree_slew_target 45.0
+set ::tree_split_buffer BUFx16f_ASAP7_75t_SL
+set ::tree_split_count 0
+set ::tree_upsize [dict create \
+  BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+  BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL \
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
+
+# Every net of both trees, clock gates included, from the ports down.
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set todo [list [$block findNet clk_mod] [$block findNet clk_frm]]
+  set nets {}
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
+      }
+    }
+  }
+  return $nets
+}
+
+proc split_tree_net {net parts} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[inst_center [$iterm getInst]]] }
+  }
+  if {$parts == 1} {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set groups [list [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $loads]]
+  } else {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set groups {}
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+      lappend groups [list $x $y $part]
+    }
+  }
+  foreach group $groups {
+    lassign $group x y part
+    set name tree_split_[incr ::tree_split_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::tree_split_buffer] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach load $part {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $out
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# One round over every tree net at its worst load pin, slow corner; returns the number of changes.
+proc tree_slew_repair {label} {
+  sta::worst_slack_cmd max
+  set changed 0
+  foreach net [clock_tree_nets] {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $::tree_slew_target} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      split_tree_net $net 1
+      incr changed
+      puts [format "tree_slew: %s, %s %.1f ps from the port, one buffer beside the port" $label [$net getName] $worst]
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::tree_upsize $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $::tree_upsize $master]]
+      incr changed
+      puts [format "tree_slew: %s, %s %.1f ps, %s from %s to %s" $label [$net getName] $worst [$inst getName] $master [dict get $::tree_upsize $master]]
+    } elseif {[string match BUFx24* $master] && [llength [$net getITerms]] > 3} {
+      split_tree_net $net 2
+      incr changed
+      puts [format "tree_slew: %s, %s %.1f ps at BUFx24, loads split between two buffers" $label [$net getName] $worst]
+    } else {
+      puts [format "tree_slew: %s, %s %.1f ps, %s left as it is" $label [$net getName] $worst $master]
+    }
+  }
+  estimate_parasitics -placement
+  return $changed
+}
+
+for {set round 1} {$round <= 5} {incr round} {
+  if {![tree_slew_repair "round $round"]} break
 }
 
 # CLOCK GATES BALANCED TO THE FREE TREE
@@ -473,6 +590,8 @@ foreach clock_name {clk_mod clk_frm} {
     set limit [expr {$name in $port_instances ? $balance_limit : $skew_limit}]
     if {abs($arrival - $mean) <= $limit} continue
     set inst [$block findInst $name]
+    # SRAM clock pins have buffers of their own (above).
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
     if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
       error "port_balance: no register $name with a clock pin in the database"
     }
@@ -538,6 +657,11 @@ for {set index 1} {$index <= $far_buffer_count} {incr index} {
   if {$own_net ne "NULL"} { odb::dbNet_destroy $own_net }
 }
 global_connect
+
+# The balancing moved registers and added buffers: the slew is repaired again on the final tree.
+for {set round 1} {$round <= 5} {incr round} {
+  if {![tree_slew_repair "after balancing, round $round"]} break
+}
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC counts port delays from the register nearest the mean clock arrival once the tree exists,
