@@ -214,6 +214,43 @@ Second review
      - bench run ``underflow_full``
      - passes, bench run ``underflow_full`` (42468e3)
 
+Clock tree against its table
+----------------------------
+
+Two faults were found by reading the clock report and the tree of run 11 and of
+the release check against the specification's clock table (*Clock trees*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 32 25 12
+
+   * - case
+     - failing case
+     - fix or reason
+     - covered by
+     - result
+   * - C1
+     - clk_mod's latest register arrived at 335.1 ps at SS after routing (run
+       11) against 320 ps, and clk_frm's at 221.9 ps against 220 ps. The
+       clock report printed insertion without judging it. The rise since run
+       09 came from one more delay buffer that the tree builder put at the
+       root of the register tree, and the gated groups were balanced up to it.
+     - The clock report judges insertion at the latest register and skew at
+       SS against the table after the tree and after routing. The tree's
+       buffers are SLVT.
+     - clock report (``make own-checks``), release run
+     - open
+   * - C2
+     - Inside the tree nothing limited slew: 105.8 ps at SS at a leaf
+       buffer's input after routing (run 11), with the register clock pins
+       under 60 ps.
+     - One limit for every pin of the tree, 60 ps at every corner, in both
+       modes' SDC (``set_max_transition -clock_path``). The clock step repairs
+       the tree to 45 ps at SS on its estimate, and the clock report judges
+       every tree pin at each corner and mode.
+     - clock report (``make own-checks``), release run
+     - open
+
 Adaptation step (ECO)
 ---------------------
 
