@@ -53,6 +53,8 @@ CLIP_PERCENTILE = 96.0
 # 13:11 are then 100, so the top Booth digit of filter lane 2 is -2, which no roll-off set reaches.
 EDGE_SET = 7
 EDGE_TAPS = {4: -7000, 5: -6500}
+OUTER_SET = 4                     # not loaded before in the rolloff run
+OUTER_TAP = 147
 
 # Corrections of word 0 (contexts 0 to 3) that take each lane past one end of the range in i and q.
 SATURATING = [(32000, -32000), (-32000, 32000), (32000, 32000), (-32000, -32000)]
@@ -1119,6 +1121,17 @@ def run_rolloff(signals, span):
     case.enqueue_packet("control", control(setup, 0, EDGE_SET))
     case.enqueue_words(traffic.words(30))
     case.play(34 * 8)
+
+    # POSITIVE OUTER TAP
+    # Every calibrated set has a small negative outer tap, whose bits 13:9 are all set, so a
+    # positive one is loaded to give the outer lane of the matched filter a clear high bit.
+    taps = list(signals.taps[0])
+    taps[span] = OUTER_TAP
+    case.enqueue_packet("taps", config_beats(taps_packet(8 * OUTER_SET, tap_store_words(taps))))
+    case.enqueue_words(traffic.words(4))
+    case.enqueue_packet("control", control(setup, 0, OUTER_SET, signals.thresholds[0]))
+    case.enqueue_words(traffic.words(30))
+    case.play(34 * 8)
     case.finish()
     return case
 
@@ -1142,6 +1155,17 @@ def run_slot_reload(signals, span):
     word = corrections_words(SATURATING + setup.corrections[4:])[0]
     case.enqueue_packet("fence", config_beats(corrections_packet(0, [word])))
     ringed = Traffic(signals, case.random, slots=(2,))
+    words = ringed.words(30)
+    for index in range(30 * 8):
+        ringed.set_ring(words, index, 0 if index % 3 < 2 else index // 3 % 4)
+    case.enqueue_words(words)
+    case.play(30 * 8)
+
+    # CLIPPING OFF
+    # The same saturated contexts under a threshold of 0xFFFF put trial samples above 16384 on
+    # the clip stage, which must pass them with a zero error. A clip stage that took them as
+    # clipped would return the rounded x / 32768, one LSB, and the projection would show it.
+    case.enqueue_packet("control", control(setup, 0, 0, threshold=0xFFFF))
     words = ringed.words(30)
     for index in range(30 * 8):
         ringed.set_ring(words, index, 0 if index % 3 < 2 else index // 3 % 4)
