@@ -685,10 +685,9 @@ removes.
 
 The bench, coverage and mutants checks, ``make model-check`` and
 ``make four-state`` pass on the changed RTL. The mutant check draws from the
-new RTL and leaves other survivors than in *Mutants* below
-(``u_clip.s5_over`` stuck at 1 and one bit of ``u_matched.p_tap`` stuck at 1,
-besides ``config_ready``), at the same scores. Those two have neither a proof
-nor a new test yet. Placement, routing and the layout checks were not run on
+new RTL and leaves other survivors than run 11's (``u_clip.s5_over`` stuck at 1
+and one bit of ``u_matched.p_tap`` stuck at 1, besides ``config_ready``), at the
+same scores. Two bench stretches now catch those two (*Mutants* below). Placement, routing and the layout checks were not run on
 the changed RTL.
 
 Power
@@ -837,11 +836,11 @@ the most it accepts, so new cases go into the existing runs.
    * - ``reset_both``
      - both resets, see below; random start (seed 5)
    * - ``rolloff``
-     - roll-off changes, two control packets back to back, then set 7
-       (below)
+     - roll-off changes, two control packets back to back, then set 7 and a
+       positive outer tap (below)
    * - ``slot_reload``
      - points packets fenced between labels of one slot, then saturating
-       corrections (below)
+       corrections, clipped and unclipped (below)
    * - ``fold_flag``
      - boundaries forced by ``frm_tuser[3]``, adaptation stopped and started,
        corrections packets dropped and applied
@@ -854,16 +853,28 @@ the most it accepts, so new cases go into the existing runs.
 A random start sets every flop and memory bit of the Verilator model from its
 seed (``+verilator+rand+reset+2``). The other runs start from zeros.
 
-Two runs end with a stretch added for arithmetic corners that no roll-off set
-or corrections table reaches. The earlier part of each run is unchanged.
+Two runs end with stretches added for arithmetic corners that no roll-off set
+or corrections table reaches. Each stretch was appended behind the ones before
+it, and the earlier part of each run is unchanged.
 
 * ``rolloff`` loads tap set 7, which is set 0 with taps 4 and 5 set to -7,000
   and -6,500, and plays 240 symbols on it. Their multiplier bits 13 to 11 are
   100, so the top Booth digit of lane 2 is -2 in every filter that uses them.
+* ``rolloff`` then loads set 4 as set 0 with the outer tap (tap 6) at +147
+  and plays 272 symbols on it at set 0's threshold. Every calibrated set has
+  an outer tap between -512 and -1, whose bits 13 to 9 are all set, so this
+  is the only stretch in which the matched filter's outer lane multiplies by
+  a tap with bit 9 clear.
 * ``slot_reload`` writes corrections word 0 (contexts 0 to 3) with +/-32,000
   in each lane, signs chosen so that every lane saturates one way in ``i``
   and in ``q``, and plays 240 symbols of slot 2 whose rings repeat 0, 0, k.
   Every third symbol then falls in context k.
+* ``slot_reload`` then sets the threshold to 0xFFFF and plays 240 more
+  symbols of the same pattern. The clip stage must return a zero error for
+  178 trial samples that have a component of magnitude 16,384 or more, where
+  a sample taken as clipped with its gain limited would give the rounded
+  x / 32,768, which is one LSB. No other stretch passes such a sample
+  unclipped.
 
 The ECO release's bench (``eco/adaptation_step.patch``) appends two more
 stretches for the adaptation step, again with the earlier part unchanged:
@@ -952,9 +963,9 @@ Known gaps:
   phase of ``clk_frm``.
 
 The bench's own checks have bad inputs in ``tests/bench_faults/``: each patch
-breaks one rule of ``interface.rst`` in a copy of the RTL, and
-``tests/bench_faults/run.sh PATCH +test=NAME`` passes only when the bench fails
-on it.
+breaks one rule of ``interface.rst`` or one result of the arithmetic in a copy
+of the RTL, and ``tests/bench_faults/run.sh PATCH +test=NAME`` passes only when
+the bench fails on it.
 
 .. list-table::
    :header-rows: 1
@@ -975,18 +986,38 @@ on it.
    * - ``ready_in_frm_reset.patch``
      - ``reset_frm``
      - ``frm_tready`` follows the ingress in reset unless a beat waits
+   * - ``clip_over_stuck.patch``
+     - ``slot_reload``
+     - the clip stage takes every sample as over its threshold from stage 6
+       on (mutant 13 of *Mutants*)
+   * - ``outer_tap_bit.patch``
+     - ``rolloff``
+     - bit 9 of the matched filter's outer-lane tap reads 1 (mutant 27)
 
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check leaves three survivors. Each has a proof in
-``tests/formal/``, run by ``tests/formal/run.sh`` with SymbiYosys. A proof
-builds the mutant from the RTL as sign-off draws it, runs it beside the
-original unit on the same inputs, and has a bad variant that must fail. The
-proofs are on the unit alone. That the clk_mod side reads the held packet only
-during its handshake follows from *Requests on one resource* in
-``interface.rst`` and the handshake in
-``cfr_cfg_apply``, and is not part of the proof.
+Sign-off's mutant check draws from the RTL as it stands after the
+register-name change. We ran it as ``signoff run signoff/goldenrod_cfr.toml
+--only lock,design,bench,coverage,mutants -j 4`` (signoff 1.6d), first on
+commit 0e029e7 and then with the two stretches of 315b3ef:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - draw
+     - 0e029e7
+     - 315b3ef
+   * - all modules (26 of 30 needed)
+     - 28 of 30, survivors 13 and 27
+     - 30 of 30
+   * - control logic (14 of 20 needed)
+     - 19 of 20, survivor 102
+     - 19 of 20, survivor 102
+
+Both draws set aside mutants 5, 7, 18 and 23 by rule (RAM idle pins, unused
+reads, word order or scan mode) and drew others in their place.
 
 .. list-table::
    :header-rows: 1
@@ -994,7 +1025,24 @@ during its handshake follows from *Requests on one resource* in
 
    * - survivor
      - outcome
-   * - ``cfr_cfg_check``: ``~rst`` stuck at 1 in ``config_ready``
+   * - 13: ``u_clip.s5_over`` stuck at 1 (``cfr_clip.sv``, stage 5)
+     - Caught by ``slot_reload``. Every later stage then takes the sample as
+       over its threshold. For a sample at or under the threshold the gain is
+       limited, so the factor is 0 and only the extra row's x is left, and the
+       error is the rounded x / 32,768. That is zero unless a component has a
+       magnitude of at least 16,384, and at the calibrated thresholds (about
+       5,600) every such sample is clipped anyway. The new stretch plays
+       saturated contexts at threshold 0xFFFF, and the mutant gives 245
+       sample mismatches there. ``clip_over_stuck.patch`` is the same fault
+       in the source.
+   * - 27: ``u_matched.p_tap`` bit 51 stuck at 1, which is bit 9 of the
+       outer lane's tap (``cfr_matched.sv``, pre-add flops)
+     - Caught by ``rolloff``. The outer lane multiplies by tap 6, which is
+       -78 to -219 in every calibrated set, so bit 9 was always 1. The new
+       stretch loads a set with tap 6 at +147, where the mutant adds 512 to
+       the tap, and it gives 87 sample mismatches. ``outer_tap_bit.patch``
+       is the same fault in the source.
+   * - 102: ``~rst`` stuck at 1 in ``u_cfg_check.config_ready``
      - Proved to change no output of the packet check, so no port can show
        it. In the first cycle of a reset the mutant takes a configuration beat
        that still sits in the port flops and writes it into the packet buffer
@@ -1010,6 +1058,26 @@ during its handshake follows from *Requests on one resource* in
        It is a k-induction (depth 8, Yices) with invariants that relate the
        two copies. Its bad variant, whose ready also ignores a held buffer,
        fails on ``frm_tready``.
+
+The proofs are in ``tests/formal/`` and run with SymbiYosys under
+``tests/formal/run.sh``. A proof builds the mutant from the RTL as sign-off
+draws it, runs it beside the original unit on the same inputs, and has a bad
+variant that must fail. The proofs are on the unit alone. That the clk_mod
+side reads the held packet only during its handshake follows from *Requests on
+one resource* in ``interface.rst`` and the handshake in ``cfr_cfg_apply``, and
+is not part of the proof.
+
+Run 11's draw, on the RTL before the register-name change, left two more
+survivors that the current draw no longer picks. Their proofs stay in
+``tests/formal/``, and ``run.sh`` still finds each mutated line once in the
+current RTL. They were not run again for the stretches above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor of run 11
+     - outcome
    * - ``cfr_centroid``: ``active_pair`` stuck at 0 in the stage-1 compare of
        ``old_pair_busy``
      - Kept as a survivor. The mutant sees the unit busy while stage 1 holds a

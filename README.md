@@ -169,12 +169,14 @@ The project's own checks cover what signoff does not make:
 Each prints OPEN for a miss listed in `signoff/pending` and fails on any
 other; `make own-checks-fail` shows each failing on a bad input.
 
-Three proofs stand for the three mutants that the bench cannot kill
-(`tests/formal/run.sh`, SymbiYosys): the packet buffer's ready has no effect
-at any port, the centroid's drain compare can only start a fold one cycle
-late, and a wrong reset value of the matched filter's error line leaves the
-line before any beat reads it. Three fault patches show the reset checks of the bench failing
-(`tests/bench_faults/run.sh`).
+A proof stands for the one mutant of the current draw that the bench cannot
+kill (`tests/formal/run.sh`, SymbiYosys): the packet buffer's ready has no
+effect at any port. Two more proofs cover run 11's draw: the centroid's drain
+compare can only start a fold one cycle late, and a wrong reset value of the
+matched filter's error line leaves the line before any beat reads it. Five
+fault patches show the bench failing (`tests/bench_faults/run.sh`): three on
+the reset checks, and two that repeat the mutants which the `rolloff` and
+`slot_reload` stretches catch.
 
 ## Hand-off
 
@@ -244,7 +246,7 @@ needs and calls it.
 | `tb/` | the top-level testbench and the four-state and scan-shift benches |
 | `model/` | bit-true reference model and case generator |
 | `tests/cases/` | generated bench cases and the own checks' bad inputs |
-| `tests/formal/`, `tests/bench_faults/` | the three mutant proofs and the bench's fault patches |
+| `tests/formal/`, `tests/bench_faults/` | the mutant proofs and the bench's fault patches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration, technology set-up, hook scripts, views and flow release |
 | `scripts/` | the project's own checks |
