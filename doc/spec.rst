@@ -1057,7 +1057,8 @@ reads, word order or scan mode) and drew others in their place.
        while its request is up, and the mutant never changes a held packet.
        It is a k-induction (depth 8, Yices) with invariants that relate the
        two copies. Its bad variant, whose ready also ignores a held buffer,
-       fails on ``frm_tready``.
+       fails on ``frm_tready``. On 315b3ef the proof passes and the bad
+       variant fails, 149 s together.
 
 The proofs are in ``tests/formal/`` and run with SymbiYosys under
 ``tests/formal/run.sh``. A proof builds the mutant from the RTL as sign-off
