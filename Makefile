@@ -370,7 +370,7 @@ eco-sources:
 	cp -r rtl model tb sim $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
 	rm -rf $(ECO_SRC)/model/__pycache__
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
 	python3 eco/eco_design.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json.new
 	mv $(ECO_SRC)/design.json.new $(ECO_SRC)/design.json
 
@@ -414,7 +414,7 @@ eco-faults: eco-sources
 	@status=0; for entry in $(ECO_FAULT_RUNS); do \
 	  fault=$${entry%%:*}; run=$${entry#*:}; tree=$(ECO_FAULT_DIR)/$$fault; \
 	  rm -rf $$tree; mkdir -p $$tree; cp -r $(ECO_SRC)/. $$tree/; \
-	  patch -p1 -s -d $$tree < eco/faults/$$fault.patch; \
+	  patch -p1 -s --fuzz=0 -d $$tree < eco/faults/$$fault.patch || exit 1; \
 	  python3 eco/eco_design.py design.json $$tree > $$tree/design.json; \
 	  sed 's#^design = .*#design = "'$$tree'/design.json"#' $(ECO_CONFIG) > $$tree/step.toml; \
 	  signoff run $$tree/step.toml --only bench -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/eco_fault_$$fault > /dev/null || true; \

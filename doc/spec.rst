@@ -585,8 +585,10 @@ signal is high for one cycle per symbol or sample.
      - to the symbol source: the head word is behind a packet not yet applied
    * - ``adapt_step``
      - 2
-     - ECO release: adaptation step register, written by every control packet;
-       taken with each symbol as ``sym_step``, ``map_step``, ``held_step``
+     - ECO release: adaptation step register, written by every control packet
+       from ``base_high[5:4]``, which holds header bits 13:12 for every packet
+       type, so no second flop repeats them; taken with each symbol as
+       ``sym_step``, ``map_step``, ``held_step``
    * - ``fold_step``
      - 2
      - ECO release: from ``cfr_context`` to ``cfr_fold``, the step of the last

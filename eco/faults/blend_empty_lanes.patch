@@ -1,11 +1,11 @@
 --- a/rtl/cfr_fold.sv
 +++ b/rtl/cfr_fold.sv
-@@ -457,7 +457,7 @@
+@@ -461,7 +461,7 @@
      if (merge) begin
        out_word <= merge_word[6:0];
        for (int lane = 0; lane < 4; lane++) begin
--        out_data[32 * lane +: 32] <= mean_keep[merge_slot][lane] ? blend_lane[lane] : shadow_slot[merge_slot][32 * lane +: 32];
-+        out_data[32 * lane +: 32] <= (mean_keep[merge_slot][lane] | (fold_step != 2'd0)) ? blend_lane[lane] : shadow_slot[merge_slot][32 * lane +: 32];
+-        out_data[32 * lane +: 32] <= mean_keep[{merge_slot, 2'(lane)}] ? blend_lane[lane] : merge_shadow[32 * lane +: 32];
++        out_data[32 * lane +: 32] <= (mean_keep[{merge_slot, 2'(lane)}] | (fold_step != 2'd0)) ? blend_lane[lane] : merge_shadow[32 * lane +: 32];
        end
      end
    end

@@ -1,6 +1,6 @@
 --- a/rtl/goldenrod_cfr.sv
 +++ b/rtl/goldenrod_cfr.sv
-@@ -600,7 +600,7 @@
+@@ -601,7 +601,7 @@
      .scan_en           (scan_en),
      .adapt_en          (adapt_en),
      .fold_start        (fold_start),
