@@ -280,8 +280,8 @@ writes to ``build/eco/src``; ``make eco-model``, ``make eco-faults`` and
        must read (k = 1 to 3 moves, negative differences that round, dead
        zones, lanes with n = 0)
      - passes; signoff's bench on the patched design passes all 12 runs,
-       ``one_context`` in 0.40 s and ``fold_flag`` in 0.31 s of simulation
-       (2.2 s for all 12)
+       ``one_context`` in 0.36 s and ``fold_flag`` in 0.27 s of simulation
+       (2.1 s for all 12)
    * - S5
      - The literal form c + rnd(f - c, k) needs three carry chains and does
        not fit the fold's merge stage at 1.0 GHz.
@@ -292,7 +292,10 @@ writes to ``build/eco/src``; ``make eco-model``, ``make eco-faults`` and
      - estimate: 800 ps on LVT, 1,087 ps on RVT (literal 870 and 1,170 ps);
        timing after the ECO's placement is open
 
-On the patched RTL, ``make eco-test`` passes coverage and mutants:
+On the patched RTL, ``make eco-test`` passes coverage and mutants. The figures
+are for the patch on the RTL after the register-name change (``spec.rst``,
+*RTL change after run 11*), and the release column is signoff's bench and
+coverage on that RTL:
 
 .. list-table::
    :header-rows: 1
@@ -301,11 +304,11 @@ On the patched RTL, ``make eco-test`` passes coverage and mutants:
      - release
      - ECO release
    * - lines covered
-     - 1,341 of 1,343
-     - 1,356 of 1,356
+     - 1,345 of 1,349
+     - 1,359 of 1,361
    * - branches covered
-     - 473 of 478
-     - 481 of 482
+     - 476 of 482
+     - 484 of 486
    * - mutants caught, all
      - not run here
      - 28 of 30 (93.3%)
@@ -314,10 +317,26 @@ On the patched RTL, ``make eco-test`` passes coverage and mutants:
      - 19 of 20 (95%)
 
 The ``fold_flag`` stretch reaches the centroid's sum saturation and the
-subtract's saturation, which the release's bench left out. The branch still not
-reached is the release's ``cfg_check`` fence reset. The three mutant survivors
-are the release's own, with their proofs in ``spec.rst``, *Mutants*. No mutant
-of the draw lies in the new logic, so the faults of ``make eco-faults`` stand
-for it. A second draw (``--seed 2``) caught 28 of 30 and 20 of 20, again none
-in the new logic. Its two survivors, in ``cfr_sync`` and ``cfr_tap_loader``,
-are in released logic and have no case yet.
+subtract's saturation, which the release's bench left out. Two points are not
+reached in either column:
+
+* the release's ``cfg_check`` fence reset;
+* the stage-1 compare of ``old_pair_busy`` in ``cfr_centroid`` (two lines, one
+  branch). The same bench reached it before the register-name change, when the
+  compare read ``stage1_pair``, and reaches it again when that centroid is put
+  into the patched sources. ``last_pair`` is loaded on the same clock, enable
+  and data as ``stage1_pair`` was, so we do not know yet why the simulator
+  counts the branch in one form and not in the other.
+
+Of the three mutant survivors, two are the release's: ``config_ready`` (proof
+in ``spec.rst``, *Mutants*) and bit 51 of ``u_matched.p_tap`` stuck at 1, which
+has neither a proof nor a test. The third (mutant 5) takes a taps packet for a
+corrections packet in the ``base_high`` select, so a taps packet's base
+address takes header bit 14 as its bit 6. The tap store takes address bits 5:0
+only, and the points and corrections stores use this address only with their
+own write valid, so the mutant changes no port and no test can catch it. It has
+no formal proof. The step's bits ``base_high[5:4]`` are the same in both arms. No
+mutant of the draw lies in the new logic, so the faults of ``make eco-faults``
+stand for it. A second draw (``--seed 2``) caught 28 of 30 and 20 of 20, again
+none in the new logic. Its two survivors, in ``cfr_sync`` and
+``cfr_tap_loader``, are in released logic and have no case yet.
