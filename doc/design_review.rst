@@ -322,11 +322,13 @@ reached in either column:
 
 * the release's ``cfg_check`` fence reset;
 * the stage-1 compare of ``old_pair_busy`` in ``cfr_centroid`` (two lines, one
-  branch). The same bench reached it before the register-name change, when the
-  compare read ``stage1_pair``, and reaches it again when that centroid is put
-  into the patched sources. ``last_pair`` is loaded on the same clock, enable
-  and data as ``stage1_pair`` was, so we do not know yet why the simulator
-  counts the branch in one form and not in the other.
+  branch). The bench counted it before the register-name change, when the
+  compare read ``stage1_pair``, but only once: at the first clock edge of
+  ``reset_both`` (1 ns), where the registers still hold their random power-up
+  values and ``stage1_pair`` differed from ``last_pair``. A probe in that
+  centroid, run on every bench run of the patched sources, saw the compare
+  true at no other edge, so no run reaches the branch in operation, before or
+  after the change.
 
 Of the three mutant survivors, two are the release's: ``config_ready`` (proof
 in ``spec.rst``, *Mutants*) and bit 51 of ``u_matched.p_tap`` stuck at 1, which
