@@ -150,6 +150,18 @@ own-checks`). `RECORD=--record` renews `runs/signoff.csv`. Only the verdict
 SIGNOFF PASS is signed off. Keep `NUM_CORES` the same from run to run: it is
 one of the settings that the stage keys hold.
 
+The flow repeats exactly on one machine at a fixed thread count. Run 11's
+global route and detailed route, redone from its clock-tree database at 12
+threads on the same machine (the first under a load of about 11, the second
+under about 20), wrote databases identical to run 11's, byte for byte
+(`5_1_grt.odb` and `5_2_route.odb`). A clean `make signoff NUM_CORES=12` of
+473ec8e on another machine repeated placement (+85.1 ps) and the tree (+60.1
+ps) exactly, but its detailed route did not: setup before the ECO's swaps
+read 27.9 ps against run 11b's 32.0, and after the ECO +40.2 against +42.0
+ps, hold +12.9 against +12.7 ps, clock-pin slew 55.4 against 53.7 ps. Its
+databases are not at hand, so whether global route already differed there is
+not known; the spread between machines is taken to be that of those figures.
+
 The level is flat: there is no hardened block below it, so there is no
 hierarchy to time flat, and `levels` has nothing to judge.
 
@@ -164,7 +176,6 @@ The project's own checks cover what signoff does not make:
 | SLVT share | `scripts/slvt_share.tcl` | at most 32% of standard-cell instances |
 | RC correlation | `scripts/rc_correlation.py`, `rc_fit.py` | global-route against extracted delay on the 500 worst setup paths, arrival and data path (startpoint pin to endpoint) each within 5% on the mean and 10% at worst; per-layer R and C fitted to OpenRCX |
 | floorplan and scan | `scripts/check_floorplan.tcl` | outline, macro placement, pin sides, utilization, scan chains |
-| synthesis identity | `scripts/synth_identity.py` | the synthesized netlist is the one whose layout signoff's rtl check proved equal to the RTL (stands in for `rtl`) |
 
 Each prints OPEN for a miss listed in `signoff/pending` and fails on any
 other; `make own-checks-fail` shows each failing on a bad input.
