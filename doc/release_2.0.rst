@@ -103,3 +103,17 @@ Open items
 
 Both stand in ``signoff/pending`` with their figures, and the README lists
 them with the weak points of the release.
+
+Correction (release 2.2)
+------------------------
+
+The ``rtl`` failure described here was not a fault of the command. Its cause
+was the project's register names: multi-dimensional unpacked register arrays
+that the check's reading of the RTL and the synthesis flattened differently
+(``u_final.m_product_q[1][5]`` named a different bit on each side), register
+bits that were copies of other registers, and one flop without a name. With
+the RTL's names made to agree with the netlist's (spec, *RTL change after run
+11*), the check proves a floorplan database of the new netlist equal to the
+RTL (11,001 of 11,001 registers, 907 of 907 macro inputs), and run 12 is the
+layout it judges (``runs/12_clock_table.rst``). The tool rows and ``make
+synth-identity`` are gone.
