@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 .PHONY: feed-points
-.PHONY: eco-sources eco-patch eco-model eco-faults eco-test
+.PHONY: eco-sources eco-patch eco-model eco-faults eco-test eco-synth eco-step eco-layout eco-record eco-own-checks eco-signoff
 .PHONY: help synth floorplan place cts grt route eco final picture signoff own-checks scan-shift slvt-share rc-correlation rc-fit own-checks-fail own-checks-fail-cases ci-flow four-state model model-check test clean FORCE
 
 help:
@@ -229,6 +229,7 @@ signoff: $(RESULTS)/6_final.gds picture views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # OWN CHECKS
@@ -247,9 +248,11 @@ own-checks:
 synth-identity:
 	python3 scripts/synth_identity.py $(RESULTS)/1_2_yosys.v runs/rtl_proved_synth.txt
 
-# Scan shift through every chain of both domains on the final netlist.
+# Scan shift through every chain of both domains on the final netlist. A variant other than the
+# release works in folders of its own.
+OWN_SUFFIX = $(if $(filter base,$(FLOW_VARIANT)),,_$(FLOW_VARIANT))
 scan-shift:
-	python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(BUILD_DIR)/scan_shift
+	python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(BUILD_DIR)/scan_shift$(OWN_SUFFIX)
 
 # Stage margins, clock tree figures and SLVT share, per stage and mode.
 OWN_MODES = func shift
@@ -275,7 +278,7 @@ slvt-share:
 # Global-route estimate against extraction on the 500 worst setup paths, and the per-layer fit
 # of the set-up's R and C to the extraction (written to rc_fit.txt, not applied).
 RC_SETTINGS = GRT_ODB=$(RESULTS)/5_1_grt.odb FINAL_ODB=$(RESULTS)/6_final.odb RC_SWAPS=$(RESULTS)/5_4_eco_swaps.txt \
-  FINAL_SPEF=$(RESULTS)/6_final.spef RC_LAYERS=$(TECH_DIR)/rc.tcl RC_WORK=$(BUILD_DIR)/rc_correlation
+  FINAL_SPEF=$(RESULTS)/6_final.spef RC_LAYERS=$(TECH_DIR)/rc.tcl RC_WORK=$(BUILD_DIR)/rc_correlation$(OWN_SUFFIX)
 
 rc-correlation:
 	$(RC_SETTINGS) python3 scripts/rc_correlation.py --threads $(NUM_CORES)
@@ -418,6 +421,97 @@ eco-test: eco-model
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out $(BUILD_DIR)/signoff/step_test
 	@echo "eco-test: PASS"
+
+# ECO SYNTHESIS
+# The patched RTL goes through the release's own synthesis under a variant of its own, and its
+# netlist is copied to build/eco/synth only when its content changes. The synthesis stage key
+# hashes the patched sources, so an unchanged patch is not synthesized again.
+ECO_SYNTH_VARIANT = step_synth
+ECO_SYNTH = $(BUILD_DIR)/eco/synth/1_2_yosys.v
+
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_SYNTH_VARIANT) \
+	  RTL="$$(echo $(ECO_SRC)/rtl/cfr_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v /cfr_pkg.sv))" \
+	  $(WORK_DIR)/results/asap7/goldenrod_cfr/$(ECO_SYNTH_VARIANT)/1_synth.odb
+	@mkdir -p $(dir $(ECO_SYNTH))
+	@cmp -s $(WORK_DIR)/results/asap7/goldenrod_cfr/$(ECO_SYNTH_VARIANT)/1_2_yosys.v $(ECO_SYNTH) || \
+	  cp $(WORK_DIR)/results/asap7/goldenrod_cfr/$(ECO_SYNTH_VARIANT)/1_2_yosys.v $(ECO_SYNTH)
+	@grep -c _reg $(ECO_SYNTH) | sed 's/^/eco-synth: lines naming a register: /'
+
+# ECO LAYOUT
+# The patch is cut from the two syntheses (flow/eco_cones.py) and made on the release's routed
+# database by flow/eco_step.tcl, whose result stands in for 5_route.odb of the step variant. The
+# release's own final stage then fills, extracts and writes the views from it. The release must
+# be built first (make final), since this stage never starts its flow. No target here may share
+# a name with the release's stage rules, which the step variant would otherwise take over.
+ECO_VARIANT = step
+ECO_RELEASE = base
+ECO_RELEASE_RESULTS = $(WORK_DIR)/results/asap7/goldenrod_cfr/$(ECO_RELEASE)
+ECO_RESULTS = $(WORK_DIR)/results/asap7/goldenrod_cfr/$(ECO_VARIANT)
+ECO_RECORD = $(BUILD_DIR)/eco/$(ECO_VARIANT)
+ECO_PLAN = $(ECO_RECORD)/patch.txt
+ECO_MACROS = fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x28
+ECO_MACRO_LEFS = $(foreach master,$(ECO_MACROS),$(PLATFORM_DIR)/lef/$(master).lef)
+ECO_LIBERTY = $(wildcard $(foreach vt,L R SL,$(foreach group,AO OA INVBUF SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_*.lib.gz)))
+ECO_STEP_FILES = flow/eco_cones.py flow/eco_step.tcl $(ECO_SYNTH) $(ECO_RELEASE_RESULTS)/1_2_yosys.v \
+  $(ECO_RELEASE_RESULTS)/6_final.odb $(ECO_RELEASE_RESULTS)/scan_chains.txt
+ECO_STEP_SETTINGS = ECO_PLAN=$(ECO_PLAN) ECO_RELEASE_VARIANT=$(ECO_RELEASE) ECO_RECORD_DIR=$(ECO_RECORD) \
+  PROJECT_SDC=$(abspath $(SDC)) ECO_SETUP_MARGIN=$(ROUTE_REPAIR) ECO_HOLD_MARGIN=$(HOLD_REPAIR)
+
+eco-step: eco-synth
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) eco-layout
+
+$(KEY_DIR)/eco_step.key: FORCE
+	$(call write_key,$(ECO_STEP_FILES),$(ECO_STEP_SETTINGS))
+
+$(ECO_RESULTS)/5_5_eco_step.odb: $(KEY_DIR)/eco_step.key
+	@test "$(FLOW_VARIANT)" = "$(ECO_VARIANT)" || { echo "eco-step: run through make eco-step"; exit 1; }
+	mkdir -p $(ECO_RECORD) $(ECO_RESULTS)
+	python3 flow/eco_cones.py $(ECO_RELEASE_RESULTS)/1_2_yosys.v $(ECO_SYNTH) $(ECO_PLAN) \
+	  --lef $(ECO_MACRO_LEFS) --liberty $(ECO_LIBERTY) --layout $(ECO_RELEASE_RESULTS)/6_final.v | tee $(ECO_RECORD)/cones.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_step.tcl RUN_LOG_NAME_STEM=5_5_eco_step $(ECO_STEP_SETTINGS)
+
+$(ECO_RESULTS)/eco_final.done: $(ECO_RESULTS)/5_5_eco_step.odb
+	cp $(ECO_RESULTS)/5_5_eco_step.odb $(ECO_RESULTS)/5_route.odb
+	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	touch $@
+
+eco-layout: $(ECO_RESULTS)/eco_final.done
+
+# ECO RECORD AND SIGN-OFF
+# The step variant is judged by its own sign-off configuration and by the own checks that apply to
+# a routed database: there is no global-route database of the whole step layout, so the
+# global-route correlation is left to the release. The views go to a folder of their own.
+ECO_SIGNOFF_OUT = $(BUILD_DIR)/signoff/goldenrod_cfr_step
+ECO_PICTURE = $(BUILD_DIR)/goldenrod_cfr_step.png
+ECO_VIEWS = $(BUILD_DIR)/views_step
+ECO_OWN_CHECKS = scan-shift stage-margins-route clock-report-route slvt-share rc-fit
+eco_make = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) VIEWS_DIR=$(ECO_VIEWS) SIGNOFF_CONFIG=$(ECO_CONFIG)
+eco_timing = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_step_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$(1) \
+  TIMING_DATABASE=../$(2)/6_final.odb TIMING_SDC=../$(2)/6_final.sdc \
+  TIMING_SPEF=$(WORK_DIR)/results/asap7/goldenrod_cfr/$(2)/6_final.spef TIMING_LABEL=$(2) \
+  TIMING_REPORT=$(ECO_RECORD)/timing_$(1).txt ECO_PLAN=$(ECO_PLAN) PROJECT_SDC=$(abspath $(SDC))
+
+eco-record: $(ECO_RESULTS)/eco_final.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_picture.tcl RUN_LOG_NAME_STEM=eco_picture \
+	  PICTURE_DATABASE=$(ECO_RESULTS)/6_final.odb PLACE_PICTURE=$(ECO_PICTURE) ECO_CELLS=$(ECO_RECORD)/cells_added.txt
+	$(call eco_timing,before,$(ECO_RELEASE))
+	$(call eco_timing,after,$(ECO_VARIANT))
+	@tail -n 4 $(ECO_RECORD)/timing_before.txt $(ECO_RECORD)/timing_after.txt
+	@echo "layout picture: $(ECO_PICTURE)"
+
+eco-own-checks:
+	@status=0; for check in $(ECO_OWN_CHECKS); do \
+	  $(eco_make) $$check || { echo "own check $$check on $(ECO_VARIANT): FAIL"; status=1; }; \
+	done; exit $$status
+
+eco-signoff: eco-step
+	$(eco_make) eco-record views
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
 
 # Any ORFS target with the project's settings, for work on one step (make orfs-do-2_4_floorplan_pdn).
 orfs-%:
