@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 .PHONY: feed-points
-.PHONY: eco-sources eco-patch eco-model eco-faults eco-test eco-synth eco-step eco-layout eco-record eco-own-checks eco-signoff
+.PHONY: eco-sources eco-patch eco-model eco-faults eco-test eco-synth eco-step eco-layout eco-record eco-own-checks eco-signoff eco-cones-cases
 .PHONY: help synth floorplan place cts grt route eco final picture signoff own-checks scan-shift slvt-share rc-correlation rc-fit own-checks-fail own-checks-fail-cases ci-flow four-state model model-check test clean FORCE
 
 help:
@@ -453,7 +453,7 @@ ECO_PLAN = $(ECO_RECORD)/patch.txt
 ECO_MACROS = fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x28
 ECO_MACRO_LEFS = $(foreach master,$(ECO_MACROS),$(PLATFORM_DIR)/lef/$(master).lef)
 ECO_LIBERTY = $(wildcard $(foreach vt,L R SL,$(foreach group,AO OA INVBUF SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_*.lib.gz)))
-ECO_STEP_FILES = flow/eco_cones.py flow/eco_step.tcl $(ECO_SYNTH) $(ECO_RELEASE_RESULTS)/1_2_yosys.v \
+ECO_STEP_FILES = flow/eco_cones.py flow/eco_step.tcl flow/eco_route.tcl $(ECO_SYNTH) $(ECO_RELEASE_RESULTS)/1_2_yosys.v \
   $(ECO_RELEASE_RESULTS)/6_final.odb $(ECO_RELEASE_RESULTS)/scan_chains.txt
 ECO_STEP_SETTINGS = ECO_PLAN=$(ECO_PLAN) ECO_RELEASE_VARIANT=$(ECO_RELEASE) ECO_RECORD_DIR=$(ECO_RECORD) \
   PROJECT_SDC=$(abspath $(SDC)) ECO_SETUP_MARGIN=$(ROUTE_REPAIR) ECO_HOLD_MARGIN=$(HOLD_REPAIR)
@@ -470,6 +470,7 @@ $(ECO_RESULTS)/5_5_eco_step.odb: $(KEY_DIR)/eco_step.key
 	python3 flow/eco_cones.py $(ECO_RELEASE_RESULTS)/1_2_yosys.v $(ECO_SYNTH) $(ECO_PLAN) \
 	  --lef $(ECO_MACRO_LEFS) --liberty $(ECO_LIBERTY) --layout $(ECO_RELEASE_RESULTS)/6_final.v | tee $(ECO_RECORD)/cones.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_step.tcl RUN_LOG_NAME_STEM=5_5_eco_step $(ECO_STEP_SETTINGS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_RECORD_DIR=$(ECO_RECORD)
 
 $(ECO_RESULTS)/eco_final.done: $(ECO_RESULTS)/5_5_eco_step.odb
 	cp $(ECO_RESULTS)/5_5_eco_step.odb $(ECO_RESULTS)/5_route.odb
@@ -478,6 +479,20 @@ $(ECO_RESULTS)/eco_final.done: $(ECO_RESULTS)/5_5_eco_step.odb
 	touch $@
 
 eco-layout: $(ECO_RESULTS)/eco_final.done
+
+# Small cases of the cone comparison: a cone whose gates differ but whose function does not is
+# left alone, a changed one is cut, and a release register missing from the patched netlist fails.
+ECO_CONE_CASES = tests/cases/eco_cones
+eco_cones_case = python3 flow/eco_cones.py $(ECO_CONE_CASES)/released.v $(ECO_CONE_CASES)/$(1).v \
+  $(OWN_FAIL_DIR)/eco_cones_$(1).txt --lef $(firstword $(ECO_MACRO_LEFS)) --liberty $(ECO_LIBERTY) \
+  --layout $(ECO_CONE_CASES)/released.v
+
+eco-cones-cases:
+	mkdir -p $(OWN_FAIL_DIR)
+	$(call eco_cones_case,patched) | tee $(OWN_FAIL_DIR)/eco_cones_patched.log
+	grep -q '^eco_cones: 1 changed endpoints, 0 new registers, 1 cells' $(OWN_FAIL_DIR)/eco_cones_patched.log
+	grep -qx 'endpoint register sum_reg D' $(OWN_FAIL_DIR)/eco_cones_patched.txt
+	$(call expect_fail,$(call eco_cones_case,register_gone),eco_cones_gone,^FAIL  2 endpoints of the release are gone)
 
 # ECO RECORD AND SIGN-OFF
 # The step variant is judged by its own sign-off configuration and by the own checks that apply to

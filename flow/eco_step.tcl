@@ -291,6 +291,35 @@ foreach line $chain_lines {
 flush_chain
 close $chains_out
 
+# ISOLATION BUFFERS
+# The new gates join each released net through one buffer of their own, so every released net
+# keeps its wiring and timing but for one added load, and repair reaches only new nets.
+set buffer_master [$db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
+set isolated 0
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+    if {![info exists released_net([$net getName])]} continue
+    if {[[$iterm getMTerm] getName] in {CLK SE}} continue
+    lappend new_loads([$net getName]) $iterm
+  }
+}
+foreach name [lsort [array names new_loads]] {
+  set buffer [odb::dbInst_create $block $buffer_master "eco_isolation_$isolated"]
+  set inner [odb::dbNet_create $block "eco_isolation_net_$isolated"]
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm Y] connect $inner
+  foreach iterm $new_loads($name) {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  lappend new_insts $buffer
+  lappend touched_nets $name
+  incr isolated
+}
+utl::info FLW 971 "eco_step: $isolated released nets joined through isolation buffers"
+
 # PLACEMENT
 # New flops start on their sibling and ties on their gate. Gates start at the mean place of the
 # released pins they join and are then drawn towards each other; the detailed placer then finds
@@ -309,7 +338,7 @@ foreach inst $new_insts {
     set anchored($name) 1
   }
 }
-for {set round 0} {$round < 30} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
   foreach inst $new_insts {
     set name [$inst getName]
     if {[info exists anchored($name)] || [dict exists $tie_owner $name]} continue
@@ -336,7 +365,7 @@ for {set round 0} {$round < 30} {incr round} {
         set net_x [expr {$net_x + $x}]
         set net_y [expr {$net_y + $y}]
         incr count
-        if {$count >= 20} break
+        if {$count >= 12} break
       }
       if {$count} {
         set sum_x [expr {$sum_x + $net_x / $count}]
@@ -398,22 +427,48 @@ foreach inst $new_insts {
     }
   }
 }
+# Released cells that load a new net (the changed registers and the new flops' chain neighbours)
+# stay free, since repair cannot buffer in front of a held pin.
 set touched_nets [lsort -unique $touched_nets]
-foreach name $touched_nets {
-  set touched($name) 1
-}
-foreach inst $released_insts {
-  $inst setDoNotTouch 1
-}
 foreach net [$block getNets] {
-  if {[info exists released_net([$net getName])] && ![info exists touched([$net getName])]} {
+  if {[info exists released_net([$net getName])]} {
     $net setDoNotTouch 1
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set free([[$iterm getInst] getName]) 1
   }
 }
+set held 0
+foreach inst $released_insts {
+  if {![info exists free([$inst getName])]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 972 "eco_step: $held released cells and every released net held for repair"
+# The merge stage's new logic is about 0.8 ns deep on LVT at the slow corner, so every new
+# gate and isolation buffer starts on SLVT; the new flops keep the release's flavour.
+set swapped 0
+foreach inst $new_insts {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|TIE)} $master_name]} continue
+  if {![regsub {_ASAP7_75t_(L|R)$} $master_name {_ASAP7_75t_SL} fast_name]} continue
+  set fast [$db findMaster $fast_name]
+  if {$fast ne "NULL"} {
+    $inst swapMaster $fast
+    incr swapped
+  }
+}
+utl::info FLW 973 "eco_step: $swapped new cells on SLVT"
+
 estimate_parasitics -placement
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# Buffer removal and gate cloning would join a released net, which is held.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal -skip_gate_cloning
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
 
 # Repair's buffers and resized cells are new or touched, so they are placed like the patch.
 set new_insts {}
@@ -454,40 +509,7 @@ foreach name [lsort [array names reroute]] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_step_congestion.rpt
 
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/eco_step_drc.rpt -verbose 1]
-if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
-  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
-  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-detailed_route {*}$route_args
-
-# ANTENNAS
-# Rerouted nets can break the antenna rule again, so repair and route are repeated up to three times.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_step_antennas.log
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
 # RECORD
-set out [open [file join $record_dir cells_added.txt] w]
-puts $out "# instance master x_um y_um"
-foreach inst [$block getInsts] {
-  if {[info exists released_name([$inst getName])]} continue
-  if {[[$inst getMaster] getType] ne "CORE" && ![string match "CORE*" [[$inst getMaster] getType]]} continue
-  if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} continue
-  lassign [$inst getLocation] x y
-  puts $out "[$inst getName] [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
-}
-close $out
 set out [open [file join $record_dir cells_removed.txt] w]
 puts $out "# instance master"
 foreach entry $removed {
@@ -499,8 +521,13 @@ foreach name $rerouted {
   puts $out $name
 }
 close $out
+set out [open [file join $record_dir released_cells.txt] w]
+foreach name [lsort [array names released_name]] {
+  puts $out $name
+}
+close $out
 utl::info FLW 970 "eco_step: [llength $rerouted] nets rerouted"
 
-orfs_write_db [file join $::env(RESULTS_DIR) 5_5_eco_step.odb]
+orfs_write_db [file join $::env(RESULTS_DIR) 5_5_eco_step_grt.odb]
 file copy -force [file join $::env(RESULTS_DIR) ../$::env(ECO_RELEASE_VARIANT)/6_final.sdc] \
   [file join $::env(RESULTS_DIR) 5_route.sdc]

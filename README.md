@@ -232,6 +232,10 @@ needs and calls it.
 | `make eco-patch` | remakes the patch from a changed copy (`ECO_TREE`) |
 | `make eco-model`, `make eco-test` | the patched model's checks, then design, bench, coverage and mutants of `signoff/goldenrod_cfr_step.toml` |
 | `make eco-faults` | the ECO bench's RTL faults in `eco/faults/`, each of which must fail its run |
+| `make eco-synth` | the patched RTL through the release's synthesis, into `build/eco/synth/1_2_yosys.v` |
+| `make eco-step` | the ECO on the release's routed database (the `step` variant), through fill, extraction and GDS |
+| `make eco-record` | the ECO's picture, and timing at its endpoints before and after |
+| `make eco-signoff`, `make eco-own-checks` | the ECO's views, sign-off and the own checks that apply to it; `make signoff` runs them after the release's |
 
 `build/` is not committed.
 
