@@ -43,7 +43,13 @@ foreach net [$block getNets] {
 set touched_nets {}
 
 # FILL AND INCREMENTAL ROUTING
+# The routing layers and adjustments are the flow's own, which a loaded database does not keep.
 remove_fillers
+if {[info exists ::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  source [file join $::env(PLATFORM_DIR) fastroute.tcl]
+}
 global_route -start_incremental
 
 # OLD CONES OFF

@@ -55,5 +55,5 @@ foreach group {changed new new_scan} {
     puts $out "worst $group 0 pins"
   }
 }
-puts $out [format "design setup %.1f ps hold %.1f ps" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+puts $out [format "design setup %.1f ps hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $out

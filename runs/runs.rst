@@ -139,8 +139,18 @@ after routing. Cells are standard-cell instances without fill.
      - 0 beyond stock classes
      - 82,000
      - die 199.0 x 159.3, utilization 57.3%
+   * - ECO 1
+     - ECO placement on 11b (placement estimates)
+     - -412.5
+     - not kept
+     - not judged
+     - not reached
+     - not reached
+     - 85,917
+     - die 199.0 x 159.3
 
 Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``,
 ``03_booth_and_channels.rst``, ``04_first_clock_tree.rst``,
 ``05_first_full_pass.rst``, ``06_closure.rst``, ``07_clock_tree.rst``,
-``09_hold_at_placement.rst``, ``10_layer_fit.rst``, ``11_far_registers.rst``.
+``09_hold_at_placement.rst``, ``10_layer_fit.rst``, ``11_far_registers.rst``,
+``eco_adaptation_step.rst``.

@@ -1,0 +1,117 @@
+ECO 1: adaptation step on release 2.1
+=====================================
+
+The adaptation step (``eco/adaptation_step.patch``, 61 RTL lines added and 3
+removed in six files) was made on the routed database of run 11b, the release
+2.1 layout. The release's results (``6_final.odb``, ``6_final.v``,
+``1_2_yosys.v``, ``scan_chains.txt`` and the SPEF) were copied into a build
+folder of their own, and ``make eco-synth`` and the two sessions of ``make
+eco-step`` were run there at four threads, on a machine shared with another
+place-and-route run.
+
+Patch
+-----
+
+``make eco-synth`` took the patched RTL through the release's own synthesis
+(about three minutes). ``flow/eco_cones.py`` then compared the two netlists
+endpoint by endpoint. A first version hashed each cone's gates, and it found
+4,867 endpoints changed, because ABC maps unchanged logic differently from one
+run to the next. It now compares the values of each cone under 1,024 random
+words at its named sources (registers, ports, macro outputs), so a re-mapped
+but equal cone is left alone, and it pairs the 144 registers of ``u_final``
+that the patched synthesis had named after another of their equal wires:
+
+.. code-block:: text
+
+   eco_cones: 144 registers renamed by synthesis paired
+   eco_cones: 128 changed endpoints, 14 new registers, 3553 cells, 3553 nets, constants none
+
+The 128 changed endpoints are exactly the D pins of ``fold_cor_data``, and the
+14 new registers are the step's path from ``adapt_step`` to ``fold_step``
+(synthesis merged ``next_step`` with ``u_cfg_apply.base_address``, which latches the same header bits, so ``adapt_step`` reads ``base_address[4]_reg``). 990 inputs
+of the new gates reuse a released net of the same function, so only gates
+whose function is new were added.
+
+Layout
+------
+
+``flow/eco_step.tcl`` on the released database:
+
+.. code-block:: text
+
+   [INFO FLW-0960] eco_step: 128 changed endpoints, 14 new registers, 3553 new cells
+   [INFO FLW-0962] eco_step: 575 released cells removed
+   [INFO FLW-0971] eco_step: 629 released nets joined through isolation buffers
+   [INFO FLW-0973] eco_step: 3916 new cells on SLVT
+
+The 14 new flops went into their neighbour's scan chain, one place ahead of the
+released register with the same clock gate whose name is nearest
+(``fold_busy_reg`` for ``fold_step``, ``adapt_en_reg`` for ``adapt_step``), so
+no chain changed its ends. Legalisation with every released cell locked placed
+the 4,196 cells with a mean move of 11.8 um and a largest of 25.1 um, and the
+design's wire length estimate rose 18%. The region around the fold has few
+free sites.
+
+Two first attempts stopped in repair. With the released cells held and the
+released nets that the patch loads left free, ``repair_design`` could not
+buffer a released net whose loads were held (RSZ-3006), and ``repair_timing``
+then cloned a new gate onto a held net (ODB-0373). Each released net that a new
+gate reads now reaches the new gates through one isolation buffer, every
+released net is held, and setup repair runs without buffer removal and gate
+cloning.
+
+Timing
+------
+
+Setup at the changed endpoints, slow corner, worst of the 128:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - parasitics
+     - setup (ps)
+   * - release (run 11b)
+     - extracted
+     - +294.1
+   * - patch placed, SLVT, ``repair_design``
+     - placement estimate
+     - -831.2
+   * - after ``repair_timing`` (999 resized, 229 buffers, 423 pin swaps)
+     - placement estimate
+     - -412.5 (116 endpoints under the margin)
+
+The worst path after repair starts at a fold register that synthesis left
+without a name (``_142754_``) and needs 1,706 ps against 1,293 ps required:
+
+.. code-block:: text
+
+   344.3 ps  clock network delay
+   108.4 ps  _142754_/QN
+   251.7 ps  three released buffers (fan-out 29, 39, 40) and a released AND2
+    21.7 ps  eco_isolation_395
+   883.5 ps  22 new gates on SLVT, XOR and AO21 chains of the blend's carry
+    52.8 ps  slew at fold_cor_data[127]_reg/D
+
+The specification's estimate for the one-chain form was 800 ps on LVT with no
+wires and an ideal clock, for one half-lane from the mean and shadow flops.
+In the layout the blend itself takes about 880 ps on SLVT with wires, and the
+slot select and its released buffer tree come on top. Sizing and Vt cannot
+recover 412 ps, so the merge stage does not fit 1.0 GHz as a single cycle.
+The specification notes that the fold's schedule has room for one more cycle a
+word. That change is in the RTL, and this ECO stage runs unchanged on it.
+
+Hold repair found 574 endpoints under the 15 ps target at placement estimates,
+all on released paths whose nets are held, and added 6 buffers. The release
+met hold on extracted parasitics, so these are estimates of held nets, not new
+misses.
+
+Not run
+-------
+
+The first incremental global route ran for 38 minutes without ending, in the
+maze stage of the dirty nets, and was stopped. The session had not set the
+flow's routing layers and adjustments, which a loaded database does not keep,
+and it now sources the platform's global-route settings first. Detailed
+routing, fill, extraction, the views, sign-off and the own checks of the step
+layout have not been run on this database.

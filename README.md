@@ -30,6 +30,17 @@ check `synth-identity` stands in for it. Every own check passes. Run 08
 06b), 2.0 (run 09) and 2.1 (run 11b) are described in `doc/release_1.0.rst`,
 `doc/release_2.0.rst` and `doc/release_2.1.rst`.
 
+**ECO 1 (adaptation step): not signed off.** The step of the specification's
+*Adaptation* section is made by `make eco-step` as an ECO on release 2.1's
+routed database, the `step` variant, with its own sign-off configuration
+`signoff/goldenrod_cfr_step.toml`; `make signoff` runs it after the release's.
+On run 11b's database the patch added 4,492 cells (3,553 gates of the new
+cones, 14 scan flops, 629 isolation buffers and repair) and removed 575 dead
+ones, but the fold's merge stage misses setup by 412.5 ps at placement
+estimates: the blend does not fit one 1.0 ns cycle and needs the extra
+pipeline cycle that the fold's schedule has room for. Routing, sign-off and the
+own checks of the ECO layout have not been run (`runs/eco_adaptation_step.rst`).
+
 ## Targets and results
 
 Figures are from run 11b (checkout of 6abb0ec to global route, a900454 from the
