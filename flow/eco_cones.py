@@ -3,7 +3,7 @@
 
 Register, clock-gate, macro and port names match between the syntheses, gate and net names
 don't, and synthesis maps unchanged logic differently from run to run, so every endpoint's
-fan-in cone is reduced to its values under random words at its named sources. An endpoint whose
+fan-in cone is reduced to its values under biased random words at its named sources. An endpoint whose
 values differ, and every new register, takes its cone from the patched netlist, down to the
 nets whose function the released layout already has.
 """
@@ -251,9 +251,32 @@ def python_expression(text):
 
 # CONE SIGNATURES
 # Each net gets its value under the same random words at every named source in both
-# netlists, so cones of equal function have equal values whatever their gates.
-WIDTH = 1024
+# netlists, so cones of equal function have equal values whatever their gates. Uniform words
+# alone leave a wide AND or OR near constant, so the words come in segments biased towards 1
+# and towards 0 as well (probability 1/2, 3/4, 1/4, 15/16, 1/16, 255/256 and 1/256).
+SEGMENT = 512
+BIASES = [(None, 1), ("or", 2), ("and", 2), ("or", 4), ("and", 4), ("or", 8), ("and", 8)]
+WIDTH = SEGMENT * len(BIASES)
 MASK = (1 << WIDTH) - 1
+
+
+def random_word(seed, index):
+    words = b"".join(hashlib.sha256(seed + index.to_bytes(4, "little") + bytes([part])).digest()
+                     for part in range(SEGMENT // 256))
+    return int.from_bytes(words, "little")
+
+
+# Equal values under random words can still hide a rare difference (a wide AND of mixed
+# polarity is almost never true), so a cone's sources are compared too, as a union of
+# per-source masks.
+def support_mask(leaf):
+    if leaf[0] in ("const", "undriven"):
+        return 0
+    digest = hashlib.sha256(b"support" + repr(leaf).encode()).digest()
+    mask = 0
+    for index in range(4):
+        mask |= 1 << (digest[index] | (digest[index + 4] & 1) << 8)
+    return mask
 
 
 class Cones:
@@ -262,6 +285,7 @@ class Cones:
         self.functions = functions
         self.compiled = {}
         self.memo = {}
+        self.support = {}
 
     def leaf(self, net):
         """Name of a cone's source, or None for a logic gate."""
@@ -288,8 +312,17 @@ class Cones:
         if leaf[0] == "undriven":
             return 0
         seed = repr(leaf).encode()
-        words = b"".join(hashlib.sha256(seed + bytes([index])).digest() for index in range(WIDTH // 256))
-        return int.from_bytes(words, "little")
+        value = 0
+        index = 0
+        for position, (operation, count) in enumerate(BIASES):
+            segment = random_word(seed, index)
+            index += 1
+            for _ in range(count - 1):
+                other = random_word(seed, index)
+                index += 1
+                segment = segment | other if operation == "or" else segment & other
+            value |= segment << (position * SEGMENT)
+        return value
 
     def function(self, cell_type, pin):
         key = (cell_type, pin)
@@ -308,12 +341,15 @@ class Cones:
             source, driver = netlist.source(current)
             if source in self.memo:
                 self.memo[current] = self.memo[source]
+                self.support[current] = self.support[source]
                 stack.pop()
                 continue
             leaf = self.leaf(source)
             if leaf is not None:
                 self.memo[source] = self.leaf_value(leaf)
                 self.memo[current] = self.memo[source]
+                self.support[source] = support_mask(leaf)
+                self.support[current] = self.support[source]
                 stack.pop()
                 continue
             cell_type, pins = netlist.cells[driver[0]]
@@ -327,8 +363,13 @@ class Cones:
             values = {pin: self.memo[netlist.source(value)[0]] for pin, value in inputs.items()}
             self.memo[source] = self.function(cell_type, driver[1])(values, MASK)
             self.memo[current] = self.memo[source]
+            support = 0
+            for value in inputs.values():
+                support |= self.support[netlist.source(value)[0]]
+            self.support[source] = support
+            self.support[current] = support
             stack.pop()
-        return self.memo[net]
+        return (self.memo[net], self.support[net])
 
     def endpoints(self):
         """(kind, cell, pin) -> digest for every input of a register, clock gate or macro, and every output port."""
@@ -408,7 +449,8 @@ def main():
     # with a changed function are added.
     layout = Netlist(args.layout, macro_pins)
     released_nets = {}
-    for net, digest in old_cones.memo.items():
+    for net in old_cones.memo:
+        digest = (old_cones.memo[net], old_cones.support[net])
         source, driver = old.source(net)
         if source == net and old_cones.leaf(net) is None and driver[0] not in ("const", "undriven", "port") \
                 and net in layout.driver:

@@ -491,6 +491,12 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
+# A placed database without routing serves an early look at the logic and the frozen figures.
+if {[info exists ::env(ECO_PLACED_ONLY)]} {
+  orfs_write_db [file join $::env(RESULTS_DIR) 5_5_eco_step_placed.odb]
+  exit
+}
+
 # REROUTE
 # Every net on a new or moved pin loses its wires and is routed again.
 set rerouted {}
