@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 .PHONY: feed-points
-.PHONY: eco-sources eco-patch eco-model eco-faults eco-test eco-synth eco-step eco-layout eco-record eco-own-checks eco-signoff eco-cones-cases
+.PHONY: eco-sources eco-patch eco-model eco-faults eco-test eco-synth eco-step eco-layout eco-record eco-own-checks eco-signoff eco-cones-cases eco-frozen-except
 .PHONY: help synth floorplan place cts grt route eco final picture signoff own-checks scan-shift slvt-share rc-correlation rc-fit own-checks-fail own-checks-fail-cases ci-flow four-state model model-check test clean FORCE
 
 help:
@@ -493,6 +493,12 @@ eco-cones-cases:
 	grep -q '^eco_cones: 1 changed endpoints, 0 new registers, 1 cells' $(OWN_FAIL_DIR)/eco_cones_patched.log
 	grep -qx 'endpoint register sum_reg D' $(OWN_FAIL_DIR)/eco_cones_patched.txt
 	$(call expect_fail,$(call eco_cones_case,register_gone),eco_cones_gone,^FAIL  2 endpoints of the release are gone)
+
+# The [frozen] except list of the ECO's sign-off configuration: the released cells that the ECO
+# step removed, by name in the release's database, so it is made again for each release.
+eco-frozen-except:
+	@awk '!/^#/ && NF { names = names (names ? ", " : "") "\"" $$1 "\"" } END { print "except = [" names "]" }' \
+	  $(ECO_RECORD)/cells_removed.txt | fold -s -w 100
 
 # ECO RECORD AND SIGN-OFF
 # The step variant is judged by its own sign-off configuration and by the own checks that apply to

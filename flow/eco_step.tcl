@@ -245,6 +245,12 @@ while {[llength $queue]} {
   }
 }
 utl::info FLW 962 "eco_step: [llength $removed] released cells removed"
+set out [open [file join $record_dir cells_removed.txt] w]
+puts $out "# instance master"
+foreach entry $removed {
+  puts $out $entry
+}
+close $out
 
 # SCAN
 # Each new flop goes into its sibling's chain just ahead of it, so no chain changes its ends.
@@ -522,12 +528,6 @@ foreach name [lsort [array names reroute]] {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_step_congestion.rpt
 
 # RECORD
-set out [open [file join $record_dir cells_removed.txt] w]
-puts $out "# instance master"
-foreach entry $removed {
-  puts $out $entry
-}
-close $out
 set out [open [file join $record_dir nets_rerouted.txt] w]
 foreach name $rerouted {
   puts $out $name

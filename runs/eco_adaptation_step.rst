@@ -106,12 +106,58 @@ all on released paths whose nets are held, and added 6 buffers. The release
 met hold on extracted parasitics, so these are estimates of held nets, not new
 misses.
 
+Early sign-off on the placed database
+------------------------------------
+
+With ``ECO_PLACED_ONLY=1`` the ECO session writes its placed and repaired
+database before global routing. That database, copied to the step variant's
+``6_final.odb`` for the purpose (and removed afterwards), was given to
+``signoff run signoff/goldenrod_cfr_step.toml --only frozen,equiv``:
+
+.. code-block:: text
+
+   FAIL  frozen       3 of 4 items passed, 243 s
+           fail placement: 575 changes: _093665_ (removed), _093666_ (removed), _093668_ (removed), _093669_ (removed), _093674_ (removed) and 570 more
+   FAIL  equiv        5 of 6 items passed, 306 s
+           fail registers: 358 of 10942 registers' next states differ from the synthesised netlist: fold_step[0]_reg, fold_step[1]_reg, u_final.m_product_q[1][100]_reg, u_final.m_product_q[1][101]_reg, u_final.m_product_q[1][102]_reg and 353 more
+           note: 17 registers of the final netlist have no partner: u_final.p_tap[0][14]_reg, u_final.p_tap[0][15]_reg, u_final.p_tap[0][16]_reg, u_final.p_tap[0][17]_reg, u_final.p_tap[0][18]_reg and 12 more
+
+Ports, pins and outline were kept, and no released cell moved: the 575
+changes are exactly the dead gates that the ECO removed (fill is not counted).
+The check's figures were cells_added 4,492, cells_removed 575, cells_resized 0,
+cells_moved 0 and nets_rerouted 575 (before any rerouting).
+They need ``[frozen] except`` entries with their reason, and their names are
+those of the release's database, so the list must be made again for each
+release that the ECO is run on.
+
+``fold_step`` differed because of the cone comparison: the fold's accept
+condition is an AND of eight register terms of both polarities, true for
+almost no random word, so the new enable term ``(!accept | held_step) & reset``
+took the same values as an unrelated released net and was reused in its place.
+The comparison now uses words biased towards 1 and towards 0 as well and
+requires the same sources (a union of per-source masks), and the new cone
+reads no released net whose sources differ. It then finds 132 changed
+endpoints: the 128 of ``fold_cor_data`` and four (``u_cfg_check.crc[19]``,
+``crc[22]``, ``u_matched.m_product_i[2][31]`` and ``[63]``) whose function is
+unchanged but whose cone lost a redundant source in one synthesis, so their
+cones are copied again (24 more gates).
+
+The other 356 listed registers are all in ``u_final``: 70 whose next state
+differs and 286 (``m_product``) that equiv left unmatched, beside the 17
+``p_tap`` registers of the final netlist that have no partner. ``u_final``
+holds the 144 registers that the patched synthesis named after another of their
+equal wires. The ECO keeps the release's names and touched none of
+``u_final``'s cones, so we take these to follow from the names, but that is not
+proved: the next equiv run, on the corrected patch, must show it.
+
 Not run
 -------
 
 The first incremental global route ran for 38 minutes without ending, in the
 maze stage of the dirty nets, and was stopped. The session had not set the
 flow's routing layers and adjustments, which a loaded database does not keep,
-and it now sources the platform's global-route settings first. Detailed
-routing, fill, extraction, the views, sign-off and the own checks of the step
-layout have not been run on this database.
+and it now sources the platform's global-route settings first. A second
+attempt with those settings was still in the maze stage after 20 minutes and
+was stopped once the equiv result had shown the patch itself to be wrong.
+Detailed routing, fill, extraction, the views, sign-off and the own checks of
+the step layout have not been run on this database.
