@@ -52,6 +52,33 @@ the 4,196 cells with a mean move of 11.8 um and a largest of 25.1 um, and the
 design's wire length estimate rose 18%. The region around the fold has few
 free sites.
 
+The corrected patch (see *Early sign-off* below) gave, from the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first patch
+     - corrected patch
+   * - changed endpoints, new flops
+     - 128, 14
+     - 132, 14
+   * - gates copied from the patched netlist
+     - 3,553
+     - 3,577
+   * - released cells removed
+     - 575
+     - 588
+   * - isolation buffers
+     - 629
+     - 649
+   * - cells after repair and hold buffers
+     - 4,492
+     - 4,454
+   * - worst setup after repair (placement estimate)
+     - -412.5 ps
+     - -416.7 ps
+
 Two first attempts stopped in repair. With the released cells held and the
 released nets that the patch loads left free, ``repair_design`` could not
 buffer a released net whose loads were held (RSZ-3006), and ``repair_timing``
@@ -81,7 +108,7 @@ Setup at the changed endpoints, slow corner, worst of the 128:
      - placement estimate
      - -412.5 (116 endpoints under the margin)
 
-The worst path after repair starts at a fold register that synthesis left
+With the first patch, the worst path after repair starts at a fold register that synthesis left
 without a name (``_142754_``) and needs 1,706 ps against 1,293 ps required:
 
 .. code-block:: text
@@ -142,13 +169,32 @@ endpoints: the 128 of ``fold_cor_data`` and four (``u_cfg_check.crc[19]``,
 unchanged but whose cone lost a redundant source in one synthesis, so their
 cones are copied again (24 more gates).
 
-The other 356 listed registers are all in ``u_final``: 70 whose next state
-differs and 286 (``m_product``) that equiv left unmatched, beside the 17
-``p_tap`` registers of the final netlist that have no partner. ``u_final``
-holds the 144 registers that the patched synthesis named after another of their
-equal wires. The ECO keeps the release's names and touched none of
-``u_final``'s cones, so we take these to follow from the names, but that is not
-proved: the next equiv run, on the corrected patch, must show it.
+The other 356 listed registers were all in ``u_final``: 70 whose next state
+differed and 286 (``m_product``) that equiv left unmatched, beside 17 ``p_tap``
+registers of the final netlist without a partner. ``u_final`` holds the 144
+registers that the patched synthesis named after another of their equal wires,
+and the ECO keeps the release's names.
+
+The corrected patch was made again to the placed database (``ECO_PLACED_ONLY``)
+and judged the same way:
+
+.. code-block:: text
+
+   FAIL  frozen       3 of 4 items passed, 162 s
+           fail placement: 588 changes: _083154_ (removed), _083155_ (removed), _083157_ (removed), _083175_ (removed), _083177_ (removed) and 583 more
+   PASS  equiv        6 of 6 items passed, 184 s
+           note: compared only with scan_en = 0
+
+So the ECO netlist is proved equal, register by register, to the synthesis of
+the patched RTL, the renamed ``u_final`` registers included. Frozen figures:
+cells_added 4,454, cells_removed 588, cells_resized 0, cells_moved 0. The 588
+removed gates are now listed under ``[frozen] except`` in the ECO's
+configuration, with their reason, from ``make eco-frozen-except``. With the list, frozen passes on the same database:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 172 s
+           note: placement: frozen.except allows 588 changes
 
 Not run
 -------
@@ -159,5 +205,14 @@ flow's routing layers and adjustments, which a loaded database does not keep,
 and it now sources the platform's global-route settings first. A second
 attempt with those settings was still in the maze stage after 20 minutes and
 was stopped once the equiv result had shown the patch itself to be wrong.
-Detailed routing, fill, extraction, the views, sign-off and the own checks of
-the step layout have not been run on this database.
+The corrected patch has been placed and repaired but not routed. Detailed
+routing, fill, extraction, the views, the full sign-off and the own checks of
+the step layout (scan shift, stage margins, clock report, SLVT share, layer
+fit) have not been run, and the timing before and after at the patch's
+endpoints (``make eco-record``) has its release side only: worst setup
++294.1 ps and hold +40.7 ps at the 128 ``fold_cor_data`` D pins. Goals on the
+frozen figures are not yet in the configuration. From the patch's size we
+would set cells_added at most 5,000 (3,577 gates, 14 flops, one isolation
+buffer for each of about 650 released nets, and about 5% for repair) and
+cells_moved 0; nets_rerouted follows from the nets of those cells and waits
+for a routed run.

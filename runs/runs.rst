@@ -140,13 +140,13 @@ after routing. Cells are standard-cell instances without fill.
      - 82,000
      - die 199.0 x 159.3, utilization 57.3%
    * - ECO 1
-     - ECO placement on 11b (placement estimates)
-     - -412.5
+     - ECO placement on 11b (placement estimates; equiv PASS)
+     - -416.7
      - not kept
      - not judged
      - not reached
      - not reached
-     - 85,917
+     - 85,866
      - die 199.0 x 159.3
 
 Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``,

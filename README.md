@@ -34,12 +34,14 @@ check `synth-identity` stands in for it. Every own check passes. Run 08
 *Adaptation* section is made by `make eco-step` as an ECO on release 2.1's
 routed database, the `step` variant, with its own sign-off configuration
 `signoff/goldenrod_cfr_step.toml`; `make signoff` runs it after the release's.
-On run 11b's database the patch added 4,492 cells (3,553 gates of the new
-cones, 14 scan flops, 629 isolation buffers and repair) and removed 575 dead
-ones, but the fold's merge stage misses setup by 412.5 ps at placement
-estimates: the blend does not fit one 1.0 ns cycle and needs the extra
-pipeline cycle that the fold's schedule has room for. Routing, sign-off and the
-own checks of the ECO layout have not been run (`runs/eco_adaptation_step.rst`).
+On run 11b's database the patch added 4,454 cells (3,577 gates of the new
+cones, 14 scan flops in existing chains, 649 isolation buffers and repair) and
+removed 588 dead ones, with no released cell moved or resized, and signoff's
+`equiv` proves the placed ECO netlist equal to the synthesis of the patched
+RTL. The fold's merge stage misses setup by 416.7 ps at placement estimates:
+the blend does not fit one 1.0 ns cycle and needs the extra pipeline cycle that
+the fold's schedule has room for. Routing, the full sign-off and the own checks
+of the ECO layout have not been run (`runs/eco_adaptation_step.rst`).
 
 ## Targets and results
 
