@@ -1,0 +1,218 @@
+ECO 1: adaptation step on release 2.1
+=====================================
+
+The adaptation step (``eco/adaptation_step.patch``, 61 RTL lines added and 3
+removed in six files) was made on the routed database of run 11b, the release
+2.1 layout. The release's results (``6_final.odb``, ``6_final.v``,
+``1_2_yosys.v``, ``scan_chains.txt`` and the SPEF) were copied into a build
+folder of their own, and ``make eco-synth`` and the two sessions of ``make
+eco-step`` were run there at four threads, on a machine shared with another
+place-and-route run.
+
+Patch
+-----
+
+``make eco-synth`` took the patched RTL through the release's own synthesis
+(about three minutes). ``flow/eco_cones.py`` then compared the two netlists
+endpoint by endpoint. A first version hashed each cone's gates, and it found
+4,867 endpoints changed, because ABC maps unchanged logic differently from one
+run to the next. It now compares the values of each cone under 1,024 random
+words at its named sources (registers, ports, macro outputs), so a re-mapped
+but equal cone is left alone, and it pairs the 144 registers of ``u_final``
+that the patched synthesis had named after another of their equal wires:
+
+.. code-block:: text
+
+   eco_cones: 144 registers renamed by synthesis paired
+   eco_cones: 128 changed endpoints, 14 new registers, 3553 cells, 3553 nets, constants none
+
+The 128 changed endpoints are exactly the D pins of ``fold_cor_data``, and the
+14 new registers are the step's path from ``adapt_step`` to ``fold_step``
+(synthesis merged ``next_step`` with ``u_cfg_apply.base_address``, which latches the same header bits, so ``adapt_step`` reads ``base_address[4]_reg``). 990 inputs
+of the new gates reuse a released net of the same function, so only gates
+whose function is new were added.
+
+Layout
+------
+
+``flow/eco_step.tcl`` on the released database:
+
+.. code-block:: text
+
+   [INFO FLW-0960] eco_step: 128 changed endpoints, 14 new registers, 3553 new cells
+   [INFO FLW-0962] eco_step: 575 released cells removed
+   [INFO FLW-0971] eco_step: 629 released nets joined through isolation buffers
+   [INFO FLW-0973] eco_step: 3916 new cells on SLVT
+
+The 14 new flops went into their neighbour's scan chain, one place ahead of the
+released register with the same clock gate whose name is nearest
+(``fold_busy_reg`` for ``fold_step``, ``adapt_en_reg`` for ``adapt_step``), so
+no chain changed its ends. Legalisation with every released cell locked placed
+the 4,196 cells with a mean move of 11.8 um and a largest of 25.1 um, and the
+design's wire length estimate rose 18%. The region around the fold has few
+free sites.
+
+The corrected patch (see *Early sign-off* below) gave, from the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first patch
+     - corrected patch
+   * - changed endpoints, new flops
+     - 128, 14
+     - 132, 14
+   * - gates copied from the patched netlist
+     - 3,553
+     - 3,577
+   * - released cells removed
+     - 575
+     - 588
+   * - isolation buffers
+     - 629
+     - 649
+   * - cells after repair and hold buffers
+     - 4,492
+     - 4,454
+   * - worst setup after repair (placement estimate)
+     - -412.5 ps
+     - -416.7 ps
+
+Two first attempts stopped in repair. With the released cells held and the
+released nets that the patch loads left free, ``repair_design`` could not
+buffer a released net whose loads were held (RSZ-3006), and ``repair_timing``
+then cloned a new gate onto a held net (ODB-0373). Each released net that a new
+gate reads now reaches the new gates through one isolation buffer, every
+released net is held, and setup repair runs without buffer removal and gate
+cloning.
+
+Timing
+------
+
+Setup at the changed endpoints, slow corner, worst of the 128:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - parasitics
+     - setup (ps)
+   * - release (run 11b)
+     - extracted
+     - +294.1
+   * - patch placed, SLVT, ``repair_design``
+     - placement estimate
+     - -831.2
+   * - after ``repair_timing`` (999 resized, 229 buffers, 423 pin swaps)
+     - placement estimate
+     - -412.5 (116 endpoints under the margin)
+
+With the first patch, the worst path after repair starts at a fold register that synthesis left
+without a name (``_142754_``) and needs 1,706 ps against 1,293 ps required:
+
+.. code-block:: text
+
+   344.3 ps  clock network delay
+   108.4 ps  _142754_/QN
+   251.7 ps  three released buffers (fan-out 29, 39, 40) and a released AND2
+    21.7 ps  eco_isolation_395
+   883.5 ps  22 new gates on SLVT, XOR and AO21 chains of the blend's carry
+    52.8 ps  slew at fold_cor_data[127]_reg/D
+
+The specification's estimate for the one-chain form was 800 ps on LVT with no
+wires and an ideal clock, for one half-lane from the mean and shadow flops.
+In the layout the blend itself takes about 880 ps on SLVT with wires, and the
+slot select and its released buffer tree come on top. Sizing and Vt cannot
+recover 412 ps, so the merge stage does not fit 1.0 GHz as a single cycle.
+The specification notes that the fold's schedule has room for one more cycle a
+word. That change is in the RTL, and this ECO stage runs unchanged on it.
+
+Hold repair found 574 endpoints under the 15 ps target at placement estimates,
+all on released paths whose nets are held, and added 6 buffers. The release
+met hold on extracted parasitics, so these are estimates of held nets, not new
+misses.
+
+Early sign-off on the placed database
+------------------------------------
+
+With ``ECO_PLACED_ONLY=1`` the ECO session writes its placed and repaired
+database before global routing. That database, copied to the step variant's
+``6_final.odb`` for the purpose (and removed afterwards), was given to
+``signoff run signoff/goldenrod_cfr_step.toml --only frozen,equiv``:
+
+.. code-block:: text
+
+   FAIL  frozen       3 of 4 items passed, 243 s
+           fail placement: 575 changes: _093665_ (removed), _093666_ (removed), _093668_ (removed), _093669_ (removed), _093674_ (removed) and 570 more
+   FAIL  equiv        5 of 6 items passed, 306 s
+           fail registers: 358 of 10942 registers' next states differ from the synthesised netlist: fold_step[0]_reg, fold_step[1]_reg, u_final.m_product_q[1][100]_reg, u_final.m_product_q[1][101]_reg, u_final.m_product_q[1][102]_reg and 353 more
+           note: 17 registers of the final netlist have no partner: u_final.p_tap[0][14]_reg, u_final.p_tap[0][15]_reg, u_final.p_tap[0][16]_reg, u_final.p_tap[0][17]_reg, u_final.p_tap[0][18]_reg and 12 more
+
+Ports, pins and outline were kept, and no released cell moved: the 575
+changes are exactly the dead gates that the ECO removed (fill is not counted).
+The check's figures were cells_added 4,492, cells_removed 575, cells_resized 0,
+cells_moved 0 and nets_rerouted 575 (before any rerouting).
+They need ``[frozen] except`` entries with their reason, and their names are
+those of the release's database, so the list must be made again for each
+release that the ECO is run on.
+
+``fold_step`` differed because of the cone comparison: the fold's accept
+condition is an AND of eight register terms of both polarities, true for
+almost no random word, so the new enable term ``(!accept | held_step) & reset``
+took the same values as an unrelated released net and was reused in its place.
+The comparison now uses words biased towards 1 and towards 0 as well and
+requires the same sources (a union of per-source masks), and the new cone
+reads no released net whose sources differ. It then finds 132 changed
+endpoints: the 128 of ``fold_cor_data`` and four (``u_cfg_check.crc[19]``,
+``crc[22]``, ``u_matched.m_product_i[2][31]`` and ``[63]``) whose function is
+unchanged but whose cone lost a redundant source in one synthesis, so their
+cones are copied again (24 more gates).
+
+The other 356 listed registers were all in ``u_final``: 70 whose next state
+differed and 286 (``m_product``) that equiv left unmatched, beside 17 ``p_tap``
+registers of the final netlist without a partner. ``u_final`` holds the 144
+registers that the patched synthesis named after another of their equal wires,
+and the ECO keeps the release's names.
+
+The corrected patch was made again to the placed database (``ECO_PLACED_ONLY``)
+and judged the same way:
+
+.. code-block:: text
+
+   FAIL  frozen       3 of 4 items passed, 162 s
+           fail placement: 588 changes: _083154_ (removed), _083155_ (removed), _083157_ (removed), _083175_ (removed), _083177_ (removed) and 583 more
+   PASS  equiv        6 of 6 items passed, 184 s
+           note: compared only with scan_en = 0
+
+So the ECO netlist is proved equal, register by register, to the synthesis of
+the patched RTL, the renamed ``u_final`` registers included. Frozen figures:
+cells_added 4,454, cells_removed 588, cells_resized 0, cells_moved 0. The 588
+removed gates are now listed under ``[frozen] except`` in the ECO's
+configuration, with their reason, from ``make eco-frozen-except``. With the list, frozen passes on the same database:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 172 s
+           note: placement: frozen.except allows 588 changes
+
+Not run
+-------
+
+The first incremental global route ran for 38 minutes without ending, in the
+maze stage of the dirty nets, and was stopped. The session had not set the
+flow's routing layers and adjustments, which a loaded database does not keep,
+and it now sources the platform's global-route settings first. A second
+attempt with those settings was still in the maze stage after 20 minutes and
+was stopped once the equiv result had shown the patch itself to be wrong.
+The corrected patch has been placed and repaired but not routed. Detailed
+routing, fill, extraction, the views, the full sign-off and the own checks of
+the step layout (scan shift, stage margins, clock report, SLVT share, layer
+fit) have not been run, and the timing before and after at the patch's
+endpoints (``make eco-record``) has its release side only: worst setup
++294.1 ps and hold +40.7 ps at the 128 ``fold_cor_data`` D pins. Goals on the
+frozen figures are not yet in the configuration. From the patch's size we
+would set cells_added at most 5,000 (3,577 gates, 14 flops, one isolation
+buffer for each of about 650 released nets, and about 5% for repair) and
+cells_moved 0; nets_rerouted follows from the nets of those cells and waits
+for a routed run.

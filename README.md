@@ -30,6 +30,19 @@ check `synth-identity` stands in for it. Every own check passes. Run 08
 06b), 2.0 (run 09) and 2.1 (run 11b) are described in `doc/release_1.0.rst`,
 `doc/release_2.0.rst` and `doc/release_2.1.rst`.
 
+**ECO 1 (adaptation step): not signed off.** The step of the specification's
+*Adaptation* section is made by `make eco-step` as an ECO on release 2.1's
+routed database, the `step` variant, with its own sign-off configuration
+`signoff/goldenrod_cfr_step.toml`; `make signoff` runs it after the release's.
+On run 11b's database the patch added 4,454 cells (3,577 gates of the new
+cones, 14 scan flops in existing chains, 649 isolation buffers and repair) and
+removed 588 dead ones, with no released cell moved or resized, and signoff's
+`equiv` proves the placed ECO netlist equal to the synthesis of the patched
+RTL. The fold's merge stage misses setup by 416.7 ps at placement estimates:
+the blend does not fit one 1.0 ns cycle and needs the extra pipeline cycle that
+the fold's schedule has room for. Routing, the full sign-off and the own checks
+of the ECO layout have not been run (`runs/eco_adaptation_step.rst`).
+
 ## Targets and results
 
 Figures are from run 11b (checkout of 6abb0ec to global route, a900454 from the
@@ -245,6 +258,10 @@ needs and calls it.
 | `make eco-patch` | remakes the patch from a changed copy (`ECO_TREE`) |
 | `make eco-model`, `make eco-test` | the patched model's checks, then design, bench, coverage and mutants of `signoff/goldenrod_cfr_step.toml` |
 | `make eco-faults` | the ECO bench's RTL faults in `eco/faults/`, each of which must fail its run |
+| `make eco-synth` | the patched RTL through the release's synthesis, into `build/eco/synth/1_2_yosys.v` |
+| `make eco-step` | the ECO on the release's routed database (the `step` variant), through fill, extraction and GDS |
+| `make eco-record` | the ECO's picture, and timing at its endpoints before and after |
+| `make eco-signoff`, `make eco-own-checks` | the ECO's views, sign-off and the own checks that apply to it; `make signoff` runs them after the release's |
 
 `build/` is not committed.
 
