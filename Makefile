@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 .PHONY: feed-points
-.PHONY: eco-sources eco-patch eco-model eco-faults eco-test
+.PHONY: eco-sources eco-patch eco-model eco-faults eco-test eco-merge-timing eco-merge-timing-fail
 .PHONY: help synth floorplan place cts grt route eco final picture signoff own-checks scan-shift slvt-share rc-correlation rc-fit own-checks-fail own-checks-fail-cases ci-flow four-state model model-check test clean FORCE
 
 help:
@@ -411,6 +411,34 @@ eco-faults: eco-sources
 	  signoff run $$tree/step.toml --only bench -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/eco_fault_$$fault > /dev/null || true; \
 	  python3 eco/fault_verdict.py $(BUILD_DIR)/signoff/eco_fault_$$fault/report.json $$fault test=$$run || status=1; \
 	done; exit $$status
+
+# Merge-stage timing of the blend: the forms proved equal and mapped alone, then the whole patched
+# design through the project's synthesis. The bad inputs are a literal form with a 17-bit rounding
+# add, a carry-save form that differs from the patch, and a netlist with no merge stage.
+ECO_BLEND_VARIANT = eco_blend
+ECO_BLEND_RESULTS = $(WORK_DIR)/results/asap7/goldenrod_cfr/$(ECO_BLEND_VARIANT)
+ECO_MERGE_FAIL = $(OWN_FAIL_DIR)/merge_timing
+
+eco-merge-timing: eco-sources
+	eco/merge_timing/run.sh
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_BLEND_VARIANT) \
+	  RTL="$$(echo $(ECO_SRC)/rtl/cfr_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v /cfr_pkg.sv))" \
+	  $(ECO_BLEND_RESULTS)/1_synth.odb
+	eco/merge_timing/netlist.sh $(ECO_BLEND_RESULTS)
+
+eco-merge-timing-fail:
+	rm -rf $(ECO_MERGE_FAIL)
+	mkdir -p $(ECO_MERGE_FAIL)/no_merge_stage
+	for bad in literal_17bit carry_in_zero; do \
+	  mkdir -p $(ECO_MERGE_FAIL)/$$bad; cp eco/merge_timing/merge_stage.sv $(ECO_MERGE_FAIL)/$$bad/; \
+	  patch -s --fuzz=0 -d $(ECO_MERGE_FAIL)/$$bad < eco/merge_timing/$$bad.patch || exit 1; \
+	done
+	$(call expect_fail,SOURCE=$(ECO_MERGE_FAIL)/literal_17bit/merge_stage.sv WORK=$(ECO_MERGE_FAIL)/literal_17bit eco/merge_timing/run.sh,merge_literal_17bit,^FAIL  form 2 differs from the one-chain form)
+	$(call expect_fail,SOURCE=$(ECO_MERGE_FAIL)/carry_in_zero/merge_stage.sv WORK=$(ECO_MERGE_FAIL)/carry_in_zero eco/merge_timing/run.sh,merge_carry_in_zero,is not the blend of eco/adaptation_step.patch)
+	: > $(ECO_MERGE_FAIL)/no_merge_stage/1_2_yosys.v
+	: > $(ECO_MERGE_FAIL)/no_merge_stage/1_synth.sdc
+	$(call expect_fail,WORK=$(ECO_MERGE_FAIL) eco/merge_timing/netlist.sh $(ECO_MERGE_FAIL)/no_merge_stage,merge_no_stage,^FAIL  no_merge_stage: no merge-stage path)
+	@echo "eco-merge-timing-fail: PASS"
 
 eco-test: eco-model
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \

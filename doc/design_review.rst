@@ -298,8 +298,8 @@ writes to ``build/eco/src``; ``make eco-model``, ``make eco-faults`` and
    * - S3
      - sat16 can never act, since the result lies between c and f, and a
        16-bit difference breaks at c = -20,000, f = +20,000.
-     - The difference is 17 bits and nothing saturates. The RTL's one-chain
-       sum is 19 bits before the shift.
+     - The difference is 17 bits and nothing saturates. The RTL's sums are
+       19 bits before the shift.
      - model test ``test_step_one_chain_form_is_exact`` (corners and 20,000
        random pairs for k = 1 to 3: equal forms, result between c and f,
        widths); bench run ``fold_flag``: c = -32,768, f = +32,767 at k = 0
@@ -321,13 +321,22 @@ writes to ``build/eco/src``; ``make eco-model``, ``make eco-faults`` and
        (2.1 s for all 12)
    * - S5
      - The literal form c + rnd(f - c, k) needs three carry chains and does
-       not fit the fold's merge stage at 1.0 GHz.
-     - The RTL computes rnd(f + (2^k - 1) c, k), equal for every c, f and k,
-       with one carry chain, in the existing merge stage.
-     - ``eco/merge_timing/run.sh`` (stand-alone estimate at SS); the ECO
-       layout's sign-off timing
-     - estimate: 800 ps on LVT, 1,087 ps on RVT (literal 870 and 1,170 ps);
-       timing after the ECO's placement is open
+       not fit the fold's merge stage at 1.0 GHz. The one-chain form, with a
+       shift by ``fold_step`` in series with a four-term sum, missed setup by
+       412.5 ps after the ECO's placement and repair.
+     - The RTL computes rnd(f + (2^k - 1) c, k) for each k with constant
+       shifts, one carry-save row and one two-operand add, and selects by
+       ``fold_step`` after the adders, in the existing merge stage
+       (``spec.rst``, *Adaptation*).
+     - ``eco/merge_timing/run.sh`` (SAT proof that the forms are equal for
+       every input; one half-lane at SS); ``eco/merge_timing/netlist.sh``
+       (whole patched design from the project's synthesis, at SS, no wires);
+       the ECO layout's sign-off timing
+     - half-lane 499 ps on LVT and 398 ps on SLVT (one chain 551 and 446 ps);
+       whole design 962 ps, 26 gates, slack +0.3 ps (one chain 994 ps, 29
+       gates, -32.2 ps), since the ABC area script slows the stage towards the
+       design's longest path. Open: the form alone does not close the stage
+       after placement
 
 On the patched RTL, ``make eco-test`` passes coverage and mutants. The figures
 are for the patch on the RTL after the register-name change (``spec.rst``,
@@ -342,13 +351,13 @@ coverage on that RTL:
      - ECO release
    * - lines covered
      - 1,345 of 1,349
-     - 1,359 of 1,361
+     - 1,364 of 1,366
    * - branches covered
      - 476 of 482
-     - 484 of 486
+     - 486 of 488
    * - mutants caught, all
      - not run here
-     - 28 of 30 (93.3%)
+     - 30 of 30 (100%)
    * - mutants caught, control
      - not run here
      - 19 of 20 (95%)
@@ -367,9 +376,17 @@ reached in either column:
   true at no other edge, so no run reaches the branch in operation, before or
   after the change.
 
-Of the three mutant survivors, two are the release's: ``config_ready`` (proof
-in ``spec.rst``, *Mutants*) and bit 51 of ``u_matched.p_tap`` stuck at 1, which
-has neither a proof nor a test. The third (mutant 5) takes a taps packet for a
+The ECO column is for the carry-save blend (S5). Its draw caught 30 of 30 over
+all modules, with two more proved equivalent and four (5, 7, 18 and 23) set
+aside by signoff's rule for RAM pins and scan mode, and 19 of 20 in control
+logic. The one survivor is the release's ``config_ready`` (proof in
+``spec.rst``, *Mutants*). Bit 51 of ``u_matched.p_tap`` stuck at 1 was caught
+by ``rolloff`` in this draw. No mutant of the draw lies in the new blend.
+
+The earlier one-chain blend caught 28 of 30 and 19 of 20, with 1,359 of 1,361
+lines and 484 of 486 branches. Of its three survivors, two are the release's:
+``config_ready`` and bit 51 of ``u_matched.p_tap`` stuck at 1, which has
+neither a proof nor a test. The third (mutant 5) takes a taps packet for a
 corrections packet in the ``base_high`` select, so a taps packet's base
 address takes header bit 14 as its bit 6. The tap store takes address bits 5:0
 only, and the points and corrections stores use this address only with their

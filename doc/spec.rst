@@ -151,9 +151,9 @@ The RTL computes the same value as rnd(f + (2^k - 1) c, k), which is exactly
 equal because c is an integer. Its sum (19 bits before the shift) needs one
 carry chain, where the literal form needs three. The literal form was estimated
 at about 32 gate levels in the fold's merge stage, about 170 ps over the
-1.0 ns period, so the one-chain form is used and the merge keeps its single
-stage. The stand-alone estimate under *Adaptation* puts the one-chain form
-70 to 80 ps ahead of the literal one.
+1.0 ns period, so the RTL uses the form with one carry chain and the merge
+keeps its single stage. *Adaptation* describes how the RTL builds that sum and
+gives its timing.
 
 Three consequences follow from the formula:
 
@@ -306,28 +306,73 @@ stage's inputs are all flops (the mean and shadow slots and ``fold_step``).
 The fold's schedule would have room for one more cycle a word, since it ends
 after about 1,300 of the block's 2,880 cycles, but the stage would add a
 128-bit register and change the slot bookkeeping, which the ECO would have to
-place and route as well. We chose the single stage because the one-chain form
-fits on LVT cells. The stand-alone estimate
-``eco/merge_timing/run.sh`` (Yosys and ABC on one half-lane, OpenSTA at SS, no
-wires, ideal clock) gives:
+place and route as well.
+
+The RTL builds the sum once for each k from 1 to 3, with constant shifts, and
+``fold_step`` selects among f and the three shifted sums after the adders. Each
+sum takes f, c shifted left by k with the rounding bit 2^(k-1) in its empty low
+bits, and the complement of c through one carry-save row. The +1 of -c enters
+as the row's carry into bit 0, so a single two-operand add remains for each k.
+The first version shifted by ``fold_step`` and added four terms in one
+expression (the one-chain form below). That put the shifters in series with
+the carry, and synthesis mapped the sum as a ripple chain. In the ECO layout
+that stage missed setup by 412.5 ps after placement and repair.
+
+We compared the forms at SS with no wires and an ideal clock, in two ways:
+
+* ``eco/merge_timing/run.sh`` maps one half-lane alone with the flow's
+  synthesis settings (synth options and Kogge-Stone adder map, dont-use list,
+  ABC area script) on LVT cells and on SLVT cells. It first proves with a SAT
+  miter that the three forms give the same output for every input, and that
+  its carry-save form is the patch's text.
+* ``eco/merge_timing/netlist.sh`` reads the whole patched design as
+  ``flow/synth.tcl`` maps it (three Vts) and reports the worst path into the
+  128 ``fold_cor_data`` registers under the SDC, which takes 30 ps of
+  uncertainty from the 1.0 ns period.
 
 .. list-table::
    :header-rows: 1
 
    * - form
-     - LVT arrival (ps)
-     - RVT arrival (ps)
-   * - rnd(f + (2^k - 1) c, k), one carry chain
-     - 800
-     - 1,087
+     - half-lane, LVT
+     - half-lane, SLVT
+     - whole design
+     - cells in the design
+   * - carry-save for each k (the RTL)
+     - 499 ps, 20 gates
+     - 398 ps, 20 gates
+     - 962 ps, 26 gates, slack +0.3 ps
+     - 81,582
+   * - rnd(f + (2^k - 1) c, k) in one expression
+     - 551 ps, 20 gates
+     - 446 ps, 21 gates
+     - 994 ps, 29 gates, slack -32.2 ps
+     - 80,285
    * - c + rnd(f - c, k), literal
-     - 870
-     - 1,170
+     - 646 ps, 28 gates
+     - 546 ps, 24 gates
+     - not synthesized
+     - not synthesized
 
-So before wires, clock skew and derate the one-chain form fits 1.0 ns with
-about 190 ps to spare on LVT cells and misses by about 100 ps on RVT cells,
-and its path must be built from LVT or faster cells. The figure after the
-ECO's placement and repair is in its run record.
+Gates are counted from the launching flop to the capturing one, and the
+half-lane path includes the slot select.
+
+The half-lane alone fits with room in every form, but the whole design does
+not keep that depth. The ABC area script runs ``map`` without a delay target,
+because Yosys passes ``-D`` only into its own scripts. Without a target, area
+recovery can slow every path up to the longest path of the whole network in
+ABC's delay model, and that is what the whole-design figures show: the merge
+stage comes out near 1.0 ns in any form, with the blend's carry again a chain
+of AO21 and MAJ gates. In the whole design the carry-save form gains 32 ps and
+3 gates for 1,297 more cells. We also tried keeping every prefix level of the
+adder as a net (``keep``), which reached 913 ps for 4,336 more cells, and did
+not adopt it.
+
+So the form of the RTL does not close the merge stage on its own. The whole
+design leaves 0.3 ps before wires and the clock tree. We expect no more than about 30 ps of the ECO's 412.5 ps miss to be
+recovered by this form, and the ECO layout has not been rebuilt with it. The
+stage needs either a delay target for the new logic in the ECO's synthesis or
+the extra cycle described above. This is open in the design review (S5).
 
 Clocks and resets
 -----------------

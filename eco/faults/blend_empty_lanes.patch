@@ -1,6 +1,6 @@
 --- a/rtl/cfr_fold.sv
 +++ b/rtl/cfr_fold.sv
-@@ -461,7 +461,7 @@
+@@ -493,7 +493,7 @@
      if (merge) begin
        out_word <= merge_word[6:0];
        for (int lane = 0; lane < 4; lane++) begin

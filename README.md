@@ -245,6 +245,7 @@ needs and calls it.
 | `make eco-patch` | remakes the patch from a changed copy (`ECO_TREE`) |
 | `make eco-model`, `make eco-test` | the patched model's checks, then design, bench, coverage and mutants of `signoff/goldenrod_cfr_step.toml` |
 | `make eco-faults` | the ECO bench's RTL faults in `eco/faults/`, each of which must fail its run |
+| `make eco-merge-timing`, `make eco-merge-timing-fail` | the blend's forms proved equal and timed at SS, alone and in the whole patched design's synthesis, and the bad inputs of these checks |
 
 `build/` is not committed.
 
