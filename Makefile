@@ -395,7 +395,7 @@ eco-model: eco-sources
 # committed cases taken as the patched ones must fail the check that the committed part stands,
 # and fold_flag, which has no fold at k = 1, must fail a demand for one.
 ECO_FAULT_RUNS = literal_16bit:fold_flag step_zero_rounds:workload step_at_fold:one_context \
-  blend_empty_lanes:one_context
+  blend_empty_lanes:one_context blend_carry_in:one_context
 ECO_FAULT_DIR = $(BUILD)/eco/fault
 
 eco-faults: eco-sources

@@ -381,7 +381,10 @@ all modules, with two more proved equivalent and four (5, 7, 18 and 23) set
 aside by signoff's rule for RAM pins and scan mode, and 19 of 20 in control
 logic. The one survivor is the release's ``config_ready`` (proof in
 ``spec.rst``, *Mutants*). Bit 51 of ``u_matched.p_tap`` stuck at 1 was caught
-by ``rolloff`` in this draw. No mutant of the draw lies in the new blend.
+by ``rolloff`` in this draw. No mutant of the draw lies in the new blend, so
+``make eco-faults`` carries one more fault for it: ``blend_carry_in`` drops the
++1 of -c from the carry-save row and must fail ``one_context``. It fails
+``one_context`` and ``fold_flag``.
 
 The earlier one-chain blend caught 28 of 30 and 19 of 20, with 1,359 of 1,361
 lines and 484 of 486 branches. Of its three survivors, two are the release's:
