@@ -339,6 +339,7 @@ test: model-check
 	  --out $(BUILD_DIR)/signoff/early
 	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb openroad -exit -no_init -threads $(NUM_CORES) \
 	  scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory eco-test eco-faults eco-cones-cases eco-merge-timing-fail
 	@echo "test: PASS"
 
 # Four-state reset check of the RTL in Icarus: no control output unknown after any reset.
