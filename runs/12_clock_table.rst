@@ -79,3 +79,44 @@ balancing on an SRAM (the step now leaves SRAM clock pins to their own
 buffers). The cause of run 10's rise, and why removing the tree builder's
 delay buffers gains nothing, are in the specification (*Clock trees*). The
 flow takes G (73429d9).
+
+Run 12
+------
+
+A clean checkout of a996022 beside the project folder, taken through ``make
+grt NUM_CORES=12`` and then ``make signoff NUM_CORES=12 RECORD=--record``.
+Synthesis gave 77,281 standard cells (run 11: 77,653) and 10,926 flops. The
+own checks were read at placement and after the tree, before routing:
+
+.. code-block:: text
+
+   pass  place func slow setup: worst slack +86.1 ps, margin 80 ps
+   pass  place func fast hold: worst slack +13.2 ps, margin 10 ps
+   pass  cts func slow setup: worst slack +59.8 ps, margin 50 ps
+   pass  cts func fast hold: worst slack +15.0 ps, margin 10 ps
+   pass  func clk_mod slow insertion 304.2 ps at the latest register u_trial.m_carry[12]_reg/CLK, at most 320.0 ps
+   pass  func clk_mod slow skew 48.7 ps over 9497 register clock pins, at most 80.0 ps
+   pass  func clk_mod slow tree slew worst 44.9 ps at clkbuf_leaf_49_clk_mod_regs/A (tree buffers and inverters), 0 of 12255 tree pins over 60 ps
+   pass  func clk_frm slow insertion 195.8 ps at the latest register packet_payload[236]_reg/CLK, at most 220.0 ps
+
+The clock step upsized 27 drivers, split seven nets at BUFx24 and put one
+buffer beside the ``clk_mod`` port; after the balancing no tree net was over
+45 ps. Global route: no overflow, setup +40.4 ps, hold +15.0 ps. The ECO:
+
+.. code-block:: text
+
+   eco: before the swaps setup WNS 29.0 ps, hold WNS 5.7 ps
+   eco: setup round 1, 65 cells to SLVT, setup 40.7 ps, hold 5.7 ps
+   eco: hold round 1, 23 cells to RVT, setup 40.7 ps, hold 5.7 ps
+   eco: launch register round 1, 314 registers to RVT, setup 40.7 ps, hold 5.7 ps
+   eco: worst register clock-pin slew 49.4 ps after the swaps
+
+The worst hold path after routing runs from the ``scan_in_frm[1]`` port to
+the first flop of a ``clk_frm`` chain, ``packet_payload[222]_reg/SI``, through
+the port buffer and two RVT hold buffers: +8.7 ps at FF on the final
+database's own extraction. Its input delay counts from the reference register
+``u_frame_store.sideband[324]_reg`` (105.8 ps at FF), and the capturing
+register is clocked 22.1 ps later (127.9 ps), within the port registers' 30 ps
+but late enough to take the hold margin. Every cell of the path is already
+RVT, so the ECO's swaps cannot slow it; a hold buffer needs new cells and an
+incremental route of the routed database, which the ECO does not yet do.
