@@ -99,7 +99,7 @@ own checks were read at placement and after the tree, before routing:
    pass  func clk_mod slow tree slew worst 44.9 ps at clkbuf_leaf_49_clk_mod_regs/A (tree buffers and inverters), 0 of 12255 tree pins over 60 ps
    pass  func clk_frm slow insertion 195.8 ps at the latest register packet_payload[236]_reg/CLK, at most 220.0 ps
 
-The clock step upsized 27 drivers, split seven nets at BUFx24 and put one
+The clock step made 23 driver upsizes, split seven nets at BUFx24 and put one
 buffer beside the ``clk_mod`` port; after the balancing no tree net was over
 45 ps. Global route: no overflow, setup +40.4 ps, hold +15.0 ps. The ECO:
 
