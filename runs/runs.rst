@@ -139,6 +139,15 @@ after routing. Cells are standard-cell instances without fill.
      - 0 beyond stock classes
      - 82,000
      - die 199.0 x 159.3, utilization 57.3%
+   * - 12
+     - sign-off (PASS; own route hold 8.7 ps, pending)
+     - +40.7
+     - 0
+     - +8.7 at FF
+     - 0 (global route)
+     - 0 beyond stock classes
+     - 81,106
+     - die 199.0 x 159.3, utilization 57.2%
    * - ECO 1
      - ECO placement on 11b (placement estimates; equiv PASS)
      - -416.7

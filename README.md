@@ -11,37 +11,36 @@ taken through OpenROAD-flow-scripts.
 
 ![Routed layout](doc/images/goldenrod_cfr_routed.png)
 
-The picture is the routed design of run 11b, written by `make picture` from
+The picture is the routed design of run 12, written by `make picture` from
 `6_final.odb`: frame-store register files on the west edge, points and
 corrections stores on the north edge in the west half, the tap store north in
 the middle, and the four centroid macros on the south edge, flush east.
 
-**Status: SIGNOFF OPEN on one tool row.** Run 11b (release 2.1), a clean
-checkout beside the project folder taken through `make grt` and `make signoff`
-as its record describes, passes 28 checks; frozen, antenna, rebuilt, levels and
-record have nothing to judge. The one open check is `rtl`, whose verdict on
-this design follows the database and not the logic: it fails in the same way
-on the layouts of runs 09, 10 and 11 and on run 08's placed database, and
-passed on run 08's layout, while `equiv` proves every register of run 11b's
-layout equal to a synthesized netlist that is run 08's netlist, source
-attributes aside. It stands in `signoff/pending` as a tool row, and the own
-check `synth-identity` stands in for it. Every own check passes. Run 08
-(commit 5d83776) is the last layout that read SIGNOFF PASS. Release 1.0 (run
-06b), 2.0 (run 09) and 2.1 (run 11b) are described in `doc/release_1.0.rst`,
-`doc/release_2.0.rst` and `doc/release_2.1.rst`.
+**Status: SIGNOFF PASS.** Run 12 (release 2.2), a clean checkout of a996022
+beside the project folder taken through `make grt` and `make signoff` as its
+record describes (`runs/12_clock_table.rst`), passes 29 checks; frozen,
+antenna, rebuilt, levels and record have nothing to judge. `rtl` passes: the
+RTL's register names now agree with the synthesized netlist's. The own checks
+judge the clock tree against the specification's clock table, and it meets it:
+clk_mod's latest register at 304.1 ps at SS, clk_frm's at 197.1 ps, every pin
+of the tree under 60 ps. One own check is open: hold after routing is 8.7 ps
+against the project's 10 ps margin on a scan input port path
+(`signoff/pending`); sign-off's hold limit is met. Releases 1.0 (run 06b), 2.0
+(run 09), 2.1 (run 11b) and 2.2 (run 12) are described in
+`doc/release_1.0.rst` to `doc/release_2.2.rst`.
 
-**ECO 1 (adaptation step): not signed off.** The step of the specification's
-*Adaptation* section is made by `make eco-step` as an ECO on release 2.1's
-routed database, the `step` variant, with its own sign-off configuration
-`signoff/goldenrod_cfr_step.toml`; `make signoff` runs it after the release's.
-On run 11b's database the patch added 4,454 cells (3,577 gates of the new
-cones, 14 scan flops in existing chains, 649 isolation buffers and repair) and
-removed 588 dead ones, with no released cell moved or resized, and signoff's
-`equiv` proves the placed ECO netlist equal to the synthesis of the patched
-RTL. The fold's merge stage misses setup by 416.7 ps at placement estimates:
-the blend does not fit one 1.0 ns cycle and needs the extra pipeline cycle that
-the fold's schedule has room for. Routing, the full sign-off and the own checks
-of the ECO layout have not been run (`runs/eco_adaptation_step.rst`).
+**ECO 1 (adaptation step): not signed off.** The specification's adaptation
+step (*Adaptation*) is a functional ECO in `eco/`: a patch of the RTL, model,
+bench and cases that `make eco-sources` applies to a copy of the frozen
+sources, verified by `make eco-test` (design, bench, coverage, mutants of
+`signoff/goldenrod_cfr_step.toml`) and `make eco-faults`, both part of `make
+test`. `make eco-step` makes it on the release's routed database (the `step`
+variant). On release 2.1's database the patch added 4,454 cells and removed
+588, with no released cell moved, and `equiv` proved the placed ECO netlist
+equal to a synthesis of the patched RTL; but the fold's merge stage missed
+setup by 416.7 ps at placement estimates, and the incremental global route did
+not finish (`runs/eco_adaptation_step.rst`). The ECO has not been made on
+release 2.2, routed or signed off, and `make signoff` does not run it yet.
 
 ## Targets and results
 
@@ -119,37 +118,48 @@ Closed since release 1.0 (run 06b), each at its cause:
   register of such a path on RVT when none of its pins is near the setup
   target: +12.7 ps.
 
+- **RTL against layout** (run 12): signoff's `rtl` check failed on the
+  layouts of runs 09 to 11 (2,903 registers and 106 SRAM inputs reported as
+  differing). The cause was the RTL's register names, not the command:
+  multi-dimensional unpacked register arrays that the check's reading and the
+  synthesis flattened differently, registers that copied others, and one flop
+  without a name. The RTL now uses packed vectors and keeps no copies (spec,
+  *RTL change after run 11*); `rtl` passes, 6 of 6, and the tool rows and the
+  `synth-identity` stand-in are gone.
+- **Clock insertion and tree slew** (run 12): clk_mod's latest register
+  arrived at 335.1 ps at SS (run 11) against the clock table's 320 ps, and a
+  trunk net reached 105.8 ps of slew, which nothing judged. Run 10's rise of
+  17 ps came from a third delay buffer that the tree builder put at the root of
+  the register tree. The tree's buffers are now SLVT, the clock step repairs
+  every tree net to 45 ps at SS on its estimate, the SDC limits every tree pin
+  to 60 ps, and the clock report judges insertion, skew and tree slew: 304.1 ps,
+  50.5 ps and 44.9 ps at SS after routing (sign-off's sink arrivals and the own
+  clock report).
+
 Open (in `signoff/pending` with its figure):
 
-- **`rtl`** (tool row): on the layouts of runs 09, 10 and 11 signoff's rtl
-  check leaves 475 to 479 RTL and 259 to 263 netlist registers without a
-  partner and reports about 2,900 registers and 106 SRAM inputs as differing.
-  `equiv` proves each layout equal to the synthesized netlist, that netlist
-  equals run 08's but for its source attributes, and the rtl check proved run
-  08's layout equal to the RTL. The check fails the same way on run 08's placed
-  database and on run 09's placed, tree and global-route databases, and gave
-  the same lists when run again on run 09's layout with signoff 1.6d. `make
-  synth-identity` stands in: it fails unless the run's synthesized netlist is
-  the one recorded in `runs/rtl_proved_synth.txt` (run 08's), so an RTL or
-  synthesis change needs the rtl check to pass again.
+- **Hold after routing, project margin**: +8.7 ps at FF against the project's
+  10 ps, on the path from the `scan_in_frm[1]` port to the first flop of a
+  clk_frm chain (`packet_payload[222]_reg/SI`). Sign-off's limit (0 ps with
+  8 ps of uncertainty) is met. The capturing register is clocked 22.1 ps after
+  the port budget's reference register, within the 30 ps that the port
+  registers are held to, and every cell on the path is already RVT, so the
+  ECO's Vt swaps cannot slow it. It needs a hold buffer on the routed
+  database and an incremental route, which the ECO stage does not do yet.
+- **ECO 1 (adaptation step)**: the fold's merge stage does not fit one cycle
+  in the ECO layout (-416.7 ps at placement estimates on release 2.1), and
+  the ECO's incremental global route did not finish. The functional change is
+  verified; the physical ECO is open (`runs/eco_adaptation_step.rst`).
 
 Weak points (none fails a check):
 
-- The clk_mod insertion at SS is 315.3 ps on the mean and 335.1 ps at the
-  latest register, against the specification's 320 ps if that is read at the
-  latest register (run 09: 298.7 and 322.7 ps). The mean rose about 17 ps
-  with release 1.1's layer values (run 10: 315.9 ps), and the cause has not
-  been traced.
-- Hold after routing meets its 10 ps margin by 2.7 ps, and in the ECO's own
-  session the worst hold path stayed at 9.6 ps through the launch register
-  round; sign-off reads that session's paths higher.
-- Max slew is 303.3 ps at SS against 320 ps; the ECO's slew round, which aims
-  at 300 ps, left 9 pins between 300 and 304 ps.
-- A trunk net of clk_mod reaches 105.8 ps of slew at SS at a leaf
-  buffer's input (`clkbuf_leaf_23_clk_mod_regs/A`, own clock report, routed;
-  run 09: 129.6 ps at an SRAM clock buffer); no limit judges it.
+- Max slew is 310.0 ps at SS against 320 ps, at a scan output's port buffer.
+- clk_mod's skew after routing is 50.5 ps at SS (run 11: 42.5 ps): splitting
+  the slowest tree nets between two buffers made their leaves later.
 - The clock-report insertion and port figures, like every figure that rests
   on the SRAMs' typical-only views, are estimates.
+- The flow repeats exactly on one machine at a fixed thread count, but
+  detailed routing differed on another machine (see *Sign-off*).
 
 ## Sign-off
 
