@@ -9,8 +9,8 @@ that the chip's own timing, power and test plans need. Ports and behaviour are
 in ``interface.rst``, the arithmetic, pipeline and floorplan in ``spec.rst``.
 
 Figures that change from run to run are quoted with the run that gave them.
-Unless stated otherwise they come from run 11b, the release 2.1 run
-(``runs/11_far_registers.rst``), and are taken again from the records of
+Unless stated otherwise they come from run 12, the release 2.2 run
+(``runs/12_clock_table.rst``), and are taken again from the records of
 each later run. Figures that rest on the SRAM macros' Liberty views, which are
 typical only and carry no characterized power, are marked as estimates.
 
@@ -155,7 +155,7 @@ from functional flops.
      - M5
      - x 26.9 to 27.4
 
-Positions are pin centres from the die origin on the final layout of run 11b,
+Positions are pin centres from the die origin on the final layout of run 12,
 the same as on run 05's.
 ``flow/pins.tcl`` places the pins relative to the macros, and the outline and
 macro placement are fixed since RTL freeze, so the pins stay in these windows:
@@ -179,7 +179,7 @@ only while both clocks are stopped.
 Clocks
 ------
 
-``clk_mod`` (1.0 GHz) has one tree inside the block that reaches its 9,498
+``clk_mod`` (1.0 GHz) has one tree inside the block that reaches its 9,497
 registers, the clock pins of the seven SRAMs and the read clocks of the two
 register files. ``clk_frm`` (625 MHz, asynchronous to ``clk_mod``) drives the
 1,429 registers of the west region and the register files' write clocks. In
@@ -190,7 +190,7 @@ For the chip's clock tree, each clock pin of an instance has the insertion
 delays below. The mean is the reference of the port budgets, so it is the
 figure that the chip balances against its own registers on the interface
 paths. The figures are the sign-off's clock arrivals at every register clock
-pin of run 11b's routed layout (the ``sink`` rows of
+pin of run 12's routed layout (the ``sink`` rows of
 ``build/signoff/goldenrod_cfr/timing/func/<corner>/sta.tsv``), with propagated
 clocks and extracted parasitics, in the functional mode. The shift mode gives
 the same figures, since the trees are the same.
@@ -207,49 +207,49 @@ the same figures, since the trees are the same.
      - skew (ps)
    * - ``clk_mod``
      - SS
-     - 292.6
-     - 315.3
-     - 335.1
-     - 42.5
+     - 253.6
+     - 282.7
+     - 304.1
+     - 50.5
    * - ``clk_mod``
      - TT
-     - 216.3
-     - 233.0
-     - 254.4
-     - 38.1
+     - 199.6
+     - 218.5
+     - 238.0
+     - 38.4
    * - ``clk_mod``
      - FF
-     - 172.6
-     - 186.0
-     - 209.3
-     - 36.7
+     - 168.8
+     - 183.2
+     - 203.2
+     - 34.5
    * - ``clk_frm``
      - SS
-     - 200.2
-     - 207.0
-     - 221.9
-     - 21.7
+     - 176.4
+     - 182.4
+     - 197.1
+     - 20.6
    * - ``clk_frm``
      - TT
-     - 146.2
-     - 152.2
-     - 165.3
-     - 19.1
+     - 132.8
+     - 138.3
+     - 152.0
+     - 19.3
    * - ``clk_frm``
      - FF
-     - 115.6
-     - 121.4
-     - 133.8
-     - 18.2
+     - 108.7
+     - 114.1
+     - 127.9
+     - 19.3
 
 The SRAM clock pins load the tree with their typical-view capacitance at every
 corner, so these figures are estimates.
 
-In run 11b every port register is clocked within 19.8 ps of its clock's mean
+In run 12 every port register is clocked within 17.5 ps of its clock's mean
 arrival at every corner, inside the sign-off's 50 ps on ``clk_mod`` and 80 ps
 on ``clk_frm`` and the 30 ps of *Clock trees* in ``spec.rst``. The furthest is
-``smp_valid_reg`` on ``clk_mod``, 19.8 ps before the mean at SS (at FF,
-``u_frame_store.upper.read_data[29]_reg``, 18.6 ps after it).
+``smp_i[4]_reg`` on ``clk_mod``, 17.5 ps before the mean at SS (at FF,
+``sts_block_swap_reg``, 13.9 ps after it).
 The block's own timing already includes these offsets, so the chip does not
 add them.
 
@@ -304,7 +304,7 @@ placement (``flow/scan_stitch.tcl``), eight on ``clk_mod`` and two on
 ``clk_frm``. Once the clock tree exists, each chain is walked again leaf net by
 leaf net (``flow/scan_reorder.tcl``). Each run writes the order to
 ``scan_chains.txt`` in its results folder, so the lengths and order below are
-those of run 11b and change with each placement. The run's scan shift
+those of run 12 and change with each placement. The run's scan shift
 simulation (``scripts/scan_shift_sim.py``) shifts every chain through its
 length with its parity on the final netlist.
 
@@ -339,9 +339,9 @@ length with its parity on the final netlist.
    * - ``scan_in_mod[3]``
      - ``scan_out_mod[3]``
      - clk_mod
-     - 1,188
-     - true
-     - 11.88
+     - 1,187
+     - inverted
+     - 11.87
    * - ``scan_in_mod[4]``
      - ``scan_out_mod[4]``
      - clk_mod
@@ -403,20 +403,20 @@ a simulation without cell delays, so glitch power is left out.
      - eight instances
      - source
    * - workload power at TT (estimate)
-     - 72.9 mW
-     - 583 mW
-     - sign-off, run 11b
+     - 74.1 mW
+     - 593 mW
+     - sign-off, run 12
    * - of which in the SRAM macros (estimate)
      - 44.8 mW
      - 358 mW
-     - sign-off, run 11b
-   * - of which in cells, clock 7.4 mW and leakage 1.2 mW included
-     - 28.1 mW
-     - 225 mW
-     - sign-off, run 11b
+     - sign-off, run 12
+   * - of which in cells, clock 8.7 mW and leakage 1.3 mW included
+     - 29.3 mW
+     - 234 mW
+     - sign-off, run 12
    * - VDD current at 0.70 V (estimate)
-     - 104.2 mA
-     - 833 mA
+     - 105.8 mA
+     - 846 mA
      - from the workload power
    * - planning total, macros and logic
      - about 51 mW
@@ -426,7 +426,7 @@ a simulation without cell delays, so glitch power is left out.
 The measured total is above the planning figures because the macros took
 44.8 mW against about 16 mW planned. Both macro figures are estimates, since
 the macros have no characterized power. We suggest that the chip plans on the
-measured 72.9 mW per instance until characterized SRAM views exist.
+measured 74.1 mW per instance until characterized SRAM views exist.
 
 Supplies and feed points
 ------------------------
@@ -511,15 +511,15 @@ package to the bump is the chip's budget and comes on top. The two drops add,
 so the chip's IR-drop limit is shared out between the chip and the block, and
 the block's share is this 3%.
 
-Sign-off measured 12.0 mV (1.72%) on VDD and 8.9 mV (1.28%) on VSS for this
-scheme in run 11b, at its workload power of 72.9 mW (run 06b, release 1.0:
+Sign-off measured 12.1 mV (1.72%) on VDD and 9.9 mV (1.41%) on VSS for this
+scheme in run 12, at its workload power of 74.1 mW (run 06b, release 1.0:
 1.71% and 1.35%). Any IR figure of the block is an estimate, because it rests
 on the macros' power.
 
 Abstract and routing over the block
 -----------------------------------
 
-The block routes its signals on M1 to M7 (run 11b put 748 um of signal wire on
+The block routes its signals on M1 to M7 (run 12 put 575 um of signal wire on
 M7 and none above). Its signal pins are on M4 on the west and east edges and on
 M5 on the north edge. The abstract obstructs M1 to M7 over the whole die and
 carries the supply pins on M9. M8 and M9 hold the block's supply mesh, so
@@ -545,7 +545,7 @@ because the pipeline advances with the symbols.
      - source
    * - measured latency
      - 57
-     - testbench ``workload``, sign-off of run 11b (57 for every symbol at the
+     - testbench ``workload``, sign-off of run 12 (57 for every symbol at the
        full rate; 52 before the carry-save stages, run 05)
    * - limit, 64 + 3(S - 8)
      - 58
@@ -646,23 +646,24 @@ not a list of points, a feed point off its strap, a LEF short of one VSS pin, a
 LEF obstruction short of the die, a truncated model, slacks that don't match
 the writing session, and a session that exits cleanly but prints an error line.
 
-In run 11b's ``make signoff`` the views were written from the release layout
+In run 12's ``make signoff`` the views were written from the release layout
 and read back as follows:
 
 * the LEF with 136 pins and 91 supply pin shapes at the 91 feed points,
   obstructions on M1 to M7
 * each of the four models with the 134 ports and 218 arc sets
-* the netlist with SPEF and SDC in OpenSTA with 82,009 cells, setup +42.0 ps
-  and hold +29.6 ps (func, SS), +456.6 and +29.6 ps (shift, SS), +224.8 and
-  +12.7 ps (func, FF, netlist with supplies), equal to the sign-off's slack
+* the netlist with SPEF and SDC in OpenSTA with 81,115 cells, setup +40.7 ps
+  and hold +33.8 ps (func, SS), +460.7 and +33.8 ps (shift, SS), +217.6 and
+  +8.7 ps (func, FF, netlist with supplies), equal to the sign-off's slack
 
 The FF sessions' SDCs differed from the SS sessions' in 262 lines in each mode.
 
 ECO release: adaptation step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The adaptation step is made as an ECO on the release 2.1 layout
-(``runs/eco_adaptation_step.rst``). Nothing changes at the ports: the step is
+The adaptation step has been made as an ECO on the release 2.1 layout only,
+where its merge stage missed setup and its route did not finish
+(``runs/eco_adaptation_step.rst``); it has not been made on release 2.2. Nothing changes at the ports: the step is
 read from header bits that the block already takes, and the ECO's sign-off
 configuration (``signoff/goldenrod_cfr_step.toml``) holds its ports, pins and
 outline to the release's database. The chip's pin plan, feed points,
