@@ -239,7 +239,8 @@ the release check against the specification's clock table (*Clock trees*).
        SS against the table after the tree and after routing. The tree's
        buffers are SLVT.
      - clock report (``make own-checks``), release run
-     - open
+     - passes, run 12: 304.1 ps (clk_mod) and 197.1 ps (clk_frm) at the latest
+       register, skew 50.5 ps, after routing
    * - C2
      - Inside the tree nothing limited slew: 105.8 ps at SS at a leaf
        buffer's input after routing (run 11), with the register clock pins
@@ -249,7 +250,8 @@ the release check against the specification's clock table (*Clock trees*).
        the tree to 45 ps at SS on its estimate, and the clock report judges
        every tree pin at each corner and mode.
      - clock report (``make own-checks``), release run
-     - open
+     - passes, run 12: 51.8 ps at SS and 43.2 ps at FF, worst tree pin after
+       routing
 
 Adaptation step (ECO)
 ---------------------

@@ -65,6 +65,9 @@ Figures
    * - clk_mod skew at SS
      - 50.5 ps
      - 80 ps
+   * - slew at every tree pin, SS / FF (own clock report)
+     - 51.8 / 43.2 ps
+     - 60 ps
    * - clock-pin slew at TT (sign-off)
      - 44.9 ps
      - 60 ps

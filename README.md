@@ -23,7 +23,7 @@ antenna, rebuilt, levels and record have nothing to judge. `rtl` passes: the
 RTL's register names now agree with the synthesized netlist's. The own checks
 judge the clock tree against the specification's clock table, and it meets it:
 clk_mod's latest register at 304.1 ps at SS, clk_frm's at 197.1 ps, every pin
-of the tree under 60 ps. One own check is open: hold after routing is 8.7 ps
+of the tree at 51.8 ps or less. One own check is open: hold after routing is 8.7 ps
 against the project's 10 ps margin on a scan input port path
 (`signoff/pending`); sign-off's hold limit is met. Releases 1.0 (run 06b), 2.0
 (run 09), 2.1 (run 11b) and 2.2 (run 12) are described in
@@ -44,33 +44,35 @@ release 2.2, routed or signed off, and `make signoff` does not run it yet.
 
 ## Targets and results
 
-Figures are from run 11b (checkout of 6abb0ec to global route, a900454 from the
-ECO on, `runs/11_far_registers.rst`) unless the row names another run.
+Figures are from run 12 (clean checkout of a996022, `runs/12_clock_table.rst`)
+unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_mod setup, slow corner | 1.0 GHz, 30 ps uncertainty, 5% derates | +42.0 ps at SS in func (sign-off, extracted); shift +456.6 ps | 11b |
-| hold, every corner | 8 ps uncertainty | +12.7 ps at FF; 36 of 36 slack items pass | 11b |
-| clk_frm setup | 625 MHz | met with the rest of `slack` | 11b |
-| stage margins, setup | non-negative against 80 / 50 / 30 ps | +85.1 / +60.1 / +42.0 ps | 11b |
-| stage margins, hold | 10 ps (the project's) | +13.4 / +15.0 / +12.7 ps (placement with ideal clocks, tree, routing) | 11b |
-| SLVT share | at most 32% of instances | 3.51% on the final netlist | 11b |
-| RC correlation | 500 worst paths within 5%, none beyond 10% | mean 1.90%, worst 4.23% | 11b |
-| layer fit | every layer within 10% of the fit to OpenRCX | every judged layer and wire class within 2.1% (M6 capacitance +0.8%); run 09: M6 capacitance 10.1% | 11b |
-| clock tree | clock-pin slew 60 ps at every corner | 53.7 ps at TT (sign-off); clk_mod skew 42.5 ps at SS, insertion 315.3 ps mean and 335.1 ps at the latest register (sign-off's sink arrivals) | 11b |
-| port registers | within 30 ps of the mean arrival (review R5); sign-off 50 ps | 19.7 ps at SS (sign-off); -19.7 to +17.5 ps at SS after routing (own check) | 11b |
-| max slew | the kit's 320 ps | 303.3 ps at SS | 11b |
-| throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | 11b, bench `workload` |
-| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 57 cycles | 11b, bench `workload` |
+| clk_mod setup, slow corner | 1.0 GHz, 30 ps uncertainty, 5% derates | +40.7 ps at SS in func (sign-off, extracted); shift +460.7 ps | 12 |
+| hold, every corner | 8 ps uncertainty | +8.7 ps at FF; 36 of 36 slack items pass | 12 |
+| clk_frm setup | 625 MHz | met with the rest of `slack` | 12 |
+| stage margins, setup | non-negative against 80 / 50 / 30 ps | +86.1 / +59.8 / +40.7 ps | 12 |
+| stage margins, hold | 10 ps (the project's) | +13.2 / +15.0 / +8.7 ps (placement with ideal clocks, tree, routing); open after routing | 12 |
+| SLVT share | at most 32% of instances | {SLVT} on the final netlist | 12 |
+| RC correlation | 500 worst paths within 5%, none beyond 10% | {RC} | 12 |
+| layer fit | every layer within 10% of the fit to OpenRCX | {FIT} | 12 |
+| clock insertion at SS, latest register | 320 ps on clk_mod, 220 ps on clk_frm | 304.1 ps (mean 282.7) and 197.1 ps (mean 182.4), sign-off's sink arrivals; the own clock report judges both after the tree and after routing (304.1 and 197.1 ps routed) | 12 |
+| clock skew at SS | 80 ps | 50.5 ps on clk_mod, 20.6 ps on clk_frm | 12 |
+| slew at every pin of the tree | 60 ps at every corner | 51.8 ps at SS at a leaf buffer's input after routing (own clock report, every tree pin, each corner and mode; 44.9 ps after the tree); register clock pins 44.9 ps at TT (sign-off) | 12 |
+| port registers | within 30 ps of the mean arrival (review R5); sign-off 50 ps | 17.5 ps at SS (sign-off) | 12 |
+| max slew | the kit's 320 ps | 310.0 ps at SS | 12 |
+| throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | 12, bench `workload` |
+| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 57 cycles | 12, bench `workload` |
 | shaping-filter span | 6 to 10 symbols | 6 | `rtl/cfr_pkg.sv` |
-| size | about 50,000 cells (estimate), 100,000 locked | 77,653 after synthesis (72,795 without buffers and ties), 82,000 placed | 11b |
-| outline | 1.25:1, long side east-west, 54% at the start, fixed at freeze | die 198.990 x 159.300 um (31,699 um2, aspect 1.249), 57.3% at the end | 11b |
-| power | -- | 72.9 mW on the workload at 1 GHz, 44.8 mW of it in the macros (estimate) | 11b |
-| static IR drop | 3% per rail | 1.72% (12.0 mV) on VDD, 1.28% on VSS | 11b |
-| DRC | no class beyond a stock block's | none | 11b |
-| LVS, routing | clean | LVS 7 of 7, routing 6 of 6, no router marker | 11b |
-| RTL against layout | proved equal | `rtl` open (tool row); `equiv` 6 of 6 against synthesis; synthesis equal to run 08's, whose layout `rtl` proved | 11b |
-| coverage, mutants | 90% of lines and branches; 85% / 70% of mutants | 99.9% lines, 99.0% branches; 93.3% and 95% of mutants | 11b |
+| size | about 50,000 cells (estimate), 100,000 locked | 77,281 after synthesis (72,395 without buffers and ties), 81,106 placed | 12 |
+| outline | 1.25:1, long side east-west, 54% at the start, fixed at freeze | die 198.990 x 159.300 um (31,699 um2, aspect 1.249), 57.2% at the end | 12 |
+| power | -- | 74.1 mW on the workload at 1 GHz, 44.8 mW of it in the macros (estimate) | 12 |
+| static IR drop | 3% per rail | 1.72% (12.1 mV) on VDD, 1.41% on VSS | 12 |
+| DRC | no class beyond a stock block's | none | 12 |
+| LVS, routing | clean | LVS 7 of 7, routing 6 of 6, no router marker | 12 |
+| RTL against layout | proved equal | `rtl` 6 of 6, `equiv` 6 of 6 | 12 |
+| coverage, mutants | 90% of lines and branches; 85% / 70% of mutants | 99.7% lines, 98.8% branches; 93.3% and 95% of mutants (run 12's bench; with the two stretches added after it, 30 of 30 and 19 of 20, check run on 315b3ef) | 12 |
 
 ## Closed and open
 
@@ -133,8 +135,8 @@ Closed since release 1.0 (run 06b), each at its cause:
   the register tree. The tree's buffers are now SLVT, the clock step repairs
   every tree net to 45 ps at SS on its estimate, the SDC limits every tree pin
   to 60 ps, and the clock report judges insertion, skew and tree slew: 304.1 ps,
-  50.5 ps and 44.9 ps at SS after routing (sign-off's sink arrivals and the own
-  clock report).
+  50.5 ps and 51.8 ps at SS after routing (own clock report; sign-off's sink
+  arrivals give the same insertion and skew).
 
 Open (in `signoff/pending` with its figure):
 
@@ -222,8 +224,8 @@ mode into `build/views/`, and reads each back with the tool that consumes it.
 fitted layer RC, margin ladder, and checksums of the kit files it came from)
 into `build/flow_release/`. `doc/integration.rst` is the chip team's note,
 `doc/flow_release.rst` the release's, and `doc/release_1.0.rst`,
-`doc/release_2.0.rst` and `doc/release_2.1.rst` say what each block release
-holds.
+`doc/release_2.0.rst`, `doc/release_2.1.rst` and `doc/release_2.2.rst` say
+what each block release holds.
 
 ## Tests
 
@@ -237,8 +239,11 @@ inputs that need no layout, runs `signoff run signoff/goldenrod_cfr.toml --only
 lock,design,bench,coverage,mutants` (coverage of 90% of lines and branches is
 judged there on every run), takes the design through synthesis, floorplan and
 global placement (`make ci-flow`), runs `signoff --early` on the placed
-database, and runs `scripts/check_floorplan.tcl`. `.ci/run` installs what it
-needs and calls it.
+database, runs `scripts/check_floorplan.tcl`, and then the adaptation-step
+ECO's functional checks: `make eco-test` (the patched model's checks, then
+design, bench, coverage and mutants of `signoff/goldenrod_cfr_step.toml`),
+`make eco-faults`, the cone comparison's cases and the merge-stage timing's bad
+inputs. `.ci/run` installs what it needs and calls it.
 
 ## Tools
 
