@@ -95,6 +95,15 @@ Figures
    * - die
      - 198.990 x 159.300 um, 57.2% at the end
      - fixed at RTL freeze
+   * - SLVT share
+     - 4.68%
+     - 32%
+   * - RC correlation, arrival / data path
+     - mean 1.99% / 1.47%, worst 4.32% / 4.60%
+     - mean 5%, worst 10%
+   * - layer fit
+     - every judged layer and wire class within 3.7% (M6 capacitance +3.7%)
+     - 10% a layer
    * - mutants, coverage
      - 93.3% and 95%; 99.7% of lines, 98.8% of branches
      - 85% and 70%; 90%

@@ -54,9 +54,9 @@ unless the row names another run.
 | clk_frm setup | 625 MHz | met with the rest of `slack` | 12 |
 | stage margins, setup | non-negative against 80 / 50 / 30 ps | +86.1 / +59.8 / +40.7 ps | 12 |
 | stage margins, hold | 10 ps (the project's) | +13.2 / +15.0 / +8.7 ps (placement with ideal clocks, tree, routing); open after routing | 12 |
-| SLVT share | at most 32% of instances | {SLVT} on the final netlist | 12 |
-| RC correlation | 500 worst paths within 5%, none beyond 10% | {RC} | 12 |
-| layer fit | every layer within 10% of the fit to OpenRCX | {FIT} | 12 |
+| SLVT share | at most 32% of instances | 4.68% (3,798 of 81,106) on the final netlist | 12 |
+| RC correlation | 500 worst paths within 5%, none beyond 10% | arrival: mean 1.99%, worst 4.32%; data path from the startpoint pin: mean 1.47%, worst 4.60%; 500 of 500 endpoints matched | 12 |
+| layer fit | every layer within 10% of the fit to OpenRCX | every judged layer and wire class within 3.7% (M6 capacitance +3.7%) | 12 |
 | clock insertion at SS, latest register | 320 ps on clk_mod, 220 ps on clk_frm | 304.1 ps (mean 282.7) and 197.1 ps (mean 182.4), sign-off's sink arrivals; the own clock report judges both after the tree and after routing (304.1 and 197.1 ps routed) | 12 |
 | clock skew at SS | 80 ps | 50.5 ps on clk_mod, 20.6 ps on clk_frm | 12 |
 | slew at every pin of the tree | 60 ps at every corner | 51.8 ps at SS at a leaf buffer's input after routing (own clock report, every tree pin, each corner and mode; 44.9 ps after the tree); register clock pins 44.9 ps at TT (sign-off) | 12 |
