@@ -120,3 +120,56 @@ register is clocked 22.1 ps later (127.9 ps), within the port registers' 30 ps
 but late enough to take the hold margin. Every cell of the path is already
 RVT, so the ECO's swaps cannot slow it; a hold buffer needs new cells and an
 incremental route of the routed database, which the ECO does not yet do.
+
+Sign-off read SIGNOFF PASS, 29 checks passed, with ``rtl`` 6 of 6:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 524 s
+   PASS  slack        36 of 36 items passed, 222 s
+   PASS  clocks       16 of 16 items passed, 465 s
+   SIGNOFF PASS goldenrod_cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup +40.7 ps at SS (shift +460.7 ps), hold +8.7 ps at FF on the path above,
+clock-pin slew 44.9 ps at TT, port skew 17.5 ps, max slew 310.0 ps, IR drop
+1.72% and 1.41%, 74.1 mW on the workload. The own clock report after routing:
+
+.. code-block:: text
+
+   pass  func clk_mod slow insertion 304.1 ps at the latest register u_trial.m_carry[24]_reg/CLK, at most 320.0 ps
+   pass  func clk_mod slow skew 50.5 ps over 9497 register clock pins, at most 80.0 ps
+   pass  func clk_mod slow tree slew worst 51.8 ps at clkbuf_leaf_6_u_trial.line_clk/A (tree buffers and inverters), 0 of 12255 tree pins over 60 ps
+   pass  func clk_frm slow insertion 197.1 ps at the latest register packet_payload[236]_reg/CLK, at most 220.0 ps
+
+The other own checks: SLVT share 4.68% (3.51% in run 11b, the tree now SLVT),
+RC correlation 1.99% mean and 4.32% worst on the arrival and 1.47% and 4.60%
+on the data path, every judged layer within 3.7% of the fit, scan shift on
+all 10 chains. The stage margin after routing failed on hold, +8.7 ps against
+10 ps, as the ECO had read; it stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 11b
+     - run 12
+   * - clk_mod insertion at SS, min / mean / latest (ps)
+     - 292.6 / 315.3 / 335.1
+     - 253.6 / 282.7 / 304.1
+   * - clk_frm insertion at SS, latest (ps)
+     - 221.9
+     - 197.1
+   * - clk_mod skew at SS (ps)
+     - 42.5
+     - 50.5
+   * - worst tree pin at SS (ps)
+     - 105.8
+     - 51.8
+   * - setup at SS, hold at FF (ps)
+     - +42.0, +12.7
+     - +40.7, +8.7
+   * - ``rtl``
+     - fail (2,903 registers)
+     - pass
+
+Left unchecked: the ECO (adaptation step) was not made on this database.
