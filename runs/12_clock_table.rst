@@ -145,7 +145,9 @@ The other own checks: SLVT share 4.68% (3.51% in run 11b, the tree now SLVT),
 RC correlation 1.99% mean and 4.32% worst on the arrival and 1.47% and 4.60%
 on the data path, every judged layer within 3.7% of the fit, scan shift on
 all 10 chains. The stage margin after routing failed on hold, +8.7 ps against
-10 ps, as the ECO had read; it stands in ``signoff/pending``.
+10 ps, as the ECO had read; it stands in ``signoff/pending``, and ``make
+stage-margins-route`` with that row read it as OPEN, no failure (run again on
+the same database once the row was committed).
 
 .. list-table::
    :header-rows: 1
