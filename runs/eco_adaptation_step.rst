@@ -216,3 +216,32 @@ would set cells_added at most 5,000 (3,577 gates, 14 flops, one isolation
 buffer for each of about 650 released nets, and about 5% for repair) and
 cells_moved 0; nets_rerouted follows from the nets of those cells and waits
 for a routed run.
+
+On release 2.2
+--------------
+
+Once run 12 had signed off, the ECO stage was run on its routed database up to
+the placed and repaired patch (``ECO_PLACED_ONLY=1 make eco-step
+NUM_CORES=12`` in run 12's checkout brought to 2a644b9), with the blend in its
+carry-save form (one carry-save row and one two-operand add for each step):
+
+.. code-block:: text
+
+   eco_cones: 130 changed endpoints, 14 new registers, 4834 cells, 4834 nets, constants none
+   eco_step: 721 released cells removed
+   eco_step: 583 released nets joined through isolation buffers
+   eco_step: 4889 new cells on SLVT
+
+Setup at the worst ``fold_cor_data`` D pin read -836.7 ps after placement and
+-453.0 ps after ``repair_timing`` (109 endpoints under the margin), at
+placement estimates. The worst path starts at the slot select
+``u_fold.merge_word[0]_reg``, crosses five released buffers and an inverter
+of the select tree (fan-outs 29, 13, 7, 18 and 25; 391 ps from the flop's
+clock pin to the select's AO21 output), and then about 870 ps of new gates in the
+blend's carry chain. ABC maps the new logic with the flow's area script and no
+delay target, so the carry-save form is no faster in the layout than the
+single expression was. The merge stage does not fit one 1.0 ns cycle at SS on
+either release. The next step is the extra cycle that the fold's schedule has
+room for: register the selected mean and shadow words ahead of the blend. The
+step was not routed, and its ``except`` list still names release 2.1's
+removed cells.
