@@ -236,9 +236,9 @@ Setup at the worst ``fold_cor_data`` D pin read -836.7 ps after placement and
 -453.0 ps after ``repair_timing`` (109 endpoints under the margin), at
 placement estimates. The worst path starts at the slot select
 ``u_fold.merge_word[0]_reg``, crosses five released buffers and an inverter
-of the select tree (fan-outs 29, 13, 7, 18 and 25; 391 ps from the flop's
-clock pin to the select's AO21 output), and then about 870 ps of new gates in the
-blend's carry chain. ABC maps the new logic with the flow's area script and no
+of the select tree (fan-outs 29, 13, 7, 18 and 25; 486 ps from the flop's
+clock pin to the select's AO21 output), and then 901 ps of new gates, one
+isolation buffer and the blend's carry chain. ABC maps the new logic with the flow's area script and no
 delay target, so the carry-save form is no faster in the layout than the
 single expression was. The merge stage does not fit one 1.0 ns cycle at SS on
 either release. The next step is the extra cycle that the fold's schedule has
