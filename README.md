@@ -151,7 +151,7 @@ Open (in `signoff/pending` with its figure):
   ECO's Vt swaps cannot slow it. It needs a hold buffer on the routed
   database and an incremental route, which the ECO stage does not do yet.
 - **ECO 1 (adaptation step)**: the fold's merge stage does not fit one cycle
-  in the ECO layout (-416.7 ps at placement estimates on release 2.1), and
+  in the ECO layout (-416.7 ps at placement estimates on release 2.1, -453.0 ps on release 2.2), and
   the ECO's incremental global route did not finish. The functional change is
   verified; the physical ECO is open (`runs/eco_adaptation_step.rst`).
 
