@@ -29,9 +29,8 @@ changed were redone:
      - ECO, final views, GDS, sign-off, own checks
      - ECO in two sessions with hold swaps; its swap list read as text
 
-The checkout sits outside the project folder, so its ``lock`` check had no
-``../shared/lock`` to compare and said N/A; ``lock`` passes in the project
-folder.
+The checkout sits outside the project folder, so its ``lock`` check found no
+locked limits to compare and said N/A; ``lock`` passes in the project folder.
 
 Flow
 ----
