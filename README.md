@@ -121,7 +121,6 @@ Closed since release 1.0 (run 06b), each at its cause:
   slow, a scan hop between units among them. The ECO now puts the launching
   register of such a path on RVT when none of its pins is near the setup
   target: +12.7 ps.
-
 - **RTL against layout** (run 12): signoff's `rtl` check failed on the
   layouts of runs 09 to 11 (2,903 registers and 106 SRAM inputs reported as
   differing). The cause was the RTL's register names, not the command:
@@ -140,9 +139,9 @@ Closed since release 1.0 (run 06b), each at its cause:
   50.5 ps and 51.8 ps at SS after routing (own clock report; sign-off's sink
   arrivals give the same insertion and skew).
 
-Open (in `signoff/pending` with its figure):
+Open:
 
-- **Hold after routing, project margin**: +8.7 ps at FF against the project's
+- **Hold after routing, project margin** (`signoff/pending`): +8.7 ps at FF against the project's
   10 ps, on the path from the `scan_in_frm[1]` port to the first flop of a
   clk_frm chain (`packet_payload[222]_reg/SI`). Sign-off's limit (0 ps with
   8 ps of uncertainty) is met. The capturing register is clocked 22.1 ps after
