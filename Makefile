@@ -186,7 +186,7 @@ $(RESULTS)/5_route.odb: $(KEY_DIR)/route.key | $(RESULTS)/5_1_grt.odb
 # Timing misses left after detailed routing are mended by Vt swaps on the routed database, against
 # extracted parasitics. The ECO reads the router's 5_3_fillcell.odb and its result replaces
 # 5_route.odb, which the final stage reads.
-ECO_SETTINGS = PROJECT_SDC=$(abspath $(SDC)) ECO_SETUP_TARGET=$(ROUTE_REPAIR)
+ECO_SETTINGS = PROJECT_SDC=$(abspath $(SDC)) ECO_SETUP_TARGET=$(ROUTE_REPAIR) ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_SETUP_ROOM=30
 
 ECO_FILES = flow/eco.tcl flow/eco_apply.tcl
 
@@ -197,7 +197,7 @@ eco: $(RESULTS)/5_4_eco.odb
 
 $(RESULTS)/5_4_eco.odb: $(KEY_DIR)/eco.key | $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply $(ECO_SETTINGS)
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 final: $(RESULTS)/6_final.gds

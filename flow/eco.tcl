@@ -14,7 +14,10 @@ set spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-read_spef $spef
+# One read for each corner: read once, the fast corner's hold read about 3 ps under sign-off's.
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $spef
+}
 
 # VT SWAPS
 # Twins of one cell share footprint and pins, so the routed wires stand as they are; only the GDS
@@ -360,6 +363,53 @@ foreach pin [all_registers -clock_pins] {
   set worst_clock_slew [expr {max($worst_clock_slew, [clock_pin_slew $pin])}]
 }
 utl::info FLW 948 [format "eco: worst register clock-pin slew %.1f ps after the swaps" $worst_clock_slew]
+
+# HOLD BUFFERS
+# A hold path that no swap can slow gets a delay buffer in front of its endpoint pin. Run 12 kept
+# 8.7 ps at FF on scan_in_frm[1] to packet_payload[222]_reg/SI, a path of RVT cells into a
+# register clocked 22 ps after the port budget's reference. The buffers are chosen here on the
+# extracted parasitics (their own new nets are not yet extracted), and eco_apply.tcl makes them
+# with an incremental route. An endpoint gets up to three, each only while its setup slack stays
+# a buffer's delay at SS above the setup target.
+set hold_cell $::env(ECO_HOLD_CELL)
+set hold_ends {}
+foreach path_end [sta::find_timing_paths -path_delay min -sort_by_slack -group_path_count 300 \
+  -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+  set name [get_full_name [get_property $path_end endpoint]]
+  if {[get_ports -quiet $name] eq ""} {
+    lappend hold_ends $name
+  }
+}
+set hold_buffers {}
+set index 0
+foreach name $hold_ends {
+  set pin [get_pins $name]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  lassign [$inst getLocation] x y
+  set count 0
+  set hold_start [get_property $pin slack_min]
+  set setup_start [get_property $pin slack_max]
+  while {$count < 3 && [get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN) \
+    && [get_property $pin slack_max] > $setup_target + $::env(ECO_HOLD_SETUP_ROOM)} {
+    insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_probe_$index -net_name eco_hold_probe_net_$index
+    incr index
+    incr count
+  }
+  utl::info FLW 951 [format "eco: hold endpoint %s, %d buffers, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+    $name $count $hold_start [get_property $pin slack_min] $setup_start [get_property $pin slack_max]]
+  if {$count} {
+    lappend hold_buffers [list $name $count]
+  }
+}
+set channel [open [file join $::env(RESULTS_DIR) 5_4_eco_hold.txt] w]
+foreach entry $hold_buffers {
+  puts $channel [join $entry " "]
+}
+close $channel
+utl::info FLW 952 [format "eco: %d endpoints get hold buffers; hold WNS %.1f ps with them, setup WNS %.1f ps" \
+  [llength $hold_buffers] [slack_ps min] [slack_ps max]]
 
 set channel [open [file join $::env(RESULTS_DIR) 5_4_eco_swaps.txt] w]
 dict for {name entry} $swaps {

@@ -16,4 +16,89 @@ foreach line [split [string trim [read [open [file join $::env(RESULTS_DIR) 5_4_
   incr count
 }
 utl::info FLW 944 "eco_apply: $count cells swapped"
+
+# HOLD BUFFERS
+set hold_lines {}
+foreach line [split [string trim [read [open [file join $::env(RESULTS_DIR) 5_4_eco_hold.txt]]]] \n] {
+  if {$line ne ""} {
+    lappend hold_lines [regexp -all -inline {\S+} $line]
+  }
+}
+if {![llength $hold_lines]} {
+  orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
+  exit
+}
+
+remove_fillers
+if {[info exists ::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  source [file join $::env(PLATFORM_DIR) fastroute.tcl]
+}
+global_route -start_incremental
+
+set movable {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend movable $inst
+  }
+}
+
+set index 0
+set touched {}
+foreach entry $hold_lines {
+  lassign $entry name buffers
+  set pin [get_pins $name]
+  if {$pin eq ""} {
+    utl::error FLW 953 "eco_apply: no pin $name for a hold buffer"
+  }
+  lappend touched [get_full_name [get_nets -of_objects $pin]]
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  for {set buffer 0} {$buffer < $buffers} {incr buffer} {
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+  }
+}
+utl::info FLW 954 "eco_apply: $index hold buffers on [llength $hold_lines] endpoints"
+
+# PLACEMENT
+# Only the new buffers move: every other cell is locked while the detailed placer runs.
+foreach inst $movable {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $movable {
+  $inst setPlacementStatus PLACED
+}
+
+# REROUTE
+# The nets that lost an endpoint to a buffer lose their wires; the buffers' own nets are new.
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_hold_congestion.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+# ANTENNAS
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_hold_antennas.log
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
 orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
