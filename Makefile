@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 .PHONY: feed-points
-.PHONY: eco-sources eco-patch eco-model eco-faults eco-test eco-merge-timing eco-merge-timing-fail eco-synth eco-step eco-layout eco-record eco-own-checks eco-signoff eco-cones-cases eco-frozen-except
+.PHONY: eco-sources eco-patch eco-model eco-faults eco-test eco-merge-timing eco-merge-timing-fail eco-fold-length eco-fold-length-fail eco-synth eco-step eco-layout eco-record eco-own-checks eco-signoff eco-cones-cases eco-frozen-except
 .PHONY: help synth floorplan place cts grt route eco final picture signoff own-checks scan-shift slvt-share rc-correlation rc-fit own-checks-fail own-checks-fail-cases ci-flow four-state model model-check test clean FORCE
 
 help:
@@ -339,7 +339,8 @@ test: model-check
 	  --out $(BUILD_DIR)/signoff/early
 	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb openroad -exit -no_init -threads $(NUM_CORES) \
 	  scripts/check_floorplan.tcl
-	$(MAKE) --no-print-directory eco-test eco-faults eco-cones-cases eco-merge-timing-fail
+	$(MAKE) --no-print-directory eco-test eco-faults eco-cones-cases eco-merge-timing-fail \
+	  eco-fold-length eco-fold-length-fail
 	@echo "test: PASS"
 
 # Four-state reset check of the RTL in Icarus: no control output unknown after any reset.
@@ -398,7 +399,7 @@ eco-model: eco-sources
 # committed cases taken as the patched ones must fail the check that the committed part stands,
 # and fold_flag, which has no fold at k = 1, must fail a demand for one.
 ECO_FAULT_RUNS = literal_16bit:fold_flag step_zero_rounds:workload step_at_fold:one_context \
-  blend_empty_lanes:one_context blend_carry_in:one_context
+  blend_empty_lanes:one_context blend_carry_in:one_context blend_repeats:one_context
 ECO_FAULT_DIR = $(BUILD)/eco/fault
 
 eco-faults: eco-sources
@@ -417,7 +418,8 @@ eco-faults: eco-sources
 
 # Merge-stage timing of the blend: the forms proved equal and mapped alone, then the whole patched
 # design through the project's synthesis. The bad inputs are a literal form with a 17-bit rounding
-# add, a carry-save form that differs from the patch, and a netlist with no merge stage.
+# add, a carry-save form that differs from the patch, a one-chain form whose rounding bit moves c
+# when f = c, and a netlist with no merge stage.
 ECO_BLEND_VARIANT = eco_blend
 ECO_BLEND_RESULTS = $(WORK_DIR)/results/asap7/goldenrod_cfr/$(ECO_BLEND_VARIANT)
 ECO_MERGE_FAIL = $(OWN_FAIL_DIR)/merge_timing
@@ -432,16 +434,33 @@ eco-merge-timing: eco-sources
 eco-merge-timing-fail:
 	rm -rf $(ECO_MERGE_FAIL)
 	mkdir -p $(ECO_MERGE_FAIL)/no_merge_stage
-	for bad in literal_17bit carry_in_zero; do \
+	for bad in literal_17bit carry_in_zero rounding_bit; do \
 	  mkdir -p $(ECO_MERGE_FAIL)/$$bad; cp eco/merge_timing/merge_stage.sv $(ECO_MERGE_FAIL)/$$bad/; \
 	  patch -s --fuzz=0 -d $(ECO_MERGE_FAIL)/$$bad < eco/merge_timing/$$bad.patch || exit 1; \
 	done
 	$(call expect_fail,SOURCE=$(ECO_MERGE_FAIL)/literal_17bit/merge_stage.sv WORK=$(ECO_MERGE_FAIL)/literal_17bit eco/merge_timing/run.sh,merge_literal_17bit,^FAIL  form 2 differs from the one-chain form)
 	$(call expect_fail,SOURCE=$(ECO_MERGE_FAIL)/carry_in_zero/merge_stage.sv WORK=$(ECO_MERGE_FAIL)/carry_in_zero eco/merge_timing/run.sh,merge_carry_in_zero,is not the blend of eco/adaptation_step.patch)
+	$(call expect_fail,SOURCE=$(ECO_MERGE_FAIL)/rounding_bit/merge_stage.sv WORK=$(ECO_MERGE_FAIL)/rounding_bit eco/merge_timing/run.sh,merge_rounding_bit,^FAIL  form 1 changes c when f = c)
 	: > $(ECO_MERGE_FAIL)/no_merge_stage/1_2_yosys.v
 	: > $(ECO_MERGE_FAIL)/no_merge_stage/1_synth.sdc
 	$(call expect_fail,WORK=$(ECO_MERGE_FAIL) eco/merge_timing/netlist.sh $(ECO_MERGE_FAIL)/no_merge_stage,merge_no_stage,^FAIL  no_merge_stage: no merge-stage path)
 	@echo "eco-merge-timing-fail: PASS"
+
+# Fold length and blend order on the patched tree, from a probe bound into the bench's build. The
+# bad input keeps the blend pending until its shadow write is taken.
+ECO_FOLD_LENGTH_FAIL = $(OWN_FAIL_DIR)/fold_length
+
+eco-fold-length: eco-sources
+	NUM_CORES=$(NUM_CORES) eco/fold_length/run.sh
+
+eco-fold-length-fail: eco-sources
+	rm -rf $(ECO_FOLD_LENGTH_FAIL)
+	mkdir -p $(ECO_FOLD_LENGTH_FAIL)
+	cp -r $(ECO_SRC) $(ECO_FOLD_LENGTH_FAIL)/tree
+	patch -p1 -s --fuzz=0 -d $(ECO_FOLD_LENGTH_FAIL)/tree < eco/fold_length/blend_held.patch
+	python3 eco/eco_design.py design.json $(ECO_FOLD_LENGTH_FAIL)/tree > $(ECO_FOLD_LENGTH_FAIL)/tree/design.json
+	$(call expect_fail,NUM_CORES=$(NUM_CORES) TREE=$(ECO_FOLD_LENGTH_FAIL)/tree WORK=$(ECO_FOLD_LENGTH_FAIL)/work RUNS=one_context eco/fold_length/run.sh,fold_length_blend_held,^FAIL  one_context: a shadow write was taken while its blend was pending)
+	@echo "eco-fold-length-fail: PASS"
 
 eco-test: eco-model
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \

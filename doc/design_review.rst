@@ -325,20 +325,30 @@ writes to ``build/eco/src``; ``make eco-model``, ``make eco-faults`` and
      - The literal form c + rnd(f - c, k) needs three carry chains and does
        not fit the fold's merge stage at 1.0 GHz. The one-chain form, with a
        shift by ``fold_step`` in series with a four-term sum, missed setup by
-       412.5 ps after the ECO's placement and repair.
+       412.5 ps after the ECO's placement and repair, and the carry-save form
+       in the merge cycle missed by 453.0 ps on release 2.2, behind 486 ps of
+       the released slot select.
      - The RTL computes rnd(f + (2^k - 1) c, k) for each k with constant
        shifts, one carry-save row and one two-operand add, and selects by
-       ``fold_step`` after the adders, in the existing merge stage
+       ``fold_step`` after the adders. The blend has a cycle of its own: the
+       merge loads f or c into ``out_data`` as released and c into
+       ``old_data``, and the next cycle blends the two flops into
+       ``out_data``. 129 new flops, no extra cycle in the fold
        (``spec.rst``, *Adaptation*).
-     - ``eco/merge_timing/run.sh`` (SAT proof that the forms are equal for
-       every input; one half-lane at SS); ``eco/merge_timing/netlist.sh``
-       (whole patched design from the project's synthesis, at SS, no wires);
-       the ECO layout's sign-off timing
-     - half-lane 499 ps on LVT and 398 ps on SLVT (one chain 551 and 446 ps);
-       whole design 962 ps, 26 gates, slack +0.3 ps (one chain 994 ps, 29
-       gates, -32.2 ps), since the ABC area script slows the stage towards the
-       design's longest path. Open: the form alone does not close the stage
-       after placement
+     - ``eco/merge_timing/run.sh`` (SAT proofs that every form keeps c when
+       f = c and that the forms are equal; one half-lane at SS);
+       ``eco/merge_timing/netlist.sh`` (whole patched design from the
+       project's synthesis, at SS, no wires); ``eco/fold_length/run.sh``
+       (fold length, and no shadow write taken while its blend is pending;
+       bad input ``write_early`` must fail); fault ``blend_repeats`` must
+       fail ``one_context``; the ECO layout's sign-off timing
+     - blend stage of a half-lane 391 ps on LVT and 320 ps on SLVT (499 and
+       398 ps with the select in the same cycle); whole design 936 ps, 28
+       gates, slack +25.0 ps from the blend's flops and 445 ps from the slot
+       select (962 ps, +0.3 ps in one cycle), since the ABC area script slows
+       the blend towards the design's longest path; fold 1,035 cycles from
+       ``fold_start`` before and after. Open: the ECO layout has not been
+       rebuilt with the two-cycle merge
 
 On the patched RTL, ``make eco-test`` passes coverage and mutants. The figures
 are for the patch on the RTL after the register-name change (``spec.rst``,
@@ -353,10 +363,10 @@ coverage on that RTL:
      - ECO release
    * - lines covered
      - 1,345 of 1,349
-     - 1,364 of 1,366
+     - 1,372 of 1,374
    * - branches covered
      - 476 of 482
-     - 486 of 488
+     - 489 of 491
    * - mutants caught, all
      - not run here
      - 30 of 30 (100%)
@@ -378,15 +388,20 @@ reached in either column:
   true at no other edge, so no run reaches the branch in operation, before or
   after the change.
 
-The ECO column is for the carry-save blend (S5). Its draw caught 30 of 30 over
-all modules, with two more proved equivalent and four (5, 7, 18 and 23) set
-aside by signoff's rule for RAM pins and scan mode, and 19 of 20 in control
-logic. The one survivor is the release's ``config_ready`` (proof in
-``spec.rst``, *Mutants*). Bit 51 of ``u_matched.p_tap`` stuck at 1 was caught
-by ``rolloff`` in this draw. No mutant of the draw lies in the new blend, so
-``make eco-faults`` carries one more fault for it: ``blend_carry_in`` drops the
-+1 of -c from the carry-save row and must fail ``one_context``. It fails
-``one_context`` and ``fold_flag``.
+The ECO column is for the carry-save blend in its own cycle (S5). Its draw
+caught 30 of 30 over all modules, with two more proved equivalent and four (5,
+7, 18 and 23) set aside by signoff's rule for RAM pins and scan mode, and 19 of
+20 in control logic. The one survivor is the release's ``config_ready`` (proof
+in ``spec.rst``, *Mutants*). Bit 51 of ``u_matched.p_tap`` stuck at 1 is
+caught by ``rolloff`` in this draw. One control mutant of the draw lies in the new
+logic, ``blend_pending`` inverted as the blend's load condition, and
+``one_context`` catches it. No mutant lies in the blend's arithmetic, so ``make
+eco-faults`` carries faults for it: ``blend_carry_in`` drops the +1 of -c from
+the carry-save row, and ``blend_repeats`` blends ``out_data`` again in every
+cycle after the merge. Each must fail ``one_context``.
+
+With the blend in the merge cycle the draw gave the same counts, with 1,364 of
+1,366 lines and 486 of 488 branches, and no mutant in the new logic.
 
 The earlier one-chain blend caught 28 of 30 and 19 of 20, with 1,359 of 1,361
 lines and 484 of 486 branches. Of its three survivors, two are the release's:

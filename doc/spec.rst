@@ -151,8 +151,8 @@ The RTL computes the same value as rnd(f + (2^k - 1) c, k), which is exactly
 equal because c is an integer. Its sum (19 bits before the shift) needs one
 carry chain, where the literal form needs three. The literal form was estimated
 at about 32 gate levels in the fold's merge stage, about 170 ps over the
-1.0 ns period, so the RTL uses the form with one carry chain and the merge
-keeps its single stage. *Adaptation* describes how the RTL builds that sum and
+1.0 ns period, so the RTL uses the form with one carry chain, in a cycle of its
+own after the merge. *Adaptation* describes how the RTL builds that sum and
 gives its timing.
 
 Three consequences follow from the formula:
@@ -300,13 +300,61 @@ word, but after a ``rst_frm_n`` that drops part of a word the label count is
 offset, and a boundary can then be a word's last label with a packet right
 behind it.
 
-The blend of c and f is computed in the merge stage, in the cycle that already
-selects between the mean and the shadow lane, and no stage is added. The
-stage's inputs are all flops (the mean and shadow slots and ``fold_step``).
-The fold's schedule would have room for one more cycle a word, since it ends
-after about 1,300 of the block's 2,880 cycles, but the stage would add a
-128-bit register and change the slot bookkeeping, which the ECO would have to
-place and route as well.
+The blend of c and f has a cycle of its own after the merge. In the merge
+cycle ``out_data`` takes f or c for each lane exactly as in the release, and a
+new register ``old_data`` takes the shadow word c. In the next cycle, marked by
+``blend_pending``, the blend of ``out_data`` and ``old_data`` is written back
+into ``out_data``. The blend therefore starts from flops, and the slot select
+with its buffer tree on ``merge_word[0]`` stays in the merge cycle, where the
+release has it. The new logic reads only ``out_data``, ``old_data`` and
+``fold_step``, and nothing of it feeds the slot select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - width
+     - loaded
+     - holds
+   * - ``old_data``
+     - 128
+     - in the merge cycle
+     - the shadow word c of the merged word
+   * - ``blend_pending``
+     - 1
+     - every cycle, reset by ``restart``
+     - high in the cycle after a merge
+
+The cost is 129 flops, each a scan flop in the ECO layout, and no cycle of the
+fold. The form is safe for these reasons:
+
+* ``out_valid`` still rises with the merge, and the write command is
+  registered from it, so the corrections store can take ``out_data`` in the
+  second cycle after the merge at the earliest. By then the blend is in
+  ``out_data``. The next merge waits for ``out_valid`` to fall, which happens
+  only when the write is taken, so a merge never meets a pending blend.
+* A lane with n = 0 holds c in ``out_data``, and rnd(c + (2^k - 1) c, k) = c
+  for every k, so the blend leaves it as it is and needs no keep bit. At k = 0
+  the blend passes ``out_data`` through.
+* ``fold_step`` holds for the whole fold (above), so the merge and the blend
+  of a word use the same k.
+* The mean and shadow slots, their bookkeeping and the command sequence are
+  the release's, so every released register of the fold keeps its name and
+  its cycle behaviour, and the fold takes as many cycles as before.
+
+Registering f and c both in new flops would cost 128 more, and delaying
+``out_valid`` by the blend's cycle would change a released register for
+nothing. Reading c from the shadow slot in the blend's cycle, through a slot
+flop of its own, would save 127 flops, but it puts a slot select in series with
+the blend again and relies on the slot not being reloaded in that cycle.
+
+We measured the fold with ``eco/fold_length/run.sh`` (``make
+eco-fold-length``), which binds a probe into the bench's build of the patched
+design and runs ``workload``, ``one_context`` and ``fold_flag``. The probe
+also fails a run in which the store takes a shadow write while its blend is
+pending. With and without the blend's cycle, the longest fold takes 1,035
+cycles from ``fold_start`` and 1,085 from the block swap, and the next swap
+comes at least 1,807 cycles after the fold's last write.
 
 The RTL builds the sum once for each k from 1 to 3, with constant shifts, and
 ``fold_step`` selects among f and the three shifted sums after the adders. Each
@@ -322,40 +370,71 @@ We compared the forms at SS with no wires and an ideal clock, in two ways:
 
 * ``eco/merge_timing/run.sh`` maps one half-lane alone with the flow's
   synthesis settings (synth options and Kogge-Stone adder map, dont-use list,
-  ABC area script) on LVT cells and on SLVT cells. It first proves with a SAT
-  miter that the three forms give the same output for every input, and that
-  its carry-save form is the patch's text.
+  ABC area script) on LVT cells and on SLVT cells. It first proves with SAT
+  that every form keeps c when f = c, that the three forms give the same
+  output for every input, and that its carry-save form is the patch's text.
+  Its stage model is the two-cycle merge above: the slot select into
+  ``out_data`` and its copy of c, then the blend from those flops.
 * ``eco/merge_timing/netlist.sh`` reads the whole patched design as
   ``flow/synth.tcl`` maps it (three Vts) and reports the worst path into the
   128 ``fold_cor_data`` registers under the SDC, which takes 30 ps of
-  uncertainty from the 1.0 ns period.
+  uncertainty from the 1.0 ns period. It also reports the worst of those paths
+  from the slot select (``merge_word``) and from the blend's flops.
+
+The half-lane figures, with the blend in the merge cycle (as first patched)
+and in its own cycle:
 
 .. list-table::
    :header-rows: 1
 
    * - form
-     - half-lane, LVT
-     - half-lane, SLVT
-     - whole design
-     - cells in the design
+     - one cycle, LVT
+     - one cycle, SLVT
+     - own cycle, LVT
+     - own cycle, SLVT
    * - carry-save for each k (the RTL)
      - 499 ps, 20 gates
      - 398 ps, 20 gates
-     - 962 ps, 26 gates, slack +0.3 ps
-     - 81,582
+     - 391 ps, 14 gates
+     - 320 ps, 16 gates
    * - rnd(f + (2^k - 1) c, k) in one expression
      - 551 ps, 20 gates
      - 446 ps, 21 gates
-     - 994 ps, 29 gates, slack -32.2 ps
-     - 80,285
+     - 507 ps, 20 gates
+     - 430 ps, 21 gates
    * - c + rnd(f - c, k), literal
      - 646 ps, 28 gates
      - 546 ps, 24 gates
-     - not synthesized
-     - not synthesized
+     - 593 ps, 25 gates
+     - 492 ps, 24 gates
 
-Gates are counted from the launching flop to the capturing one, and the
-half-lane path includes the slot select.
+The whole design, carry-save form unless the row says otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - merge
+     - worst path into ``fold_cor_data``
+     - from the slot select
+     - from the blend's flops
+     - cells in the design
+   * - one cycle
+     - 962 ps, 26 gates, slack +0.3 ps
+     - the worst path
+     - none
+     - 81,582
+   * - one cycle, one-chain form
+     - 994 ps, 29 gates, slack -32.2 ps
+     - the worst path
+     - none
+     - 80,285
+   * - blend in its own cycle (the RTL)
+     - 936 ps, 28 gates, slack +25.0 ps
+     - 445 ps, 12 gates
+     - 936 ps, 28 gates
+     - 81,719
+
+Gates are counted from the launching flop to the capturing one.
 
 The half-lane alone fits with room in every form, but the whole design does
 not keep that depth. The ABC area script runs ``map`` without a delay target,
@@ -363,16 +442,22 @@ because Yosys passes ``-D`` only into its own scripts. Without a target, area
 recovery can slow every path up to the longest path of the whole network in
 ABC's delay model, and that is what the whole-design figures show: the merge
 stage comes out near 1.0 ns in any form, with the blend's carry again a chain
-of AO21 and MAJ gates. In the whole design the carry-save form gains 32 ps and
-3 gates for 1,297 more cells. We also tried keeping every prefix level of the
-adder as a net (``keep``), which reached 913 ps for 4,336 more cells, and did
-not adopt it.
+of AO21 and MAJ gates. In the one-cycle merge the carry-save form gains 32 ps
+and 3 gates for 1,297 more cells. We also tried keeping every prefix level of
+the adder as a net (``keep``), which reached 913 ps for 4,336 more cells, and
+did not adopt it.
 
-So the form of the RTL does not close the merge stage on its own. The whole
-design leaves 0.3 ps before wires and the clock tree. We expect no more than about 30 ps of the ECO's 412.5 ps miss to be
-recovered by this form, and the ECO layout has not been rebuilt with it. The
-stage needs either a delay target for the new logic in the ECO's synthesis or
-the extra cycle described above. This is open in the design review (S5).
+The same holds with the blend in its own cycle. The slot select now ends at
+445 ps, but the blend alone is mapped to 28 gates and 936 ps, so the whole
+design gains only 25 ps before wires. In the ECO layout on release 2.2 the
+worst path took 486 ps in the released select tree and 901 ps in new gates
+after repair, and only the first part leaves the stage. The ECO layout has not
+been rebuilt with the two-cycle merge. If the new gates keep that delay, a
+flop's clock to output (about 50 ps) and 901 ps come to about the 950 ps that
+the path had from clock pin to required time, so the stage would sit near zero
+slack at placement and short of the project's 80 ps margin there. The
+remaining lever is a delay target for the new logic in the ECO's synthesis.
+This is open in the design review (S5).
 
 Clocks and resets
 -----------------

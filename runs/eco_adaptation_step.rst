@@ -245,3 +245,111 @@ either release. The next step is the extra cycle that the fold's schedule has
 room for: register the selected mean and shadow words ahead of the blend. The
 step was not routed, and its ``except`` list still names release 2.1's
 removed cells.
+
+Two-cycle merge
+---------------
+
+The blend now has a cycle of its own after the merge (``spec.rst``,
+*Adaptation*). In the merge cycle ``out_data`` takes f or c as in the release
+and a new 128-bit ``old_data`` takes the shadow word. In the next cycle,
+marked by the new flag ``blend_pending``, the blend of those two flops is
+written into ``out_data``. The released select tree on ``merge_word[0]`` now
+ends at ``out_data`` and feeds no blend gate. The fold gains 129 flops and no
+cycle, because the write command already follows ``out_valid`` by a cycle. A
+lane with n = 0 needs no keep bit, since the blend of c with itself is c. The
+patch's RTL part grew from 93 added and 9 removed lines to 110 and 8, and the
+change is all in ``cfr_fold.sv``. The bench faults that touch ``cfr_fold.sv`` were remade at
+the new lines, ``blend_empty_lanes`` now gives an empty lane its mean in the
+merge cycle, and ``blend_repeats`` (the blend runs again in every cycle after
+the merge) was added.
+
+Merge-stage timing at SS with no wires, from ``make eco-merge-timing
+NUM_CORES=4`` (carry-save form; the one-cycle figures are the same command on
+the patch before this change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - one cycle
+     - blend in its own cycle
+   * - half-lane alone, LVT
+     - 499.3 ps, 20 gates
+     - 391.2 ps, 14 gates
+   * - half-lane alone, SLVT
+     - 397.9 ps, 20 gates
+     - 319.8 ps, 16 gates
+   * - whole design, worst into ``fold_cor_data``
+     - 961.5 ps, 26 gates, slack +0.3 ps
+     - 936.3 ps, 28 gates, slack +25.0 ps
+   * - whole design, from the slot select
+     - 961.5 ps (the worst path)
+     - 445.0 ps, 12 gates
+   * - cells in the design
+     - 81,582
+     - 81,719
+
+.. code-block:: text
+
+   every form keeps c when f = c
+   form 0 equals the one-chain form for every input
+   form 2 equals the one-chain form for every input
+   eco_blend: worst arrival 936.3 ps, slack 25.0 ps, 28 gates from the launching flop, 81719 cells in the design
+   eco_blend: slot select arrival 445.0 ps, slack 516.3 ps, 12 gates from the launching flop
+   eco_blend: blend stage arrival 936.3 ps, slack 25.0 ps, 28 gates from the launching flop
+
+In the whole design the worst path starts at ``u_fold.old_data[35]_reg``, and
+ABC's area recovery again maps the blend towards the design's longest path, so
+the stage gains only 25 ps before wires. What the layout gains is the 486 ps
+of released select tree that release 2.2's worst path had ahead of 901 ps of
+new gates. A flop's clock to output and those 901 ps come to about the
+950 ps between the launching clock pin and the required time, so we expect
+the stage near zero slack at placement, short of the 80 ps placement margin.
+This is an estimate. ``make eco-synth`` and ``make eco-step`` were not run on
+this patch, so the ECO layout, its ``equiv`` and its timing are not yet known,
+and the ``[frozen] except`` list still names release 2.1's cells.
+
+Checks run on this patch, at four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+     - time
+   * - ``make eco-model``
+     - passes, the 12 cases keep their committed part
+     - 11 s
+   * - ``make eco-test NUM_CORES=4``
+     - design, bench (12 runs), coverage and mutants pass: 1,372 of 1,374
+       lines, 489 of 491 branches, 30 of 30 and 19 of 20 mutants. The
+       survivor is the release's ``config_ready``, and the one mutant in the
+       new logic (``blend_pending`` inverted as the load condition) fails
+       ``one_context``
+     - 471 s
+   * - ``make eco-faults NUM_CORES=4``
+     - all six faults fail their runs, ``blend_repeats`` in ``one_context``
+       and ``fold_flag``
+     - 152 s
+   * - ``make eco-merge-timing NUM_CORES=4``
+     - the figures above
+     - 236 s
+   * - ``make eco-merge-timing-fail``
+     - the four bad inputs fail, among them the new ``rounding_bit`` (a
+       one-chain form whose rounding bit moves c when f = c)
+     - 13 s
+   * - ``make eco-fold-length NUM_CORES=4``
+     - longest fold 1,035 cycles from ``fold_start`` and 1,085 from the
+       swap, at least 1,807 cycles from the last write to the next swap, no
+       write taken while a blend is pending
+     - 20 s
+   * - ``make eco-fold-length-fail NUM_CORES=4``
+     - the bad input (``blend_held``) fails ``one_context``
+     - 20 s
+
+The fold-length probe gives the same figures on the patch before this change
+(``ONE_CYCLE_MERGE=1`` on a tree made from it). A first bad input for the
+probe sent the shadow write in the merge cycle. The bench caught it, but the
+probe did not, because in these runs the store never took that write in the
+blend's cycle, so it was replaced by ``blend_held``. The probe's order check
+therefore sees the hazard only when the store takes a write in that cycle.

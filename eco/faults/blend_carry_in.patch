@@ -1,6 +1,6 @@
 --- a/rtl/cfr_fold.sv
 +++ b/rtl/cfr_fold.sv
-@@ -465,7 +465,7 @@
+@@ -480,7 +480,7 @@
          assign partial_carry = (mean_term & shifted_term) | (mean_term & inverted_term)
                                 | (shifted_term & inverted_term);
  

@@ -1,6 +1,6 @@
 --- a/rtl/cfr_fold.sv
 +++ b/rtl/cfr_fold.sv
-@@ -468,14 +468,14 @@
+@@ -483,14 +483,14 @@
          assign blend_sum[step] = partial_sum + {partial_carry[17:0], 1'b1};
        end
  

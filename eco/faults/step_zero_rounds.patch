@@ -1,6 +1,6 @@
 --- a/rtl/cfr_fold.sv
 +++ b/rtl/cfr_fold.sv
-@@ -470,7 +470,7 @@
+@@ -485,7 +485,7 @@
  
        always_comb begin
          case (fold_step)

@@ -1,4 +1,4 @@
-// Fold merge stage for one 16-bit half-lane, with the blend in one of three equal forms.
+// Fold merge and blend stages for one 16-bit half-lane, with the blend in one of three equal forms.
 module blend_half #(
   parameter int FORM = 0                   // 0 carry-save per step, 1 one chain, 2 literal
 ) (
@@ -63,10 +63,33 @@ module blend_half #(
 
 endmodule
 
+// A lane without a count blends c with itself and must keep c.
+module blend_same #(
+  parameter int FORM = 0
+) (
+  input  logic [15:0] old_in,
+  input  logic [1:0]  fold_step,
+  output logic        same
+);
+
+  logic [15:0] blend;
+
+  blend_half #(.FORM(FORM)) u_blend (
+    .mean_in   (old_in),
+    .old_in    (old_in),
+    .fold_step (fold_step),
+    .blend     (blend)
+  );
+
+  assign same = blend == old_in;
+
+endmodule
+
 module merge_stage #(
   parameter int FORM = 0
 ) (
   input  logic             clk,
+  input  logic             merge_in,
   input  logic [1:0][15:0] mean_in,
   input  logic [1:0][15:0] old_in,
   input  logic [1:0]       keep_in,
@@ -80,6 +103,7 @@ module merge_stage #(
   logic [1:0][15:0] old_slot;
   logic [1:0]       keep;
   logic             slot;
+  logic             merge;
   logic [1:0]       fold_step;
 
   always_ff @(posedge clk) begin
@@ -87,21 +111,35 @@ module merge_stage #(
     old_slot <= old_in;
     keep <= keep_in;
     slot <= slot_in;
+    merge <= merge_in;
     fold_step <= step_in;
+  end
+
+  // MERGE
+  logic [15:0] old_data;
+  logic        blend_pending;
+
+  always_ff @(posedge clk) begin
+    blend_pending <= merge;
   end
 
   // BLEND
   logic [15:0] blend;
 
   blend_half #(.FORM(FORM)) u_blend (
-    .mean_in   (mean_slot[slot]),
-    .old_in    (old_slot[slot]),
+    .mean_in   (out),
+    .old_in    (old_data),
     .fold_step (fold_step),
     .blend     (blend)
   );
 
   always_ff @(posedge clk) begin
-    out <= keep[slot] ? blend : old_slot[slot];
+    if (merge) begin
+      out <= keep[slot] ? mean_slot[slot] : old_slot[slot];
+      old_data <= old_slot[slot];
+    end else if (blend_pending) begin
+      out <= blend;
+    end
   end
 
 endmodule

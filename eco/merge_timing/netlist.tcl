@@ -1,5 +1,6 @@
-# Worst path into the fold's merge-stage registers of a whole synthesized netlist, at SS with the
-# flow's SDC and no wires. NETLIST and SDC name the synthesis results to read.
+# Worst paths into the fold's merge-stage registers of a whole synthesized netlist, at SS with the
+# flow's SDC and no wires: the worst of all, the slot select's from merge_word, and the blend's
+# from out_data and its copy of the shadow word. NETLIST and SDC name the synthesis results to read.
 set platform_dir /opt/orfs/flow/platforms/asap7
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE} {
@@ -19,4 +20,18 @@ if {[llength $endpoints] != 128} {
   puts "FAIL  [llength $endpoints] merge-stage endpoints found, 128 expected"
   exit 1
 }
+puts "PATH worst"
 report_checks -to $endpoints -path_delay max -digits 1 -format full_clock_expanded
+
+puts "PATH select"
+report_checks -from [get_cells {u_fold.merge_word[*]_reg}] -to $endpoints -path_delay max -digits 1 \
+  -format full_clock_expanded
+
+set copies [get_cells -quiet {u_fold.old_data[*]_reg}]
+if {[llength $copies] != 128} {
+  puts "FAIL  [llength $copies] shadow copy registers found, 128 expected"
+  exit 1
+}
+puts "PATH blend"
+report_checks -from [concat [get_cells {fold_cor_data[*]_reg}] $copies] -to $endpoints \
+  -path_delay max -digits 1 -format full_clock_expanded

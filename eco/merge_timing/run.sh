@@ -1,8 +1,8 @@
 #!/bin/bash
-# Stand-alone estimate of the fold's merge stage at SS, before placement: the blend forms of one
-# half-lane are proved equal, then mapped as flow/synth.tcl maps the design (its synth options,
-# extra adder map, dont-use list and ABC script) onto one Vt of the kit, and OpenSTA reads the
-# worst flop-to-flop path. SOURCE names another merge stage file to prove.
+# Stand-alone estimate of the fold's merge and blend stages at SS, before placement: the blend
+# forms of one half-lane are proved equal, then mapped as flow/synth.tcl maps the design (its synth
+# options, extra adder map, dont-use list and ABC script) onto one Vt of the kit, and OpenSTA reads
+# the worst flop-to-flop path. SOURCE names another merge stage file to prove.
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -25,6 +25,21 @@ if [ -z "$(blend_text < "$source_file")" ] || \
   exit 1
 fi
 echo "carry-save form is the patch's blend"
+
+# LANES WITHOUT A COUNT
+# out_data holds c for such a lane when the blend runs, so every form must give c from c and c.
+for form in 0 1 2; do
+  yosys -q -l prove_same$form.log -p "read_slang $source_file -G FORM=$form --top blend_same; \
+    proc; flatten; opt; sat -verify -prove same 1 -show-ports blend_same" > /dev/null 2>&1 || {
+    echo "FAIL  form $form changes c when f = c, see $work/prove_same$form.log"
+    exit 1
+  }
+  if ! grep -q "SAT proof finished - no model found: SUCCESS" prove_same$form.log; then
+    echo "FAIL  form $form: no proof in $work/prove_same$form.log"
+    exit 1
+  fi
+done
+echo "every form keeps c when f = c"
 
 # EQUAL FORMS
 # The one-chain form is the reference, being the form that the model test checks against the

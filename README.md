@@ -151,8 +151,11 @@ Open:
   database and an incremental route, which the ECO stage does not do yet.
 - **ECO 1 (adaptation step)**: the fold's merge stage does not fit one cycle
   in the ECO layout (-416.7 ps at placement estimates on release 2.1, -453.0 ps on release 2.2), and
-  the ECO's incremental global route did not finish. The functional change is
-  verified; the physical ECO is open (`runs/eco_adaptation_step.rst`).
+  the ECO's incremental global route did not finish. The blend now has a cycle
+  of its own after the merge (129 new flops, no extra fold cycle), which takes
+  the released slot select out of its path; the ECO layout has not been
+  rebuilt with it. The functional change is verified; the physical ECO is open
+  (`runs/eco_adaptation_step.rst`).
 
 Weak points (none fails a check):
 
@@ -243,8 +246,8 @@ global placement (`make ci-flow`), runs `signoff --early` on the placed
 database, runs `scripts/check_floorplan.tcl`, and then the adaptation-step
 ECO's functional checks: `make eco-test` (the patched model's checks, then
 design, bench, coverage and mutants of `signoff/goldenrod_cfr_step.toml`),
-`make eco-faults`, the cone comparison's cases and the merge-stage timing's bad
-inputs. `.ci/run` installs what it needs and calls it.
+`make eco-faults`, the cone comparison's cases, the merge-stage timing's bad
+inputs, and the fold-length probe with its bad input. `.ci/run` installs what it needs and calls it.
 
 ## Tools
 
@@ -275,6 +278,7 @@ inputs. `.ci/run` installs what it needs and calls it.
 | `make eco-model`, `make eco-test` | the patched model's checks, then design, bench, coverage and mutants of `signoff/goldenrod_cfr_step.toml` |
 | `make eco-faults` | the ECO bench's RTL faults in `eco/faults/`, each of which must fail its run |
 | `make eco-merge-timing`, `make eco-merge-timing-fail` | the blend's forms proved equal and timed at SS, alone and in the whole patched design's synthesis, and the bad inputs of these checks |
+| `make eco-fold-length`, `make eco-fold-length-fail` | the fold's length and the order of blend and shadow write, from a probe bound into the bench's build of the patched design, and a tree that writes before the blend, which must fail |
 | `make eco-synth` | the patched RTL through the release's synthesis, into `build/eco/synth/1_2_yosys.v` |
 | `make eco-step` | the ECO on the release's routed database (the `step` variant), through fill, extraction and GDS |
 | `make eco-record` | the ECO's picture, and timing at its endpoints before and after |
@@ -298,4 +302,4 @@ inputs. `.ci/run` installs what it needs and calls it.
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review, flow release, release note |
 | `runs/` | run table and records |
-| `eco/` | the adaptation-step ECO: its patch, helpers, bench faults and merge-stage estimate |
+| `eco/` | the adaptation-step ECO: its patch, helpers, bench faults, merge-stage estimate and fold-length probe |
