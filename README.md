@@ -40,9 +40,10 @@ variant). On release 2.1's database the patch added 4,454 cells and removed
 equal to a synthesis of the patched RTL; but the fold's merge stage missed
 setup by 416.7 ps at placement estimates, and the incremental global route did
 not finish. On release 2.2's database, placed and repaired, it misses by 453.0
-ps (`runs/eco_adaptation_step.rst`): the blend does not fit one cycle, and
-needs the extra cycle that the fold's schedule has room for. The ECO has not
-been routed or signed off, and `make signoff` does not run it yet.
+ps (`runs/eco_adaptation_step.rst`): the blend does not fit the merge cycle.
+The patch now gives the blend a cycle of its own after the merge, and the ECO
+has not yet been placed with it. The ECO has not been routed or signed off,
+and `make signoff` does not run it yet.
 
 ## Targets and results
 
