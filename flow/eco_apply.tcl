@@ -52,8 +52,9 @@ foreach entry $hold_lines {
   if {$pin eq ""} {
     utl::error FLW 953 "eco_apply: no pin $name for a hold buffer"
   }
-  lappend touched [get_full_name [get_nets -of_objects $pin]]
-  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  set endpoint [sta::sta_to_db_inst [$pin instance]]
+  lappend touched [[[$endpoint findITerm [get_property $pin lib_pin_name]] getNet] getName]
+  lassign [$endpoint getLocation] x y
   for {set buffer 0} {$buffer < $buffers} {incr buffer} {
     insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -75,12 +76,45 @@ foreach inst $movable {
 
 # REROUTE
 # The nets that lost an endpoint to a buffer lose their wires; the buffers' own nets are new.
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# A cell that abuts a new buffer gets new pin access, and a kept wire on one of its pins can
+# leave that pin without an access point (DRT-1231 on u_trial.taps[137]_reg/SI, 38 minutes into
+# the first try on run 12's database), so the signal nets of every cell
+# within a micron of a buffer in its row are routed again too.
+set rows {}
+foreach inst [$block getInsts] {
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reach [ord::microns_to_dbu 1.0]
+set neighbours 0
+for {set buffer 0} {$buffer < $index} {incr buffer} {
+  set box [[$block findInst eco_hold_$buffer] getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach inst [dict get $rows [$box yMin]] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
+    if {[string match eco_hold_* [$inst getName]]} continue
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched [$net getName]
+      }
+    }
   }
 }
+utl::info FLW 955 "eco_apply: $neighbours cells beside the hold buffers, [llength [lsort -unique $touched]] nets to route again"
+set cleared 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 956 "eco_apply: no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 957 "eco_apply: wires of $cleared nets destroyed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_hold_congestion.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -verbose 1]

@@ -552,9 +552,33 @@ def main():
                 cell_lines.append(f"pin {names[cell]} {pin} {reference(net)}")
 
     # NEW REGISTERS
-    # Each new flop takes the clock net of the released register on the same gate whose name
-    # shares the longest start with its own, and is placed beside it.
+    # Each new flop takes the clock net of a released register on the same gate and is placed
+    # beside it. The sibling is one of the released registers that the flop's output reaches
+    # through logic, so launch and capture share a leaf, and the flops are spread over those
+    # registers: on release 2.2 all 128 shadow copies went beside one control register, whose
+    # leaf then clocked them about 100 ps late at 140 ps of slew. A flop that reaches no such
+    # register takes the one whose name shares the longest start with its own.
+    def fanout_registers(register, candidates):
+        found = set()
+        seen = set()
+        nets = [net for pin, net in new.cells[register][1].items() if new.is_output(new.cells[register][0], pin)]
+        while nets:
+            net = new.resolve(nets.pop())
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in new.loads[net]:
+                if load == "port" or load not in new.cells:
+                    continue
+                if load in candidates:
+                    found.add(load)
+                elif new.kind(new.cells[load][0]) in ("logic", "buffer"):
+                    load_type, load_pins = new.cells[load]
+                    nets.extend(out for out_pin, out in load_pins.items() if new.is_output(load_type, out_pin))
+        return found
+
     register_lines = []
+    assigned = defaultdict(int)
     for name in new_registers:
         cell_type, pins = new.cells[name]
         clock = new.source(pins["CLK"])[0]
@@ -570,7 +594,12 @@ def main():
                     break
                 length += 1
             return (-length, other)
-        sibling = min(siblings, key=shared)
+        reached = fanout_registers(name, set(siblings))
+        if reached:
+            sibling = min(reached, key=lambda other: (assigned[other],) + shared(other))
+        else:
+            sibling = min(siblings, key=shared)
+        assigned[sibling] += 1
         register_lines.append(f"register {database_name(name)} {cell_type} {database_name(sibling)}")
 
     with open(args.plan, "w") as plan:

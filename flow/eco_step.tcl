@@ -474,6 +474,9 @@ foreach inst $new_insts {
 }
 utl::info FLW 973 "eco_step: $swapped new cells on SLVT"
 
+# The released clock wires run on the upper layers, so the tree is estimated on M5, as the
+# clock step's own checks estimate it, not with the platform's default clock RC.
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
