@@ -7,6 +7,9 @@ set record_dir $::env(ECO_RECORD_DIR)
 # DETAILED ROUTE
 # The router keeps the wires of the nets that the ECO step left alone and routes the rest.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_step_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
   lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
 }

@@ -500,12 +500,6 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
-# A placed database without routing serves an early look at the logic and the frozen figures.
-if {[info exists ::env(ECO_PLACED_ONLY)]} {
-  orfs_write_db [file join $::env(RESULTS_DIR) 5_5_eco_step_placed.odb]
-  exit
-}
-
 # REROUTE
 # Every net on a new or moved pin loses its wires and is routed again.
 set rerouted {}
@@ -520,6 +514,44 @@ foreach inst $new_insts {
 foreach name $touched_nets {
   set reroute($name) 1
 }
+# A released cell that abuts a new one gets new pin access, and a kept wire on one of its pins
+# can leave that pin without an access point (DRT-1231 in the release's hold-buffer ECO), so the
+# signal nets of every released cell within a micron of a new cell in its row go too.
+set rows {}
+foreach inst [$block getInsts] {
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reach [ord::microns_to_dbu 1.0]
+set new_name {}
+foreach inst $new_insts {
+  dict set new_name [$inst getName] 1
+}
+set neighbours {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach other [dict get $rows [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+    if {[dict exists $new_name [$other getName]]} continue
+    dict set neighbours [$other getName] 1
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        set reroute([$net getName]) 1
+      }
+    }
+  }
+}
+utl::info FLW 974 "eco_step: [dict size $neighbours] released cells beside new ones"
+utl::info FLW 975 "eco_step: [array size reroute] nets to route again"
+
+# A placed database without routing serves an early look at the logic and the frozen figures.
+if {[info exists ::env(ECO_PLACED_ONLY)]} {
+  orfs_write_db [file join $::env(RESULTS_DIR) 5_5_eco_step_placed.odb]
+  exit
+}
+
 foreach name [lsort [array names reroute]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
