@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 .PHONY: feed-points
-.PHONY: eco-sources eco-patch eco-model eco-faults eco-test eco-merge-timing eco-merge-timing-fail eco-fold-length eco-fold-length-fail eco-synth eco-step eco-layout eco-record eco-own-checks eco-signoff eco-cones-cases eco-frozen-except
+.PHONY: eco-sources eco-patch eco-model eco-faults eco-test eco-merge-timing eco-merge-timing-fail eco-fold-length eco-fold-length-fail eco-synth eco-step eco-layout eco-record eco-own-checks eco-signoff eco-cones-cases eco-frozen-except eco-floorplan
 .PHONY: help synth floorplan place cts grt route eco final picture signoff own-checks scan-shift slvt-share rc-correlation rc-fit own-checks-fail own-checks-fail-cases ci-flow four-state model model-check test clean FORCE
 
 help:
@@ -220,8 +220,8 @@ include flow/views.mk
 
 # SIGN-OFF
 # Every check of the machine's signoff on the final layout, in both modes and at both corners,
-# then the project's own checks, which signoff does not make. RECORD=--record renews
-# runs/signoff.csv.
+# then the project's own checks, which signoff does not make, then the adaptation-step ECO on
+# that layout with its own sign-off and own checks. RECORD=--record renews runs/signoff.csv.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff/goldenrod_cfr
 RECORD ?=
 
@@ -229,6 +229,7 @@ signoff: $(RESULTS)/6_final.gds picture views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # OWN CHECKS
@@ -552,7 +553,7 @@ eco-frozen-except:
 ECO_SIGNOFF_OUT = $(BUILD_DIR)/signoff/goldenrod_cfr_step
 ECO_PICTURE = $(BUILD_DIR)/goldenrod_cfr_step.png
 ECO_VIEWS = $(BUILD_DIR)/views_step
-ECO_OWN_CHECKS = scan-shift stage-margins-route clock-report-route slvt-share rc-fit
+ECO_OWN_CHECKS = scan-shift stage-margins-route clock-report-route slvt-share rc-fit eco-floorplan
 eco_make = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) VIEWS_DIR=$(ECO_VIEWS) SIGNOFF_CONFIG=$(ECO_CONFIG)
 eco_timing = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_step_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$(1) \
   TIMING_DATABASE=../$(2)/6_final.odb TIMING_SDC=../$(2)/6_final.sdc \
@@ -566,6 +567,12 @@ eco-record: $(ECO_RESULTS)/eco_final.done
 	$(call eco_timing,after,$(ECO_VARIANT))
 	@tail -n 4 $(ECO_RECORD)/timing_before.txt $(ECO_RECORD)/timing_after.txt
 	@echo "layout picture: $(ECO_PICTURE)"
+
+# The floorplan is the release's, so the ECO layout is checked against the release's floorplan
+# database for outline, macros, keep-outs, pins and scan chains.
+eco-floorplan:
+	PLACED_ODB=$(ECO_RESULTS)/6_final.odb FLOORPLAN_ODB=$(ECO_RELEASE_RESULTS)/2_floorplan.odb \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 eco-own-checks:
 	@status=0; for check in $(ECO_OWN_CHECKS); do \

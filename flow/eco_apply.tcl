@@ -44,6 +44,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 set index 0
 set touched {}
 foreach entry $hold_lines {
@@ -62,7 +66,14 @@ foreach entry $hold_lines {
     incr index
   }
 }
-utl::info FLW 954 "eco_apply: $index hold buffers on [llength $hold_lines] endpoints"
+# insert_buffer may add a number to the names it is given, so the buffers are found as new cells.
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend buffers $inst
+  }
+}
+utl::info FLW 954 "eco_apply: [llength $buffers] hold buffers on [llength $hold_lines] endpoints"
 
 # PLACEMENT
 # Only the new buffers move: every other cell is locked while the detailed placer runs.
@@ -86,13 +97,13 @@ foreach inst [$block getInsts] {
 }
 set reach [ord::microns_to_dbu 1.0]
 set neighbours 0
-for {set buffer 0} {$buffer < $index} {incr buffer} {
-  set box [[$block findInst eco_hold_$buffer] getBBox]
+foreach buffer $buffers {
+  set box [$buffer getBBox]
   if {![dict exists $rows [$box yMin]]} continue
   foreach inst [dict get $rows [$box yMin]] {
     set other [$inst getBBox]
     if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
-    if {[string match eco_hold_* [$inst getName]]} continue
+    if {![dict exists $before [$inst getName]]} continue
     incr neighbours
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
