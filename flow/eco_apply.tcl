@@ -49,7 +49,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 set index 0
-set touched {}
 foreach entry $hold_lines {
   lassign $entry name buffers
   set pin [get_pins $name]
@@ -57,7 +56,6 @@ foreach entry $hold_lines {
     utl::error FLW 953 "eco_apply: no pin $name for a hold buffer"
   }
   set endpoint [sta::sta_to_db_inst [$pin instance]]
-  lappend touched [[[$endpoint findITerm [get_property $pin lib_pin_name]] getNet] getName]
   lassign [$endpoint getLocation] x y
   for {set buffer 0} {$buffer < $buffers} {incr buffer} {
     insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
@@ -86,40 +84,15 @@ foreach inst $movable {
 }
 
 # REROUTE
-# The nets that lost an endpoint to a buffer lose their wires; the buffers' own nets are new.
-# A cell that abuts a new buffer gets new pin access, and a kept wire on one of its pins can
-# leave that pin without an access point (DRT-1231 on u_trial.taps[137]_reg/SI, 38 minutes into
-# the first try on run 12's database), so the signal nets of every cell
-# within a micron of a buffer in its row are routed again too.
-set rows {}
-foreach inst [$block getInsts] {
-  dict lappend rows [[$inst getBBox] yMin] $inst
-}
-set reach [ord::microns_to_dbu 1.0]
-set neighbours 0
-foreach buffer $buffers {
-  set box [$buffer getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
-  foreach inst [dict get $rows [$box yMin]] {
-    set other [$inst getBBox]
-    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
-    if {![dict exists $before [$inst getName]]} continue
-    incr neighbours
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend touched [$net getName]
-      }
-    }
-  }
-}
-utl::info FLW 955 "eco_apply: $neighbours cells beside the hold buffers, [llength [lsort -unique $touched]] nets to route again"
+# Every net is routed again from its guides. A route that kept the untouched wires stopped twice
+# on run 12's database with DRT-1231 in its third pass (no access point at
+# u_trial.taps[137]_reg/SI, a cell with no new buffer within 5 um and its wires intact), once
+# with only the buffers' nets stripped and once with the nets of every cell beside a buffer
+# stripped as well, each after 35 to 38 minutes. From the guides, detailed routing is the flow's
+# own (about an hour at 12 threads).
 set cleared 0
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 956 "eco_apply: no net $name"
-  }
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
