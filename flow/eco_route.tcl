@@ -16,7 +16,46 @@ if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-detailed_route {*}$route_args
+# A kept wire can leave a released pin without an access point once the router rips up its net
+# (DRT-1231, seen in the release's hold-buffer ECO), and the router then stops. The pin's cell
+# then loses the wires of its signal nets and the route starts again, up to three times.
+proc route_with_retries {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    # The router's log goes to a file of its own while it runs, so a stop can be read back.
+    set log_file [file join $::env(REPORTS_DIR) eco_step_route_$attempt.log]
+    utl::redirectFileBegin $log_file
+    set failed [catch {detailed_route {*}$route_args} message]
+    utl::redirectFileEnd
+    set channel [open $log_file]
+    set log [read $channel]
+    close $channel
+    puts $log
+    if {!$failed} return
+    if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
+      error $message
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no cell for $pin_name after DRT-1231"
+    }
+    set cleared {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared [$net getName]
+      }
+    }
+    utl::warn FLW 976 "eco_route: DRT-1231 at $pin_name, attempt $attempt; wires of [llength $cleared] nets destroyed: $cleared"
+  }
+}
+route_with_retries $route_args
 
 # ANTENNAS
 # Rerouted nets can break the antenna rule again, so repair and route are repeated up to three times.
