@@ -42,7 +42,7 @@ foreach net [$block getNets] {
 }
 set touched_nets {}
 
-# FILL AND INCREMENTAL ROUTING
+# FILL AND ROUTING LAYERS
 # The routing layers and adjustments are the flow's own, which a loaded database does not keep.
 remove_fillers
 if {[info exists ::env(FASTROUTE_TCL)]} {
@@ -50,7 +50,6 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
 } else {
   source [file join $::env(PLATFORM_DIR) fastroute.tcl]
 }
-global_route -start_incremental
 
 # OLD CONES OFF
 # The changed registers' D pins come off their nets. Once the new cones are in, every gate left
@@ -560,7 +559,13 @@ foreach name [lsort [array names reroute]] {
   }
   lappend rerouted $name
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_step_congestion.rpt
+# Global routing runs again over every net; the nets that kept their wires keep them, and the
+# detailed router routes the rest from the new guides. An incremental global route that was
+# opened before the patch and closed here ran for over ten minutes on release 2.3 (and 38 on
+# release 2.1) without finishing, where the flow's own global route of the whole design takes
+# under a minute.
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_step_congestion.rpt
 
 # RECORD
 set out [open [file join $record_dir nets_rerouted.txt] w]
