@@ -560,11 +560,11 @@ foreach name [lsort [array names reroute]] {
   lappend rerouted $name
 }
 # Global routing runs again over every net; the nets that kept their wires keep them, and the
-# detailed router routes the rest from the new guides. An incremental global route that was
-# opened before the patch and closed here ran for over ten minutes on release 2.3 (and 38 on
-# release 2.1) without finishing, where the flow's own global route of the whole design takes
-# under a minute.
-global_route -congestion_iterations 30 -allow_congestion \
+# detailed router routes the rest from the new guides. The route is not timing-driven: with the
+# patch's timing graph, each critical-net slack query in the maze router recomputed every
+# required time, and the route had not finished after 11 minutes on release 2.3 (38 on release
+# 2.1), where the flow's own global route of the whole design takes under a minute.
+global_route -congestion_iterations 30 -allow_congestion -critical_nets_percentage 0 \
   -congestion_report_file $::env(REPORTS_DIR)/eco_step_congestion.rpt
 
 # RECORD
