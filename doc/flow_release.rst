@@ -240,7 +240,8 @@ throughout. The values are in ps, the unit of the kit's Liberty files.
      - 10
      - every hold repair: placement (``PLACE_HOLD_MARGIN`` in
        ``flow/place_repair.tcl``), the clock tree and global route (ORFS's
-       ``HOLD_SLACK_MARGIN``), and the ECO's hold swaps
+       ``HOLD_SLACK_MARGIN``), and the ECO's hold swaps and hold buffers
+       (release 2.3 on)
 
 The repairs aim beyond these margins by a guard that the Makefile adds
 (``SETUP_GUARD`` 10 ps, ``HOLD_GUARD`` 5 ps), since legalisation, the tree and

@@ -9,8 +9,8 @@ that the chip's own timing, power and test plans need. Ports and behaviour are
 in ``interface.rst``, the arithmetic, pipeline and floorplan in ``spec.rst``.
 
 Figures that change from run to run are quoted with the run that gave them.
-Unless stated otherwise they come from run 12, the release 2.2 run
-(``runs/12_clock_table.rst``), and are taken again from the records of
+Unless stated otherwise they come from run 13, the release 2.3 run
+(``runs/13_hold_buffers.rst``), and are taken again from the records of
 each later run. Figures that rest on the SRAM macros' Liberty views, which are
 typical only and carry no characterized power, are marked as estimates.
 
@@ -155,7 +155,7 @@ from functional flops.
      - M5
      - x 26.9 to 27.4
 
-Positions are pin centres from the die origin on the final layout of run 12,
+Positions are pin centres from the die origin on the final layout of run 13,
 the same as on run 05's.
 ``flow/pins.tcl`` places the pins relative to the macros, and the outline and
 macro placement are fixed since RTL freeze, so the pins stay in these windows:
@@ -190,7 +190,7 @@ For the chip's clock tree, each clock pin of an instance has the insertion
 delays below. The mean is the reference of the port budgets, so it is the
 figure that the chip balances against its own registers on the interface
 paths. The figures are the sign-off's clock arrivals at every register clock
-pin of run 12's routed layout (the ``sink`` rows of
+pin of run 13's routed layout (the ``sink`` rows of
 ``build/signoff/goldenrod_cfr/timing/func/<corner>/sta.tsv``), with propagated
 clocks and extracted parasitics, in the functional mode. The shift mode gives
 the same figures, since the trees are the same.
@@ -207,48 +207,48 @@ the same figures, since the trees are the same.
      - skew (ps)
    * - ``clk_mod``
      - SS
-     - 253.6
-     - 282.7
-     - 304.1
-     - 50.5
+     - 253.5
+     - 282.6
+     - 303.2
+     - 49.7
    * - ``clk_mod``
      - TT
-     - 199.6
-     - 218.5
-     - 238.0
-     - 38.4
+     - 199.4
+     - 218.4
+     - 237.4
+     - 38.0
    * - ``clk_mod``
      - FF
      - 168.8
-     - 183.2
-     - 203.2
-     - 34.5
+     - 183.1
+     - 204.0
+     - 35.2
    * - ``clk_frm``
      - SS
-     - 176.4
-     - 182.4
-     - 197.1
-     - 20.6
+     - 176.9
+     - 182.7
+     - 197.3
+     - 20.4
    * - ``clk_frm``
      - TT
-     - 132.8
-     - 138.3
-     - 152.0
-     - 19.3
+     - 133.0
+     - 138.5
+     - 152.2
+     - 19.2
    * - ``clk_frm``
      - FF
      - 108.7
-     - 114.1
-     - 127.9
+     - 114.2
+     - 128.1
      - 19.3
 
 The SRAM clock pins load the tree with their typical-view capacitance at every
 corner, so these figures are estimates.
 
-In run 12 every port register is clocked within 17.5 ps of its clock's mean
+In run 13 every port register is clocked within 17.8 ps of its clock's mean
 arrival at every corner, inside the sign-off's 50 ps on ``clk_mod`` and 80 ps
 on ``clk_frm`` and the 30 ps of *Clock trees* in ``spec.rst``. The furthest is
-``smp_i[4]_reg`` on ``clk_mod``, 17.5 ps before the mean at SS (at FF,
+``smp_i[4]_reg`` on ``clk_mod``, 17.7 ps before the mean at SS (at FF,
 ``sts_block_swap_reg``, 13.9 ps after it).
 The block's own timing already includes these offsets, so the chip does not
 add them.
@@ -304,7 +304,8 @@ placement (``flow/scan_stitch.tcl``), eight on ``clk_mod`` and two on
 ``clk_frm``. Once the clock tree exists, each chain is walked again leaf net by
 leaf net (``flow/scan_reorder.tcl``). Each run writes the order to
 ``scan_chains.txt`` in its results folder, so the lengths and order below are
-those of run 12 and change with each placement. The run's scan shift
+those of run 12 (and run 13, which kept its placement) and change with each
+placement. The run's scan shift
 simulation (``scripts/scan_shift_sim.py``) shifts every chain through its
 length with its parity on the final netlist.
 
@@ -405,15 +406,15 @@ a simulation without cell delays, so glitch power is left out.
    * - workload power at TT (estimate)
      - 74.1 mW
      - 593 mW
-     - sign-off, run 12
+     - sign-off, run 13
    * - of which in the SRAM macros (estimate)
      - 44.8 mW
      - 358 mW
-     - sign-off, run 12
+     - sign-off, run 13
    * - of which in cells, clock 8.7 mW and leakage 1.3 mW included
      - 29.3 mW
      - 234 mW
-     - sign-off, run 12
+     - sign-off, run 13
    * - VDD current at 0.70 V (estimate)
      - 105.8 mA
      - 846 mA
@@ -512,14 +513,14 @@ so the chip's IR-drop limit is shared out between the chip and the block, and
 the block's share is this 3%.
 
 Sign-off measured 12.1 mV (1.72%) on VDD and 9.9 mV (1.41%) on VSS for this
-scheme in run 12, at its workload power of 74.1 mW (run 06b, release 1.0:
+scheme in run 13, at its workload power of 74.1 mW (run 06b, release 1.0:
 1.71% and 1.35%). Any IR figure of the block is an estimate, because it rests
 on the macros' power.
 
 Abstract and routing over the block
 -----------------------------------
 
-The block routes its signals on M1 to M7 (run 12 put 575 um of signal wire on
+The block routes its signals on M1 to M7 (run 13 put 576 um of signal wire on
 M7 and none above). Its signal pins are on M4 on the west and east edges and on
 M5 on the north edge. The abstract obstructs M1 to M7 over the whole die and
 carries the supply pins on M9. M8 and M9 hold the block's supply mesh, so
@@ -545,7 +546,7 @@ because the pipeline advances with the symbols.
      - source
    * - measured latency
      - 57
-     - testbench ``workload``, sign-off of run 12 (57 for every symbol at the
+     - testbench ``workload``, sign-off of run 13 (57 for every symbol at the
        full rate; 52 before the carry-save stages, run 05)
    * - limit, 64 + 3(S - 8)
      - 58
@@ -646,15 +647,15 @@ not a list of points, a feed point off its strap, a LEF short of one VSS pin, a
 LEF obstruction short of the die, a truncated model, slacks that don't match
 the writing session, and a session that exits cleanly but prints an error line.
 
-In run 12's ``make signoff`` the views were written from the release layout
+In run 13's ``make signoff`` the views were written from the release layout
 and read back as follows:
 
 * the LEF with 136 pins and 91 supply pin shapes at the 91 feed points,
   obstructions on M1 to M7
 * each of the four models with the 134 ports and 218 arc sets
-* the netlist with SPEF and SDC in OpenSTA with 81,115 cells, setup +40.7 ps
-  and hold +33.8 ps (func, SS), +460.7 and +33.8 ps (shift, SS), +217.6 and
-  +8.7 ps (func, FF, netlist with supplies), equal to the sign-off's slack
+* the netlist with SPEF and SDC in OpenSTA with 81,195 cells, setup +40.4 ps
+  and hold +32.4 ps (func, SS), +463.4 and +32.4 ps (shift, SS), +216.9 and
+  +12.2 ps (func, FF, netlist with supplies), equal to the sign-off's slack
 
 The FF sessions' SDCs differed from the SS sessions' in 262 lines in each mode.
 

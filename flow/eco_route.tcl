@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set record_dir $::env(ECO_RECORD_DIR)
 
 # DETAILED ROUTE
-# The router keeps the wires of the nets that the ECO step left alone and routes the rest.
+# Every net is routed from the ECO step's guides.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_step_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)

@@ -551,25 +551,32 @@ if {[info exists ::env(ECO_PLACED_ONLY)]} {
   exit
 }
 
-foreach name [lsort [array names reroute]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+# Every net is routed again, from new guides. With the kept wires in the database, a global
+# route of the placed patch on release 2.2 saw 22% less layer capacity than the release's own
+# and 38,287 overflowed edges (none in the release's), and the routes that kept those wires,
+# incremental or whole and timing-driven or not, had not finished after 11 to 17 minutes on
+# release 2.3. The route is not timing-driven: each critical-net slack query in
+# the maze router recomputed every required time. The nets that the patch itself touched are
+# still listed apart for the record.
+set touched_by_patch [lsort [array names reroute]]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  lappend rerouted $name
+  lappend rerouted [$net getName]
 }
-# Global routing runs again over every net; the nets that kept their wires keep them, and the
-# detailed router routes the rest from the new guides. The route is not timing-driven: with the
-# patch's timing graph, each critical-net slack query in the maze router recomputed every
-# required time, and the route had not finished after 11 minutes on release 2.3 (38 on release
-# 2.1), where the flow's own global route of the whole design takes under a minute.
 global_route -congestion_iterations 30 -allow_congestion -critical_nets_percentage 0 \
   -congestion_report_file $::env(REPORTS_DIR)/eco_step_congestion.rpt
 
 # RECORD
 set out [open [file join $record_dir nets_rerouted.txt] w]
 foreach name $rerouted {
+  puts $out $name
+}
+close $out
+set out [open [file join $record_dir nets_touched.txt] w]
+foreach name $touched_by_patch {
   puts $out $name
 }
 close $out

@@ -148,6 +148,15 @@ after routing. Cells are standard-cell instances without fill.
      - 0 beyond stock classes
      - 81,106
      - die 199.0 x 159.3, utilization 57.2%
+   * - 13
+     - sign-off (PASS; every own check passes)
+     - +40.4
+     - 0
+     - +12.2 at FF
+     - 0 (global route)
+     - 0 beyond stock classes
+     - 81,186
+     - die 199.0 x 159.3, utilization 57.2%
    * - ECO 1
      - ECO placement on 11b (placement estimates; equiv PASS)
      - -416.7
@@ -162,4 +171,4 @@ Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``,
 ``03_booth_and_channels.rst``, ``04_first_clock_tree.rst``,
 ``05_first_full_pass.rst``, ``06_closure.rst``, ``07_clock_tree.rst``,
 ``09_hold_at_placement.rst``, ``10_layer_fit.rst``, ``11_far_registers.rst``,
-``eco_adaptation_step.rst``.
+``12_clock_table.rst``, ``13_hold_buffers.rst``, ``eco_adaptation_step.rst``.

@@ -11,71 +11,69 @@ taken through OpenROAD-flow-scripts.
 
 ![Routed layout](doc/images/goldenrod_cfr_routed.png)
 
-The picture is the routed design of run 12, written by `make picture` from
+The picture is the routed design of run 13, written by `make picture` from
 `6_final.odb`: frame-store register files on the west edge, points and
 corrections stores on the north edge in the west half, the tap store north in
 the middle, and the four centroid macros on the south edge, flush east.
 
-**Status: SIGNOFF PASS.** Run 12 (release 2.2), a clean checkout of a996022
-beside the project folder taken through `make grt` and `make signoff` as its
-record describes (`runs/12_clock_table.rst`), passes 29 checks; frozen,
-antenna, rebuilt, levels and record have nothing to judge. `rtl` passes: the
-RTL's register names now agree with the synthesized netlist's. The own checks
-judge the clock tree against the specification's clock table, and it meets it:
-clk_mod's latest register at 304.1 ps at SS, clk_frm's at 197.1 ps, every pin
-of the tree at 51.8 ps or less. One own check is open: hold after routing is 8.7 ps
-against the project's 10 ps margin on a scan input port path
-(`signoff/pending`); sign-off's hold limit is met. Releases 1.0 (run 06b), 2.0
-(run 09), 2.1 (run 11b) and 2.2 (run 12) are described in
-`doc/release_1.0.rst` to `doc/release_2.2.rst`.
+**Status: SIGNOFF PASS.** Run 13 (release 2.3) passes 29 checks of sign-off;
+frozen, antenna, rebuilt, levels and record have nothing to judge. Every own
+check passes, and `signoff/pending` is empty. Run 13 closes the last open item
+of release 2.2: hold after routing now meets the project's 10 ps margin
+(+12.2 ps at FF, from +8.7 ps), since the ECO stage puts a delay buffer in front
+of each endpoint still under the hold target and routes the design again
+(`runs/13_hold_buffers.rst`). The RTL, netlist, placement and clock tree are
+release 2.2's (run 12, `runs/12_clock_table.rst`). Releases 1.0 (run 06b), 2.0
+(run 09), 2.1 (run 11b), 2.2 (run 12) and 2.3 (run 13) are described in
+`doc/release_1.0.rst` to `doc/release_2.3.rst`.
 
 **ECO 1 (adaptation step): not signed off.** The specification's adaptation
 step (*Adaptation*) is a functional ECO in `eco/`: a patch of the RTL, model,
 bench and cases that `make eco-sources` applies to a copy of the frozen
 sources, verified by `make eco-test` (design, bench, coverage, mutants of
-`signoff/goldenrod_cfr_step.toml`) and `make eco-faults`, both part of `make
-test`. `make eco-step` makes it on the release's routed database (the `step`
-variant). On release 2.1's database the patch added 4,454 cells and removed
-588, with no released cell moved, and `equiv` proved the placed ECO netlist
-equal to a synthesis of the patched RTL; but the fold's merge stage missed
-setup by 416.7 ps at placement estimates, and the incremental global route did
-not finish. On release 2.2's database, placed and repaired, it misses by 453.0
-ps (`runs/eco_adaptation_step.rst`): the blend does not fit the merge cycle.
-The patch now gives the blend a cycle of its own after the merge, and the ECO
-has not yet been placed with it. The ECO has not been routed or signed off,
-and `make signoff` does not run it yet.
+`signoff/goldenrod_cfr_step.toml`), `make eco-faults` and `make
+eco-fold-length`, all part of `make test`. `make eco-step` makes it on the
+release's routed database (the `step` variant), and `make signoff` now runs
+the ECO's sign-off and own checks after the release's. The blend now has a
+cycle of its own after the fold's merge (129 more flops, no more cycles a
+fold). On release 2.3's database the placed and repaired ECO meets setup at
+placement estimates (+40.1 ps against the 40 ps target, from -453.0 ps on
+release 2.2 with the blend in the merge cycle), with 5,694 cells added, 576
+released cells removed and none moved. Its global route had not finished when
+this release was written, so the ECO has not been routed or signed off
+(`runs/eco_adaptation_step.rst`).
 
 ## Targets and results
 
-Figures are from run 12 (clean checkout of a996022, `runs/12_clock_table.rst`)
-unless the row names another run.
+Figures are from run 13 (`runs/13_hold_buffers.rst`), whose stages up to
+detailed routing are run 12's, unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_mod setup, slow corner | 1.0 GHz, 30 ps uncertainty, 5% derates | +40.7 ps at SS in func (sign-off, extracted); shift +460.7 ps | 12 |
-| hold, every corner | 8 ps uncertainty | +8.7 ps at FF; 36 of 36 slack items pass | 12 |
-| clk_frm setup | 625 MHz | met with the rest of `slack` | 12 |
-| stage margins, setup | non-negative against 80 / 50 / 30 ps | +86.1 / +59.8 / +40.7 ps | 12 |
-| stage margins, hold | 10 ps (the project's) | +13.2 / +15.0 / +8.7 ps (placement with ideal clocks, tree, routing); open after routing | 12 |
-| SLVT share | at most 32% of instances | 4.68% (3,798 of 81,106) on the final netlist | 12 |
-| RC correlation | 500 worst paths within 5%, none beyond 10% | arrival: mean 1.99%, worst 4.32%; data path from the startpoint pin: mean 1.47%, worst 4.60%; 500 of 500 endpoints matched | 12 |
-| layer fit | every layer within 10% of the fit to OpenRCX | every judged layer and wire class within 3.7% (M6 capacitance +3.7%) | 12 |
-| clock insertion at SS, latest register | 320 ps on clk_mod, 220 ps on clk_frm | 304.1 ps (mean 282.7) and 197.1 ps (mean 182.4), sign-off's sink arrivals; the own clock report judges both after the tree and after routing (304.1 and 197.1 ps routed) | 12 |
-| clock skew at SS | 80 ps | 50.5 ps on clk_mod, 20.6 ps on clk_frm | 12 |
-| slew at every pin of the tree | 60 ps at every corner | 51.8 ps at SS at a leaf buffer's input after routing (own clock report, every tree pin, each corner and mode; 44.9 ps after the tree); register clock pins 44.9 ps at TT (sign-off) | 12 |
-| port registers | within 30 ps of the mean arrival (review R5); sign-off 50 ps | 17.5 ps at SS (sign-off) | 12 |
-| max slew | the kit's 320 ps | 310.0 ps at SS | 12 |
-| throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | 12, bench `workload` |
-| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 57 cycles | 12, bench `workload` |
+| clk_mod setup, slow corner | 1.0 GHz, 30 ps uncertainty, 5% derates | +40.4 ps at SS in func (sign-off, extracted); shift +463.4 ps | 13 |
+| hold, every corner | 8 ps uncertainty | +12.2 ps at FF; 36 of 36 slack items pass | 13 |
+| clk_frm setup | 625 MHz | met with the rest of `slack` | 13 |
+| stage margins, setup | non-negative against 80 / 50 / 30 ps | +86.1 / +59.8 / +40.4 ps | 13 |
+| stage margins, hold | 10 ps (the project's) | +13.2 / +15.0 / +12.2 ps (placement with ideal clocks, tree, routing) | 13 |
+| SLVT share | at most 32% of instances | 4.68% (3,798 of 81,186) on the final netlist | 13 |
+| RC correlation | 500 worst paths within 5%, none beyond 10% | arrival: mean 2.00%, worst 4.61%; data path from the startpoint pin: mean 1.51%, worst 5.02%; 500 of 500 endpoints matched | 13 |
+| layer fit | every layer within 10% of the fit to OpenRCX | every judged layer and wire class within 3.3% (M4 resistance -3.3%, M6 capacitance +3.2%) | 13 |
+| clock insertion at SS, latest register | 320 ps on clk_mod, 220 ps on clk_frm | 303.2 ps (mean 282.6) and 197.3 ps (mean 182.7), sign-off's sink arrivals; the own clock report judges both after the tree and after routing (303.2 and 197.3 ps routed) | 13 |
+| clock skew at SS | 80 ps | 49.7 ps on clk_mod, 20.4 ps on clk_frm | 13 |
+| slew at every pin of the tree | 60 ps at every corner | 51.2 ps at SS at a leaf buffer's input after routing (own clock report, every tree pin, each corner and mode; 44.9 ps after the tree); register clock pins 44.8 ps at TT (sign-off) | 13 |
+| port registers | within 30 ps of the mean arrival (review R5); sign-off 50 ps | 17.8 ps at SS (sign-off) | 13 |
+| max slew | the kit's 320 ps | 309.4 ps at SS | 13 |
+| throughput | one symbol per 2 cycles, one sample per cycle | 2,000 cycles per 1,000 symbols, 1,000 samples per 1,000 cycles | 13, bench `workload` |
+| latency | at most 64 + 3(S - 8) = 58 cycles at S = 6 | 57 cycles | 13, bench `workload` |
 | shaping-filter span | 6 to 10 symbols | 6 | `rtl/cfr_pkg.sv` |
-| size | about 50,000 cells (estimate), 100,000 locked | 77,281 after synthesis (72,395 without buffers and ties), 81,106 placed | 12 |
-| outline | 1.25:1, long side east-west, 54% at the start, fixed at freeze | die 198.990 x 159.300 um (31,699 um2, aspect 1.249), 57.2% at the end | 12 |
-| power | -- | 74.1 mW on the workload at 1 GHz, 44.8 mW of it in the macros (estimate) | 12 |
-| static IR drop | 3% per rail | 1.72% (12.1 mV) on VDD, 1.41% on VSS | 12 |
-| DRC | no class beyond a stock block's | none | 12 |
-| LVS, routing | clean | LVS 7 of 7, routing 6 of 6, no router marker | 12 |
-| RTL against layout | proved equal | `rtl` 6 of 6, `equiv` 6 of 6 | 12 |
-| coverage, mutants | 90% of lines and branches; 85% / 70% of mutants | 99.7% lines, 98.8% branches; 93.3% and 95% of mutants (run 12's bench; with the two stretches added after it, 30 of 30 and 19 of 20, check run on 315b3ef) | 12 |
+| size | about 50,000 cells (estimate), 100,000 locked | 77,281 after synthesis (72,395 without buffers and ties), 81,186 placed | 13 |
+| outline | 1.25:1, long side east-west, 54% at the start, fixed at freeze | die 198.990 x 159.300 um (31,699 um2, aspect 1.249), 57.2% at the end | 13 |
+| power | -- | 74.1 mW on the workload at 1 GHz, 44.8 mW of it in the macros (estimate) | 13 |
+| static IR drop | 3% per rail | 1.72% (12.1 mV) on VDD, 1.41% on VSS | 13 |
+| DRC | no class beyond a stock block's | none | 13 |
+| LVS, routing | clean | LVS 7 of 7, routing 6 of 6, no router marker | 13 |
+| RTL against layout | proved equal | `rtl` 6 of 6, `equiv` 6 of 6 | 13 |
+| coverage, mutants | 90% of lines and branches; 85% / 70% of mutants | 99.7% lines, 98.8% branches; 100% and 95% of mutants (30 of 30, 19 of 20) | 13 |
 
 ## Closed and open
 
@@ -140,31 +138,41 @@ Closed since release 1.0 (run 06b), each at its cause:
   50.5 ps and 51.8 ps at SS after routing (own clock report; sign-off's sink
   arrivals give the same insertion and skew).
 
+- **Hold after routing, project margin** (run 13): run 12 read +8.7 ps at FF
+  on the path from the `scan_in_frm[1]` port to `packet_payload[222]_reg/SI`,
+  a path of RVT cells into a register clocked 22.1 ps after the port budget's
+  reference, which no Vt swap could slow. The ECO stage now gives each endpoint
+  still under the 15 ps hold target a `BUFx2` (RVT) in front of its pin, places
+  the buffers with every other cell locked and routes the design again from
+  its guides: 80 buffers on 78 endpoints, +12.2 ps. Two tries that kept the
+  untouched wires stopped in detailed routing with DRT-1231.
+
 Open:
 
-- **Hold after routing, project margin** (`signoff/pending`): +8.7 ps at FF against the project's
-  10 ps, on the path from the `scan_in_frm[1]` port to the first flop of a
-  clk_frm chain (`packet_payload[222]_reg/SI`). Sign-off's limit (0 ps with
-  8 ps of uncertainty) is met. The capturing register is clocked 22.1 ps after
-  the port budget's reference register, within the 30 ps that the port
-  registers are held to, and every cell on the path is already RVT, so the
-  ECO's Vt swaps cannot slow it. It needs a hold buffer on the routed
-  database and an incremental route, which the ECO stage does not do yet.
-- **ECO 1 (adaptation step)**: the fold's merge stage does not fit one cycle
-  in the ECO layout (-416.7 ps at placement estimates on release 2.1, -453.0 ps on release 2.2), and
-  the ECO's incremental global route did not finish. The blend now has a cycle
-  of its own after the merge (129 new flops, no extra fold cycle), which takes
-  the released slot select out of its path; the ECO layout has not been
-  rebuilt with it. The functional change is verified; the physical ECO is open
+- **ECO 1 (adaptation step)**: the blend now has a cycle of its own after the
+  fold's merge (129 new flops, no extra fold cycle), which takes the released
+  slot select out of its path. Placed and repaired on release 2.3, the merge
+  stage meets setup at placement estimates (+40.1 ps, from -453.0 ps on release
+  2.2). Its global route did not finish in time for this release: an
+  incremental route and a timing-driven whole-design route each stalled (the
+  latter in required-time updates for every slack query), and the route that
+  is not timing-driven was still in maze routing after 10 minutes. The
+  functional change is verified; the physical ECO is open
   (`runs/eco_adaptation_step.rst`).
 
 Weak points (none fails a check):
 
-- Max slew is 310.0 ps at SS against 320 ps, at a scan output's port buffer.
-- clk_mod's skew after routing is 50.5 ps at SS (run 11: 42.5 ps): splitting
+- Max slew is 309.4 ps at SS against 320 ps, at a scan output's port buffer.
+- clk_mod's skew after routing is 49.7 ps at SS (run 11: 42.5 ps): splitting
   the slowest tree nets between two buffers made their leaves later.
 - The clock-report insertion and port figures, like every figure that rests
   on the SRAMs' typical-only views, are estimates.
+- The ECO stage routes the whole design again when it adds hold buffers, which
+  adds about 46 minutes at 12 threads to a build; its session reads hold about
+  3 ps under sign-off on the worst path, so it buffers more endpoints than the
+  margin alone would need (78, most between 14 and 15 ps).
+- The RC correlation's global-route side has the ECO's Vt swaps but not its
+  hold buffers.
 - The flow repeats exactly on one machine at a fixed thread count, but
   detailed routing differed on another machine (see *Sign-off*).
 
@@ -176,8 +184,11 @@ rebuilds the layout from the committed files (each stage is redone when the
 content of its inputs changes), writes the hand-off views, runs `signoff run
 signoff/goldenrod_cfr.toml` (every check, both modes, both corners) into
 `build/signoff/goldenrod_cfr/`, and then the project's own checks (`make
-own-checks`). `RECORD=--record` renews `runs/signoff.csv`. Only the verdict
-SIGNOFF PASS is signed off. Keep `NUM_CORES` the same from run to run: it is
+own-checks`). It then makes the adaptation-step ECO on that layout and judges
+it with its own configuration and own checks (`make eco-signoff`, into
+`build/signoff/goldenrod_cfr_step/`); the ECO has its own verdict.
+`RECORD=--record` renews `runs/signoff.csv`. Only the verdict SIGNOFF PASS is
+signed off. Keep `NUM_CORES` the same from run to run: it is
 one of the settings that the stage keys hold.
 
 The flow repeats exactly on one machine at a fixed thread count. Run 11's
@@ -191,6 +202,9 @@ read 27.9 ps against run 11b's 32.0, and after the ECO +40.2 against +42.0
 ps, hold +12.9 against +12.7 ps, clock-pin slew 55.4 against 53.7 ps. Its
 databases are not at hand, so whether global route already differed there is
 not known; the spread between machines is taken to be that of those figures.
+Run 13 was made over a copy of run 12's build folder: the keys of every stage
+up to detailed routing matched, so only the ECO stage and what follows it were
+redone.
 
 The level is flat: there is no hardened block below it, so there is no
 hierarchy to time flat, and `levels` has nothing to judge.
@@ -229,7 +243,7 @@ mode into `build/views/`, and reads each back with the tool that consumes it.
 fitted layer RC, margin ladder, and checksums of the kit files it came from)
 into `build/flow_release/`. `doc/integration.rst` is the chip team's note,
 `doc/flow_release.rst` the release's, and `doc/release_1.0.rst`,
-`doc/release_2.0.rst`, `doc/release_2.1.rst` and `doc/release_2.2.rst` say
+`doc/release_2.0.rst`, `doc/release_2.1.rst`, `doc/release_2.2.rst` and `doc/release_2.3.rst` say
 what each block release holds.
 
 ## Tests
@@ -283,7 +297,7 @@ inputs, and the fold-length probe with its bad input. `.ci/run` installs what it
 | `make eco-synth` | the patched RTL through the release's synthesis, into `build/eco/synth/1_2_yosys.v` |
 | `make eco-step` | the ECO on the release's routed database (the `step` variant), through fill, extraction and GDS |
 | `make eco-record` | the ECO's picture, and timing at its endpoints before and after |
-| `make eco-signoff`, `make eco-own-checks` | the ECO's views, sign-off and the own checks that apply to it |
+| `make eco-signoff`, `make eco-own-checks`, `make eco-floorplan` | the ECO's views, sign-off and the own checks that apply to it: scan shift, stage margins after routing, clock report, SLVT share, layer fit, and the floorplan and scan check against the release's floorplan |
 
 `build/` is not committed.
 
