@@ -566,7 +566,8 @@ foreach net [$block getNets] {
   }
   lappend rerouted [$net getName]
 }
-global_route -congestion_iterations 30 -allow_congestion -critical_nets_percentage 0 \
+# Detailed routing is started only with no overflow, so a route left congested stops the step.
+global_route -congestion_iterations 30 -critical_nets_percentage 0 \
   -congestion_report_file $::env(REPORTS_DIR)/eco_step_congestion.rpt
 
 # RECORD
