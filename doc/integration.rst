@@ -557,6 +557,19 @@ timestamps take it from the run that is handed off, and it stays at or below
 58 in every run that signs off. The figure is a cycle count of the logic and
 does not rest on the SRAM models.
 
+Adaptation-step ECO
+-------------------
+
+The adaptation step (``spec.rst``, *Adaptation*) is a late change of function
+made on this layout as an ECO. It adds no port and changes none: the step k
+arrives in bits 13:12 of a control packet's header on ``frm_tdata``, which the
+block already takes, and the pin positions, outline and supply pins of the
+abstract stay as they are, since the ECO moves no released cell. Its GDS,
+netlists, SPEF and Liberty models would differ from this release's, and its
+interface paths keep the release's budgets. The ECO's layout does not route
+yet (``runs/eco_adaptation_step.rst``), so its views have not been written and
+the views of this section are the release's.
+
 Hand-off views
 --------------
 

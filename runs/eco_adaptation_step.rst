@@ -305,9 +305,8 @@ of released select tree that release 2.2's worst path had ahead of 901 ps of
 new gates. A flop's clock to output and those 901 ps come to about the
 950 ps between the launching clock pin and the required time, so we expect
 the stage near zero slack at placement, short of the 80 ps placement margin.
-This is an estimate. ``make eco-synth`` and ``make eco-step`` were not run on
-this patch, so the ECO layout, its ``equiv`` and its timing are not yet known,
-and the ``[frozen] except`` list still names release 2.1's cells.
+This is an estimate, made before ``make eco-synth`` and ``make eco-step`` had
+run on this patch; *On release 2.3* below gives the layout's figures.
 
 Checks run on this patch, at four threads:
 
@@ -353,3 +352,102 @@ probe sent the shadow write in the merge cycle. The bench caught it, but the
 probe did not, because in these runs the store never took that write in the
 blend's cycle, so it was replaced by ``blend_held``. The probe's order check
 therefore sees the hazard only when the store takes a write in that cycle.
+
+On release 2.3
+--------------
+
+The two-cycle patch was made on release 2.3's routed database (run 13) by
+``make eco-step`` in a checkout of its own, beside the release run, whose
+build folder reads the release's results (at 8 threads, and at 12 for the
+last try below). Two trials on release 2.2's
+database (``ECO_PLACED_ONLY=1``) came first. The first placed all 128 copies
+of the shadow word beside ``u_fold.out_valid_reg``, the released register
+whose name shares the longest start with theirs, on that register's clock
+leaf: the worst path launched from ``u_fold.old_data[50]_reg`` at 402.8 ps of
+clock arrival (140.3 ps of slew at its clock pin) into a ``fold_cor_data``
+register clocked at 296.8 ps, and missed by 117.1 ps after repair. Two changes
+followed, and the second trial took both:
+
+* each new flop takes the clock net of a released register that its output
+  reaches through logic, spread over those registers (``flow/eco_cones.py``),
+  so the 129 new flops of the fold sit on the leaves of the ``fold_cor_data``
+  registers that they feed, at most two for each;
+* the ECO step estimates the released clock wires on M5, as the clock step's
+  own checks do, in place of the platform's default clock RC.
+
+.. code-block:: text
+
+   eco_cones: 130 changed endpoints, 143 new registers, 4836 cells
+   eco_step: 576 released cells removed
+   eco_step: 557 released nets joined through isolation buffers
+   eco_step: 5114 new cells on SLVT
+   eco_step: 6359 released cells beside new ones
+   eco_step: 13785 nets to route again
+
+After repair, at placement estimates, the worst path is the blend's and
+meets setup: +36.1 ps in the second trial on release 2.2 (from
+``u_fold.old_data[84]_reg``) and +40.1 ps on release 2.3, against the step's
+40 ps target (the routing margin and its guard). On release 2.3 it starts at
+``fold_cor_data[17]_reg`` (``out_data``, holding f), crosses a released
+inverter, an isolation buffer and 26 new gates, and ends at
+``fold_cor_data[31]_reg``. Hold repair left 12.4 ps, under the 15 ps target
+and above the 10 ps margin. The detailed placer placed the 5,693 new cells
+with every released cell locked (11,438 um of moves in all, about 2 um a
+cell, 21.1 um at most). No released cell moved, and 576 were removed, all of
+them gates left driving nothing once the old cones were cut.
+
+Goals
+-----
+
+The ECO's sign-off configuration carries goals on the frozen figures, derived
+from the second trial on release 2.2 before any routed run: cells added at
+most 5,877 (the patch's 4,836 cells, one isolation buffer for each of the 557
+joined released nets, and repair of up to a tenth of the patch; the trial
+added 5,694), cells moved 0, and nets rerouted at most 15,132 (the 13,756 nets
+that the step strips of their wires in that trial, a tenth more for the
+router's repairs around them). The ``except`` list of 576 removed cells was
+made by ``make eco-frozen-except`` from the same trial; the step on release
+2.3 removed the same 576 names.
+
+Routing
+-------
+
+The ECO layout has not been routed. Global routing is where it stops:
+
+* An incremental global route, opened before the patch and closed once the
+  reroute set (the new cells' nets, the joined released nets and the nets of
+  the 6,359 released cells beside new ones, 13,785 nets) had lost its wires,
+  had not finished after 11 minutes on release 2.3 (38 minutes on release
+  2.1).
+* A global route of the whole design with the other wires kept was stopped
+  after about 5 minutes, once a backtrace had shown the maze router asking the
+  timer for a net's slack and the timer recomputing every required time for
+  each query. The step's route is no longer timing-driven.
+* The same route, not timing-driven, had not finished after 16 minutes.
+* With every wire stripped, the route was still in the maze router's
+  congestion passes after MINUTES_PLACEHOLDER minutes.
+
+A trial on release 2.2's placed patch shows why. Two congestion passes of a
+global route with every wire stripped (81 s) left 33,886 overflowed edges (29
+at the worst horizontal edge) and 736,885 um of wire, against none and
+501,498 um in the release's own global route: the patch adds 7% of the cells
+and 47% of the wire, and the demand on M2 and M3 rises to 41% and 36% of the
+derated capacity. The new gates are placed at the mean of the released pins
+they join, and the legaliser then finds free sites around a fold that is
+already dense, so the patch's nets run long. Kept wires made it worse: with
+them in the database the same route saw 22% less capacity.
+
+The step now strips every wire and routes from new guides, and stops when
+global routing leaves overflow, since detailed routing is worth starting only
+with none. The detailed route strips the cell of any pin that stops the router
+with DRT-1231 and starts again, up to three times (tried on a stand-in router
+call only). Neither has run to its end on the patch.
+
+What comes next is a smaller and more compact patch: one adder for each
+half-lane with the k-dependent operand chosen ahead of it, in place of one
+adder for each step, now that the blend has a cycle of its own, and placement
+of the new gates in a region of free sites next to the ``fold_cor_data``
+registers.
+Until the layout routes, the ECO's sign-off, its own checks and its frozen
+figures after routing are not known, and the goal on nets rerouted (15,132)
+cannot be met by a route from new guides, which rewires every net.

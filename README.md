@@ -33,14 +33,15 @@ bench and cases that `make eco-sources` applies to a copy of the frozen
 sources, verified by `make eco-test` (design, bench, coverage, mutants of
 `signoff/goldenrod_cfr_step.toml`), `make eco-faults` and `make
 eco-fold-length`, all part of `make test`. `make eco-step` makes it on the
-release's routed database (the `step` variant), and `make signoff` now runs
-the ECO's sign-off and own checks after the release's. The blend now has a
-cycle of its own after the fold's merge (129 more flops, no more cycles a
-fold). On release 2.3's database the placed and repaired ECO meets setup at
-placement estimates (+40.1 ps against the 40 ps target, from -453.0 ps on
-release 2.2 with the blend in the merge cycle), with 5,694 cells added, 576
-released cells removed and none moved. Its global route had not finished when
-this release was written, so the ECO has not been routed or signed off
+release's routed database (the `step` variant), and `make signoff` runs the
+ECO's sign-off and own checks after the release's. The blend now has a cycle
+of its own after the fold's merge (129 more flops, no more cycles a fold). On
+release 2.3's database the placed and repaired ECO meets setup at placement
+estimates (+40.1 ps against the 40 ps target, from -453.0 ps on release 2.2
+with the blend in the merge cycle), with 5,693 cells added, 576 released cells
+removed and none moved. It does not route: the patch adds 7% of the cells and
+47% of the global-route wire, global routing is left with tens of thousands of
+overflowed edges, and the ECO has not been routed or signed off
 (`runs/eco_adaptation_step.rst`).
 
 ## Targets and results
@@ -153,12 +154,12 @@ Open:
   fold's merge (129 new flops, no extra fold cycle), which takes the released
   slot select out of its path. Placed and repaired on release 2.3, the merge
   stage meets setup at placement estimates (+40.1 ps, from -453.0 ps on release
-  2.2). Its global route did not finish in time for this release: an
-  incremental route and a timing-driven whole-design route each stalled (the
-  latter in required-time updates for every slack query), and the route that
-  is not timing-driven was still in maze routing after 10 minutes. The
-  functional change is verified; the physical ECO is open
-  (`runs/eco_adaptation_step.rst`).
+  2.2). The layout does not route: two congestion passes of a global route of
+  the placed patch left 33,886 overflowed edges and 47% more wire than the
+  release, and the step's own global route had not finished. A smaller patch
+  (one adder for each half-lane) placed in free sites beside the
+  `fold_cor_data` registers is the next step. The functional change is
+  verified; the physical ECO is open (`runs/eco_adaptation_step.rst`).
 
 Weak points (none fails a check):
 
@@ -186,7 +187,10 @@ signoff/goldenrod_cfr.toml` (every check, both modes, both corners) into
 `build/signoff/goldenrod_cfr/`, and then the project's own checks (`make
 own-checks`). It then makes the adaptation-step ECO on that layout and judges
 it with its own configuration and own checks (`make eco-signoff`, into
-`build/signoff/goldenrod_cfr_step/`); the ECO has its own verdict.
+`build/signoff/goldenrod_cfr_step/`); the ECO has its own verdict. The ECO
+does not route yet (*ECO 1* below): its step stops when global routing leaves
+overflow, so `make signoff` then exits with a failure after the release's
+verdict and own checks.
 `RECORD=--record` renews `runs/signoff.csv`. Only the verdict SIGNOFF PASS is
 signed off. Keep `NUM_CORES` the same from run to run: it is
 one of the settings that the stage keys hold.
