@@ -55,8 +55,8 @@ The ECO session
    eco: before the swaps setup WNS 29.0 ps, hold WNS 5.8 ps
    eco: setup round 1, 65 cells to SLVT, setup 40.7 ps, hold 5.8 ps
    eco: hold round 1, 15 cells to RVT, setup 40.7 ps, hold 5.8 ps
-   eco: launch register round 1, 201 registers to RVT, setup 40.7 ps, hold 5.8 ps
-   eco: hold endpoint packet_payload[222]_reg/SI, 1 buffers, hold 5.8 to 16.6 ps
+   eco: launch register round 1, 201 registers to RVT, setup 40.7 ps, hold 5.8 ps: {u_trial.s_rounded_i\[1\]_reg} ...
+   eco: hold endpoint packet_payload[222]_reg/SI, 1 buffers, hold 5.8 to 16.6 ps, setup 1027.8 to 1001.5 ps
    eco: 78 endpoints get hold buffers; hold WNS 13.4 ps with them, setup WNS 40.7 ps
    eco: 282 cells swapped; setup WNS 40.7 ps, hold WNS 13.4 ps
    eco_apply: 80 hold buffers on 78 endpoints
