@@ -427,14 +427,23 @@ The ECO layout has not been routed. Global routing is where it stops:
 * With every wire stripped, the route was still in the maze router's
   congestion passes after MINUTES_PLACEHOLDER minutes.
 
-A trial on release 2.2's placed patch shows why. Two congestion passes of a
+.. image:: ../doc/images/goldenrod_cfr_eco_placed.png
+
+The picture is the second trial's placed patch on release 2.2, written by
+``flow/eco_picture.tcl`` with the 5,694 cells that release 2.2's database
+does not hold highlighted (their names compared from the two databases). The
+new cells fill a wedge along the east edge of the corrections store, where
+its write-data pins and the ``fold_cor_data`` registers are, and a few sit
+further south.
+
+A trial on release 2.2's placed patch shows why routing stops there. Two congestion passes of a
 global route with every wire stripped (81 s) left 33,886 overflowed edges (29
 at the worst horizontal edge) and 736,885 um of wire, against none and
 501,498 um in the release's own global route: the patch adds 7% of the cells
 and 47% of the wire, and the demand on M2 and M3 rises to 41% and 36% of the
-derated capacity. The new gates are placed at the mean of the released pins
-they join, and the legaliser then finds free sites around a fold that is
-already dense, so the patch's nets run long. Kept wires made it worse: with
+derated capacity. The new gates start at the mean place of the released pins
+they join, which for most of the blend lies among the ``fold_cor_data``
+registers at the store's edge, so the patch piles up in that one wedge. Kept wires made it worse: with
 them in the database the same route saw 22% less capacity.
 
 The step now strips every wire and routes from new guides, and stops when
