@@ -154,7 +154,8 @@ Open:
   fold's merge (129 new flops, no extra fold cycle), which takes the released
   slot select out of its path. Placed and repaired on release 2.3, the merge
   stage meets setup at placement estimates (+40.1 ps, from -453.0 ps on release
-  2.2). The layout does not route: two congestion passes of a global route of
+  2.2). The layout does not route: the new cells pile up in a wedge along the
+  corrections store's east edge, two congestion passes of a global route of
   the placed patch left 33,886 overflowed edges and 47% more wire than the
   release, and the step's own global route had not finished. A smaller patch
   (one adder for each half-lane) placed in free sites beside the
