@@ -425,7 +425,8 @@ The ECO layout has not been routed. Global routing is where it stops:
   each query. The step's route is no longer timing-driven.
 * The same route, not timing-driven, had not finished after 16 minutes.
 * With every wire stripped, the route was still in the maze router's
-  congestion passes after MINUTES_PLACEHOLDER minutes.
+  congestion passes after 70 minutes (at 12 threads), when this record was
+  written.
 
 .. image:: ../doc/images/goldenrod_cfr_eco_placed.png
 

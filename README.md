@@ -157,7 +157,7 @@ Open:
   2.2). The layout does not route: the new cells pile up in a wedge along the
   corrections store's east edge, two congestion passes of a global route of
   the placed patch left 33,886 overflowed edges and 47% more wire than the
-  release, and the step's own global route had not finished. A smaller patch
+  release, and the step's own global route had not finished after 70 minutes. A smaller patch
   (one adder for each half-lane) placed in free sites beside the
   `fold_cor_data` registers is the next step. The functional change is
   verified; the physical ECO is open (`runs/eco_adaptation_step.rst`).
