@@ -278,7 +278,7 @@ and the table gives what the chip has to plan for.
        while symbols flow without adaptation
      - loads the taps again with a control packet before it relies on the
        output, and resends the labels that were in the store and any packet
-       that was being applied
+       taken and not yet applied, also one that waited for its labels ahead
    * - ``rst_frm_n``
      - 16 cycles of ``clk_frm`` (25.6 ns)
      - drops the packet being received and any held packet not yet taken,
@@ -291,7 +291,7 @@ and the table gives what the chip has to plan for.
        corrections with adaptation stopped)
 
 ``frm_tready`` can stay high for up to 4 ``clk_frm`` cycles after
-``rst_frm_n`` falls and up to 5 after ``rst_mod_n`` falls, and a label beat
+``rst_frm_n`` falls and up to 6 after ``rst_mod_n`` falls, and a label beat
 accepted then is lost. The first strobe that can take a symbol is the one
 sampled in the second cycle after ``rst_mod_n`` rises. The SRAM contents are
 unknown after power-up and survive either reset.

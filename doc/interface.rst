@@ -143,9 +143,12 @@ A beat is transferred in a ``clk_frm`` cycle in which ``frm_tvalid`` and
 A label beat that arrives while a packet is open is stored as an ordinary
 label and counts as ahead of that packet. ``frm_tready`` is registered. It is
 low while the frame store is full, while the packet buffer holds a packet that
-the clk_mod side has not finished with, and while either domain is in reset.
-It does not depend on the beat's type, so a full frame store also holds back
-configuration beats. The frame store holds 256 words (2,048 labels).
+the clk_mod side has not finished with (a control packet once it is taken, any
+other once its last word is read), and around a reset (*Resets*). The buffer's
+request and acknowledge each cross a two-stage synchronizer, so after a packet
+``frm_tready`` rises within 17 ns of the clk_mod side taking it or within 8 ns
+of that side finishing with it, whichever is later. It does not depend on the
+beat's type, so a full frame store also holds back configuration beats. The frame store holds 256 words (2,048 labels).
 
 Symbols and samples
 -------------------
@@ -157,9 +160,12 @@ takes the next label in order from the frame store. If no label can be taken,
 because the store is empty or because the next label lies behind a
 configuration packet that has not been applied yet, the strobe makes a fill
 symbol instead and ``sts_underflow`` pulses once. For a strobe that is high in
-cycle c, that pulse is high in cycle c + 4. A fill symbol has the value
-zero and ring 0, produces two output samples like any other symbol, and is left
-out of the centroid sums and of the block count.
+cycle c, that pulse is high in cycle c + 4. A label beat's word reaches the
+symbol source through two ``clk_frm`` stages, a two-stage synchronizer and five
+``clk_mod`` stages, so a strobe sampled 11 ns or more after the beat's transfer
+can take its labels. An earlier one may make a fill symbol instead. A fill
+symbol has the value zero and ring 0, produces two output samples like any other
+symbol, and is left out of the centroid sums and of the block count.
 
 Every symbol produces two samples on the ``smp_`` pins: phase 0, at the symbol's
 own instant, then phase 1 in the next cycle, each with ``smp_valid`` high. At
@@ -211,16 +217,22 @@ The header's bits 3:0 give the type:
        128), which is written to both copies
    * - 3
      - taps
-     - bits 13:8: first tap-store word *A*. *P* must be at least 1. Payload
-       beat k gives word *A* + 2k in bits 27:0 and word *A* + 2k + 1 in bits
+     - bits 13:8: first tap-store word *A*. *P* must be at least 1. Beat
+       k + 1 gives word *A* + 2k in bits 27:0 and word *A* + 2k + 1 in bits
        59:32 (modulo 64)
+
+Bits that no field names are ignored, in the header and in the payload.
 
 A packet is dropped whole, with one ``sts_cfg_error`` pulse, when it has fewer
 than 2 or more than 8 beats, when its CRC does not check, when its type is 4 to
-15, or when its payload count does not fit its type. A packet of more than
-eight beats is consumed up to its ``frm_tlast`` beat. A corrections packet is
-also dropped with the pulse when adaptation is enabled at the moment it would
-be applied. Only a packet that passes every check writes anything.
+15, or when its payload count does not fit its type. A packet of more than eight
+beats is consumed up to its ``frm_tlast`` beat. A corrections packet is also
+dropped with the pulse when the adaptation enable register is set at its turn
+(*Order of configuration and labels*). Only a packet that passes every check
+writes anything. The pulse comes when the check reaches the packet's last beat,
+which for a packet behind a held one is when the buffer is free. A ``rst_frm_n``
+before then drops the packet without a pulse, and a ``rst_mod_n`` may drop the
+pulse of a rejected corrections packet.
 
 Registers
 ---------
@@ -294,35 +306,46 @@ Order of configuration and labels
 A packet is placed in the label stream at its last beat: labels of beats
 accepted before that beat are *ahead* of it and use the old settings, labels
 accepted after it are *behind* it and use the new ones. Packets are applied one
-at a time in the order they arrived.
+at a time in the order they arrived. The clk_mod side takes each packet as soon
+as it has finished the one before, without waiting for the labels ahead of it.
+A packet whose predecessor is finished is taken within 6 ns of its last beat's
+transfer (one ``clk_frm`` stage, a two-stage synchronizer and one ``clk_mod``
+stage).
 
 * Control packets. The named roll-off set is copied from the tap store into
   each filter's idle tap bank, with the new threshold, as soon as the clk_mod
   side takes the packet. The first symbol taken behind the packet is the first
   one shaped and clipped with the new bank in every filter. The adaptation
   enable takes effect at the same symbol. A control packet cannot start its copy
-  while an earlier bank change is still on its way through the filters, so two
-  control packets less than about 3 *S* + 45 cycles apart in the symbol stream
-  can cause fill symbols.
+  until 3 *S* / 2 + 1 symbols have been taken behind the previous bank change
+  and about 60 cycles more have passed (about 3 *S* + 60 cycles at the full
+  rate). Until then it waits, and so do the packets behind it. Strobes make fill
+  symbols, and with no strobes they all wait.
 * Taps packets are written to the tap store as soon as they are taken. They
   change no filter until a later control packet loads the set.
 * Points and corrections packets are written after the last label ahead of them
   has read the store, and before the first label behind them reads it. The
-  strobes in between make fill symbols: at the full rate one for each word
-  written (points) or for each pair of copy writes (corrections).
-* A corrections packet waits until adaptation has stopped (see below). If
-  adaptation is enabled when its turn comes, it is dropped with the error pulse.
+  strobes in between make fill symbols. At the full rate, with labels behind it
+  in the store, a points packet costs two fill symbols (three for three words).
+  A corrections packet costs four more than its words, because its writes wait
+  until the last label ahead has read its correction. A pause of 20 cycles after
+  a corrections packet's first fill symbol leaves only that one.
+* A corrections packet waits until adaptation has stopped (see below). If the
+  adaptation enable register, which every control packet ahead of it has
+  already written, is set when its turn comes, it is dropped with the error
+  pulse.
 
 A packet whose labels ahead have all been taken does not wait for more labels,
-so a packet sent to an empty frame store is applied at once. A control packet
-whose bank copy has finished, and a corrections packet that is rejected, pass at
-the first strobe behind them without a fill symbol: that strobe takes its label
-with the new settings. The fill symbols of a points or corrections packet can be
-avoided only by pausing the strobes, since the writes need the store's free
-cycles. After the last label ahead of a points
-packet has been taken, a pause of 40 cycles lets the writes finish with no fill
-symbol. A corrections packet always costs at least one fill symbol, because the
-last label ahead reads its correction only when the next symbol arrives.
+so a packet sent to an empty frame store is applied at once, unless it waits for
+a bank change as above. A control packet whose bank copy has finished, and a
+corrections packet that is rejected, pass at the first strobe behind them
+without a fill symbol: that strobe takes its label with the new settings. The
+fill symbols of a points or corrections packet can be avoided only by pausing
+the strobes, since the writes need the store's free cycles. After the last label
+ahead of a points packet has been taken, a pause of 40 cycles lets the writes
+finish with no fill symbol. A corrections packet always costs at least one fill
+symbol, because the last label ahead reads its correction only when the next
+symbol arrives.
 
 Requests on one resource
 ------------------------
@@ -369,7 +392,8 @@ With adaptation enabled, a block boundary is *accepted* when the fold of the
 previous block has finished by the time the boundary symbol reads the
 corrections store. The copies then swap at that symbol, the pairs swap when it
 reaches the centroid unit, the fold of the idle pair starts, and
-``sts_block_swap`` pulses. A boundary that finds the fold unfinished is
+``sts_block_swap`` pulses. A boundary that finds the fold unfinished, or the
+clear of the pairs after ``rst_mod_n`` or a disable still running, is
 *refused*: nothing swaps, ``sts_fold_overrun`` pulses, and no symbol
 accumulates until the next accepted boundary. A boundary comes at a label whose
 beat has ``frm_tuser[3]`` set on its first label, or after 1,440 label symbols
@@ -385,9 +409,10 @@ fold starts about 23 symbols later. The loop's time constant and dead zone at
 each step are given in ``spec.rst``, *Fold*.
 
 When adaptation is disabled by a control packet, any fold is abandoned, the
-copies stop swapping, and all four pair macros are cleared (256 cycles). A
-corrections packet waits for the end of that clear. When adaptation is enabled
-again, accumulation starts at the next accepted boundary. While adaptation is
+copies stop swapping, and all four pair macros are cleared (256 cycles).
+Symbols ahead of the disabling packet that reach the centroid unit after it add
+nothing, so the pairs end empty. A corrections packet waits for the end of that
+clear. When adaptation is enabled again, accumulation starts at the next accepted boundary. While adaptation is
 disabled, boundaries cause no swap and no pulse.
 
 Resets
@@ -411,29 +436,34 @@ high.
        frame store. The frame store is emptied: the clk_frm side sees the reset
        and drops its write pointer to zero, and ``frm_tready`` is low meanwhile.
        A packet held in the packet buffer and not yet taken stays and is applied
-       after the reset, placed at the start of the emptied store. A packet whose
-       application was in progress is cut: the stores it was writing may hold
-       part of it, and no error pulse is given. After the reset the four pair
+       after the reset, placed at the start of the emptied store. A packet that
+       has been taken and is not yet applied is cut, also one that still waits
+       for its labels ahead. The stores it was writing may hold none, part or
+       all of it, and no error pulse is given. After the reset the four pair
        macros are cleared (256 cycles) while symbols flow without adaptation.
    * - ``rst_frm_n``
      - Resets the clk_frm domain: ingress, packet state, CRC and the write side
        of the frame store. The frame store is emptied: the clk_mod side sees the
-       reset and drops its read side, and strobes meanwhile make fill symbols. A
-       packet that is being received is dropped without an error pulse. A packet
-       that is held and not yet taken by the clk_mod side is dropped. A packet
-       that the clk_mod side has already taken is applied whole, and the buffer
-       is not written again until that is done.
+       reset and drops its read side, and strobes meanwhile make fill symbols.
+       The reset passes three ``clk_frm`` stages and a two-stage synchronizer,
+       so a strobe sampled up to 6 ns after ``rst_frm_n`` falls may still take a
+       label of the dropped words, and no later one does. A bank change whose
+       labels ahead the reset drops lands on any fill symbol up to the first
+       label written after the reset. A packet that is being received is dropped
+       without an error pulse. A packet that is held and not yet taken by the
+       clk_mod side is dropped. A packet that the clk_mod side has already taken
+       is applied whole, and the buffer is not written again until that is done.
    * - both
      - Both domains reset as above.
 
 No port accepts a transfer while the logic behind it is in reset.
-``frm_tready`` is low while the internal reset of either domain is active, and
-stays low until the clk_frm logic has left reset and the clk_mod side is out of
-reset. Because the internal reset follows the port through the reset tree and
-a synchronizer, ``frm_tready`` can stay high for up to 4 ``clk_frm`` cycles
-after ``rst_frm_n`` falls and up to 5 after ``rst_mod_n`` falls (at 1.0 and
-1.6 ns). A label beat accepted in that time is lost with the rest of the store. A strobe reaches the symbol source two cycles after it is
-sampled, so a strobe sampled in the first cycle after ``rst_mod_n`` rises is
-ignored and the first strobe that can take a symbol is the one sampled in the
-second cycle. All status outputs and ``smp_valid`` are low during reset and
-known from the first cycle after the domain has left reset.
+``frm_tready`` is low from at most 4 ``clk_frm`` cycles after ``rst_frm_n``
+falls and at most 6 after ``rst_mod_n`` falls, and it stays low until the
+clk_frm logic has left reset and the clk_mod side is out of reset. A label beat
+accepted in that time is lost with the rest of the store. A strobe reaches the
+symbol source two cycles after it is sampled. The strobe sampled at the first
+edge that samples ``rst_mod_n`` low is therefore the last one that takes a
+label, the strobe sampled at the first edge that samples it high is ignored,
+and the one sampled at the next edge is the first that can take a symbol. All
+status outputs and ``smp_valid`` are low during reset and known from the first
+cycle after the domain has left reset.

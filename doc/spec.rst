@@ -8,7 +8,8 @@ symbol and its two neighbours, shapes a trial root-raised-cosine waveform at two
 samples per symbol, clips its peaks, projects the clip error back onto the
 symbol instants with a matched filter, subtracts it, and shapes the result into
 one complex sample per cycle. Per-context error sums, folded once per
-1,440-symbol block, keep the corrections tracking the clipper.
+1,440-symbol block, keep the corrections tracking the clipper while it clips
+only the peaks.
 
 The block is one flat level, ``goldenrod_cfr``, on ASAP7 at 1.0 GHz
 (``clk_mod``) with a 625 MHz framer clock (``clk_frm``). It holds nine SRAM
@@ -91,7 +92,8 @@ with the threshold T of its centre symbol's bank:
    m = u + (v >> 2) + (v >> 3).
 2. If m <= T, e = 0.
 3. Otherwise let k be the position of the leading one of m (m has at most 18
-   bits), idx = bits k-1 to k-7 of m (the seven bits below the leading one),
+   bits), idx = bits k-1 to k-7 of m (the seven bits below the leading one,
+   zeros below bit 0),
    R = floor(2^23 / (128 + idx)), g = (T R) >> (k + 1), limited to 32767, and
    f = 32768 - g.
 4. e_I = rnd(x_I f, 15) and e_Q = rnd(x_Q f, 15).
@@ -158,7 +160,10 @@ gives its timing.
 Three consequences follow from the formula:
 
 * The two copies alternate, so each copy moves by 1/2^k of its own residual
-  every second block. The time constant is about 2^(k+1) blocks.
+  every second block. The time constant is about 2^(k+1) blocks. This holds
+  while a change of a correction moves its context's mean error by less than
+  the change, as when only the peaks clip. Where most trial samples clip, the
+  loop runs away toward saturation at every k.
 * rnd leaves a dead zone. A lane stops moving once rnd(f - c, k) = 0, that is
   once c - f lies in [-(2^(k-1) - 1), 2^(k-1)]. At k = 3, c settles within -3
   to +4 of f.

@@ -6,8 +6,8 @@ framer to corrected constellation points, clips the peaks of a trial
 root-raised-cosine waveform, projects the clip error back onto the symbols and
 shapes the result into one complex sample per 1.0 GHz cycle. Per-context error
 sums, folded once per 1,440-symbol block, keep the corrections tracking the
-clipper. It is one flat block, `goldenrod_cfr`, on ASAP7 with nine SRAM macros,
-taken through OpenROAD-flow-scripts.
+clipper while it clips only the peaks. It is one flat block, `goldenrod_cfr`, on
+ASAP7 with nine SRAM macros, taken through OpenROAD-flow-scripts.
 
 ![Routed layout](doc/images/goldenrod_cfr_routed.png)
 
