@@ -317,10 +317,11 @@ stage).
   side takes the packet. The first symbol taken behind the packet is the first
   one shaped and clipped with the new bank in every filter. The adaptation
   enable takes effect at the same symbol. A control packet cannot start its copy
-  until 3 *S* / 2 + 1 symbols have been taken behind the previous bank change
-  and about 60 cycles more have passed (about 3 *S* + 60 cycles at the full
-  rate). Until then it waits, and so do the packets behind it. Strobes make fill
-  symbols, and with no strobes they all wait.
+  until 3 *S* / 2 + 2 symbols have been taken behind the previous bank change,
+  counting the first one that uses it, and about 60 cycles more have passed
+  (about 3 *S* + 60 cycles at the full rate). Until then it waits, and so do the
+  packets behind it. Strobes make fill symbols, and with no strobes they all
+  wait.
 * Taps packets are written to the tap store as soon as they are taken. They
   change no filter until a later control packet loads the set.
 * Points and corrections packets are written after the last label ahead of them
