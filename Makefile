@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 .PHONY: feed-points
-.PHONY: eco-sources eco-patch eco-model eco-faults eco-test eco-merge-timing eco-merge-timing-fail eco-fold-length eco-fold-length-fail eco-synth eco-step eco-layout eco-record eco-own-checks eco-signoff eco-cones-cases eco-frozen-except eco-floorplan
+.PHONY: eco-sources eco-patch eco-model eco-faults eco-test eco-merge-timing eco-merge-timing-fail eco-fold-length eco-fold-length-fail eco-synth eco-step eco-step-route eco-route-figures-cases eco-layout eco-record eco-own-checks eco-signoff eco-cones-cases eco-frozen-except eco-floorplan
 .PHONY: help synth floorplan place cts grt route eco final picture signoff own-checks scan-shift slvt-share rc-correlation rc-fit own-checks-fail own-checks-fail-cases ci-flow four-state model model-check test clean FORCE
 
 help:
@@ -340,8 +340,8 @@ test: model-check
 	  --out $(BUILD_DIR)/signoff/early
 	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb openroad -exit -no_init -threads $(NUM_CORES) \
 	  scripts/check_floorplan.tcl
-	$(MAKE) --no-print-directory eco-test eco-faults eco-cones-cases eco-merge-timing-fail \
-	  eco-fold-length eco-fold-length-fail
+	$(MAKE) --no-print-directory eco-test eco-faults eco-cones-cases eco-route-figures-cases \
+	  eco-merge-timing-fail eco-fold-length eco-fold-length-fail
 	@echo "test: PASS"
 
 # Four-state reset check of the RTL in Icarus: no control output unknown after any reset.
@@ -499,10 +499,15 @@ ECO_PLAN = $(ECO_RECORD)/patch.txt
 ECO_MACROS = fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x28
 ECO_MACRO_LEFS = $(foreach master,$(ECO_MACROS),$(PLATFORM_DIR)/lef/$(master).lef)
 ECO_LIBERTY = $(wildcard $(foreach vt,L R SL,$(foreach group,AO OA INVBUF SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_*.lib.gz)))
-ECO_STEP_FILES = flow/eco_cones.py flow/eco_step.tcl flow/eco_route.tcl $(ECO_SYNTH) $(ECO_RELEASE_RESULTS)/1_2_yosys.v \
-  $(ECO_RELEASE_RESULTS)/6_final.odb $(ECO_RELEASE_RESULTS)/scan_chains.txt
+ECO_STEP_FILES = flow/eco_cones.py flow/eco_step.tcl flow/grt_figures.tcl flow/eco_route.tcl $(ECO_SYNTH) \
+  $(ECO_RELEASE_RESULTS)/1_2_yosys.v $(ECO_RELEASE_RESULTS)/6_final.odb $(ECO_RELEASE_RESULTS)/scan_chains.txt
 ECO_STEP_SETTINGS = ECO_PLAN=$(ECO_PLAN) ECO_RELEASE_VARIANT=$(ECO_RELEASE) ECO_RECORD_DIR=$(ECO_RECORD) \
   PROJECT_SDC=$(abspath $(SDC)) ECO_SETUP_MARGIN=$(ROUTE_REPAIR) ECO_HOLD_MARGIN=$(HOLD_REPAIR)
+# The step's global route: flow/eco_step.tcl writes its figures here, and eco_overflow reads the
+# total overflow back (empty when the file has no such figure).
+ECO_ROUTE_FIGURES = $(ECO_RECORD)/global_route.txt
+ECO_ROUTED = $(ECO_RESULTS)/5_5_eco_step.odb
+eco_overflow = $$(awk '$$1 == "overflow" && $$2 ~ /^[0-9]+$$/ { print $$2 }' $(ECO_ROUTE_FIGURES) 2>/dev/null)
 
 eco-step: eco-synth
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) eco-layout
@@ -510,16 +515,32 @@ eco-step: eco-synth
 $(KEY_DIR)/eco_step.key: FORCE
 	$(call write_key,$(ECO_STEP_FILES),$(ECO_STEP_SETTINGS))
 
-$(ECO_RESULTS)/5_5_eco_step.odb: $(KEY_DIR)/eco_step.key
+# The step ends in one of two states, and eco_step.done marks either: routed (5_5_eco_step.odb),
+# or stopped after a global route that left overflow, since detailed routing is started only with
+# none. A crash, or a route whose overflow can't be read, fails the stage.
+eco-step-route:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) $(ECO_RESULTS)/eco_step.done
+
+$(ECO_RESULTS)/eco_step.done: $(KEY_DIR)/eco_step.key
 	@test "$(FLOW_VARIANT)" = "$(ECO_VARIANT)" || { echo "eco-step: run through make eco-step"; exit 1; }
+	rm -f $(ECO_ROUTE_FIGURES) $(ECO_ROUTED)
 	mkdir -p $(ECO_RECORD) $(ECO_RESULTS)
 	python3 flow/eco_cones.py $(ECO_RELEASE_RESULTS)/1_2_yosys.v $(ECO_SYNTH) $(ECO_PLAN) \
 	  --lef $(ECO_MACRO_LEFS) --liberty $(ECO_LIBERTY) --layout $(ECO_RELEASE_RESULTS)/6_final.v | tee $(ECO_RECORD)/cones.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_step.tcl RUN_LOG_NAME_STEM=5_5_eco_step $(ECO_STEP_SETTINGS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_RECORD_DIR=$(ECO_RECORD)
+	@overflow=$(eco_overflow); \
+	if [ -z "$$overflow" ]; then echo "eco-step: FAIL no overflow figure in $(ECO_ROUTE_FIGURES)"; exit 1; fi; \
+	if [ "$$overflow" != 0 ]; then \
+	  echo "eco-step: global route left a total overflow of $$overflow; no detailed route"; \
+	else \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route ECO_RECORD_DIR=$(ECO_RECORD); \
+	  test -f $(ECO_ROUTED); \
+	fi
+	touch $@
 
-$(ECO_RESULTS)/eco_final.done: $(ECO_RESULTS)/5_5_eco_step.odb
-	cp $(ECO_RESULTS)/5_5_eco_step.odb $(ECO_RESULTS)/5_route.odb
+$(ECO_RESULTS)/eco_final.done: $(ECO_RESULTS)/eco_step.done
+	@test -f $(ECO_ROUTED) || { echo "eco-step: FAIL the ECO layout is not routed: its global route left a total overflow of $(eco_overflow) ($(ECO_ROUTE_FIGURES))"; exit 1; }
+	cp $(ECO_ROUTED) $(ECO_RESULTS)/5_route.odb
 	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	touch $@
@@ -539,6 +560,22 @@ eco-cones-cases:
 	grep -q '^eco_cones: 1 changed endpoints, 0 new registers, 1 cells' $(OWN_FAIL_DIR)/eco_cones_patched.log
 	grep -qx 'endpoint register sum_reg D' $(OWN_FAIL_DIR)/eco_cones_patched.txt
 	$(call expect_fail,$(call eco_cones_case,register_gone),eco_cones_gone,^FAIL  2 endpoints of the release are gone)
+
+# The step's global-route figures, read back from hand-written reports: a congested route and the
+# last of two reports are read, and a Total row cut short or a missing wirelength fails.
+GRT_CASES = tests/cases/grt_figures
+
+eco-route-figures-cases:
+	mkdir -p $(OWN_FAIL_DIR)
+	tclsh flow/grt_figures.tcl $(GRT_CASES)/congested.txt | tee $(OWN_FAIL_DIR)/grt_congested.log
+	grep -qx 'overflow 484' $(OWN_FAIL_DIR)/grt_congested.log
+	grep -qx 'wire_um 1435' $(OWN_FAIL_DIR)/grt_congested.log
+	tclsh flow/grt_figures.tcl $(GRT_CASES)/two_reports.txt | tee $(OWN_FAIL_DIR)/grt_two_reports.log
+	grep -qx 'overflow 0' $(OWN_FAIL_DIR)/grt_two_reports.log
+	grep -qx 'wire_um 1211' $(OWN_FAIL_DIR)/grt_two_reports.log
+	$(call expect_fail,tclsh flow/grt_figures.tcl $(GRT_CASES)/short_total.txt,grt_short_total,^FAIL .* no Total row)
+	$(call expect_fail,tclsh flow/grt_figures.tcl $(GRT_CASES)/no_wirelength.txt,grt_no_wirelength,^FAIL .* no total wirelength)
+	@echo "eco-route-figures-cases: PASS"
 
 # The [frozen] except list of the ECO's sign-off configuration: the released cells that the ECO
 # step removed, by name in the release's database, so it is made again for each release.
@@ -574,14 +611,34 @@ eco-floorplan:
 	PLACED_ODB=$(ECO_RESULTS)/6_final.odb FLOORPLAN_ODB=$(ECO_RELEASE_RESULTS)/2_floorplan.odb \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
+# Without a routed ECO layout (the step stopped at global route), each own check still runs and
+# fails for want of it; such a failure is open while signoff/pending lists eco_route, a row that
+# must go once the layout is routed.
 eco-own-checks:
-	@status=0; for check in $(ECO_OWN_CHECKS); do \
-	  $(eco_make) $$check || { echo "own check $$check on $(ECO_VARIANT): FAIL"; status=1; }; \
-	done; exit $$status
+	@status=0; listed=0; grep -q '^eco_route[[:space:]]' signoff/pending && listed=1; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(eco_make) $$check && continue; \
+	  if [ ! -f $(ECO_ROUTED) ] && [ $$listed = 1 ]; then \
+	    echo "own check $$check on $(ECO_VARIANT): OPEN no routed ECO layout (listed in signoff/pending as eco_route)"; \
+	  else \
+	    echo "own check $$check on $(ECO_VARIANT): FAIL"; status=1; \
+	  fi; \
+	done; \
+	if [ -f $(ECO_ROUTED) ] && [ $$listed = 1 ]; then \
+	  echo "eco-own-checks: FAIL signoff/pending lists eco_route, but the ECO layout is routed"; status=1; \
+	fi; \
+	exit $$status
 
-eco-signoff: eco-step
-	$(eco_make) eco-record views
+# The ECO's sign-off runs whether or not the step routed. Without a routed layout, its record,
+# picture and views are not made, and the checks of the layout fail for want of it.
+eco-signoff: eco-synth
+	$(MAKE) --no-print-directory eco-step-route
 	@status=0; \
+	if [ -f $(ECO_ROUTED) ]; then \
+	  { $(MAKE) --no-print-directory eco-step && $(eco_make) eco-record views; } || status=1; \
+	else \
+	  echo "eco-signoff: the ECO layout is not routed: its global route left a total overflow of $(eco_overflow) ($(ECO_ROUTE_FIGURES)); no record, picture or views"; \
+	fi; \
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status

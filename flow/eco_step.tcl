@@ -566,9 +566,43 @@ foreach net [$block getNets] {
   }
   lappend rerouted [$net getName]
 }
-# Detailed routing is started only with no overflow, so a route left congested stops the step.
-global_route -congestion_iterations 30 -critical_nets_percentage 0 \
-  -congestion_report_file $::env(REPORTS_DIR)/eco_step_congestion.rpt
+# The route may end congested, so that its overflow is measured: detailed routing is started only
+# with none, and the Makefile reads the figures below to decide. The route's messages go to a
+# file of their own while it runs and are printed afterwards, so its final congestion report can
+# be read back; a report that can't be read stops the step.
+set grt_log [file join $::env(REPORTS_DIR) eco_step_global_route.log]
+utl::redirectFileBegin $grt_log
+set failed [catch {
+  global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_step_congestion.rpt
+} message]
+utl::redirectFileEnd
+set channel [open $grt_log]
+set grt_text [read $channel]
+close $channel
+puts $grt_text
+if {$failed} {
+  error $message
+}
+source [file join [file dirname [info script]] grt_figures.tcl]
+if {[catch {grt_figures $grt_text} figures]} {
+  error "eco_step: $figures ($grt_log)"
+}
+dict with figures {}
+set out [open [file join $record_dir global_route.txt] w]
+puts $out "# Written by flow/eco_step.tcl from its global route's final congestion report."
+puts $out "# overflow is the sum over the routing grid's edges of demand above capacity."
+puts $out "overflow $overflow"
+puts $out "max_h_overflow $max_h"
+puts $out "max_v_overflow $max_v"
+puts $out "usage_percent $usage"
+puts $out "wire_um $wire_um"
+close $out
+if {$overflow > 0} {
+  utl::warn FLW 977 "eco_step: global route left a total overflow of $overflow (worst edge $max_h horizontal, $max_v vertical, $wire_um um of wire), so the step stops before detailed routing"
+} else {
+  utl::info FLW 978 "eco_step: global route left no overflow ($wire_um um of wire)"
+}
 
 # RECORD
 set out [open [file join $record_dir nets_rerouted.txt] w]
