@@ -477,10 +477,14 @@ utl::info FLW 973 "eco_step: $swapped new cells on SLVT"
 # clock step's own checks estimate it, not with the platform's default clock RC.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+# The first report comes before any repair, with the new nets not yet buffered, and misses by
+# far; the second, after repair, is the step's setup figure at placement estimates.
+utl::info FLW 979 "eco_step: worst setup paths before repair (placement estimates, new nets not yet buffered)"
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # Buffer removal and gate cloning would join a released net, which is held.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal -skip_gate_cloning
+utl::info FLW 980 "eco_step: worst setup paths after repair (placement estimates)"
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
 
