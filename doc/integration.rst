@@ -675,9 +675,10 @@ The FF sessions' SDCs differed from the SS sessions' in 262 lines in each mode.
 ECO release: adaptation step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The adaptation step has been made as an ECO on the release 2.1 layout only,
-where its merge stage missed setup and its route did not finish
-(``runs/eco_adaptation_step.rst``); it has not been made on release 2.2. Nothing changes at the ports: the step is
+The adaptation step has been placed as an ECO on the layouts of releases 2.1,
+2.2 and 2.3 and routed on none: on release 2.3 its merge stage meets setup at
+placement estimates, but the step's global route leaves overflow, so detailed
+routing is not started (``runs/eco_adaptation_step.rst``). Nothing changes at the ports: the step is
 read from header bits that the block already takes, and the ECO's sign-off
 configuration (``signoff/goldenrod_cfr_step.toml``) holds its ports, pins and
 outline to the release's database. The chip's pin plan, feed points,
@@ -687,11 +688,10 @@ The ECO layout is the ``step`` variant of the flow. ``make eco-signoff`` writes
 its views with the same scripts into ``build/views_step/``, from
 ``results/.../step/6_final.odb`` and its GDS, and reads them back as above. The
 abstract keeps the release's pins and obstructions. The timing models and
-netlists change inside the block only (the fold's merge stage, the step's
-registers and 14 more scan flops in existing chains, whose lengths each grow
-by the flops they take in). These views have not been written yet: the ECO
-misses setup in the merge stage (see its record) and its layout has not been
-routed, so the release 2.1 views remain the ones to use.
+netlists change inside the block only (the fold's merge and blend stages, and
+143 more scan flops in existing chains, whose lengths each grow by the flops
+they take in). These views have not been written, since the ECO layout has
+not been routed, so the release 2.3 views remain the ones to use.
 
 Development on run 05
 ~~~~~~~~~~~~~~~~~~~~~

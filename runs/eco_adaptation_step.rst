@@ -438,8 +438,8 @@ its write-data pins and the ``fold_cor_data`` registers are, and a few sit
 further south.
 
 A trial on release 2.2's placed patch shows why routing stops there. Two congestion passes of a
-global route with every wire stripped (81 s) left 33,886 overflowed edges (29
-at the worst horizontal edge) and 736,885 um of wire, against none and
+global route with every wire stripped (81 s) left a total overflow of 33,886
+(29 at the worst horizontal edge) and 736,885 um of wire, against none and
 501,498 um in the release's own global route: the patch adds 7% of the cells
 and 47% of the wire, and the demand on M2 and M3 rises to 41% and 36% of the
 derated capacity. The new gates start at the mean place of the released pins
@@ -447,11 +447,12 @@ they join, which for most of the blend lies among the ``fold_cor_data``
 registers at the store's edge, so the patch piles up in that one wedge. Kept wires made it worse: with
 them in the database the same route saw 22% less capacity.
 
-The step now strips every wire and routes from new guides, and stops when
-global routing leaves overflow, since detailed routing is worth starting only
-with none. The detailed route strips the cell of any pin that stops the router
-with DRT-1231 and starts again, up to three times (tried on a stand-in router
-call only). Neither has run to its end on the patch.
+The step strips every wire and routes from new guides. Its global route may end
+congested: the step then records the route's figures and stops before detailed
+routing, which is worth starting only with no overflow (*Run 14* below). The
+detailed route strips the cell of any pin that stops the router with DRT-1231
+and starts again, up to three times (tried on a stand-in router call only); it
+has not run on the patch.
 
 What comes next is a smaller and more compact patch: one adder for each
 half-lane with the k-dependent operand chosen ahead of it, in place of one
@@ -461,3 +462,88 @@ registers.
 Until the layout routes, the ECO's sign-off, its own checks and its frozen
 figures after routing are not known, and the goal on nets rerouted (15,132)
 cannot be met by a route from new guides, which rewires every net.
+
+Run 14: a congested global route ends the step
+----------------------------------------------
+
+The step's global route may end congested (``-allow_congestion``). It writes
+the route's figures to ``build/eco/step/global_route.txt``, read by
+``flow/grt_figures.tcl`` from the final congestion report (a report that
+cannot be read stops the step), and starts detailed routing only with no
+overflow. ``make eco-signoff`` then runs the ECO's sign-off and own checks,
+which fail for want of a routed layout; each such failure is listed in
+``signoff/pending`` with the overflow. The new route block of the step was
+tried, cut out into a session of its own, on the flow's ``gcd`` example on
+ASAP7 after its clock tree, once with the layers squeezed (a total overflow
+of 356, and the stop) and once as shipped (none); ``make
+eco-route-figures-cases`` reads hand-written reports.
+
+Run 14 rebuilt release 2.3 from an empty build folder (``make final
+NUM_CORES=12``, 2 h 0 min) and ran ``make eco-step-route NUM_CORES=12`` on it
+with the change (9ccd314), and again from a copy of the release's results
+with the labelled timing reports (0b24a4c). The release repeated run 13's
+figures exactly (*Sign-off* in the README). The step repeated its earlier
+figures on release 2.3: 130 changed endpoints, 143 new registers, 4,836 new
+cells, 576 released cells removed, 557 nets joined through isolation buffers,
+and a worst setup path of -1,605.0 ps before repair, with the new nets not yet
+buffered, and +40.1 ps after repair, at placement estimates. The first figure
+is the ``slack (VIOLATED)`` line that the step prints; it is not the step's
+figure, and the two reports now say which is which.
+
+The step's own global route (30 congestion passes, every wire stripped) was
+still running when this record was written, at 12 threads: 2 h 30 min in the
+first run, in its seventh round, and 1 h 45 min in the second, in its fifth.
+After each round of 30 passes that leaves overflow, the router drops the
+non-default rule of a clock net in the congested region (GRT-0273) and starts
+the passes again; the first run had dropped six rules, the second four. A route that reaches its end now writes
+its figures and stops the step without an error, and one that does not end
+keeps ``make signoff`` waiting.
+
+For a figure, the placed and repaired patch of the same release was written
+with ``ECO_PLACED_ONLY=1`` (576 released cells removed, 86,303 standard cells
+in all, +40.1 ps after repair, and 13,785 nets to route again, as in the two
+runs of the step) and routed from stripped wires with two congestion passes,
+in a session of its own (66 s):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              633185        260547           41.15%            10 /  1 / 8451
+   M3              874977        312791           35.75%             1 /  7 / 4308
+   M4              672594        164479           24.45%             8 /  1 / 7179
+   M5              682993        113367           16.60%             1 / 10 / 4817
+   M6              516090        107380           20.81%             7 /  1 / 5714
+   M7              457125         59080           12.92%             1 /  6 / 2984
+   Total          3836964       1017644           26.52%            28 / 26 / 33453
+   [INFO GRT-0018] Total wirelength: 736254 um
+
+That is a total overflow of 33,453 and 736,254 um of wire, against none and
+501,498 um in the release's own global route of run 14, close to release 2.2's
+trial (33,886 and 736,885 um). This is the figure that ``signoff/pending``
+gives for the ECO (row ``eco_route``, and one row for each check of signoff
+that fails for want of a routed layout). The total overflow is the sum, over
+the routing grid's edges, of demand above capacity.
+
+With that list, ``signoff run signoff/goldenrod_cfr_step.toml -j 8`` and
+``make eco-own-checks``, the last two steps of ``make eco-signoff``, were run on
+run 14's results without a routed ECO layout, in the checkout of the
+placed-only trial:
+
+.. code-block:: text
+
+   SIGNOFF OPEN goldenrod_cfr_step (not signed off): 5 passed; open: gatesim, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals, record; not applicable: lock, rebuilt, levels, faults
+   own check scan-shift on step: OPEN no routed ECO layout (listed in signoff/pending as eco_route)
+   own check stage-margins-route on step: OPEN no routed ECO layout (listed in signoff/pending as eco_route)
+   own check clock-report-route on step: OPEN no routed ECO layout (listed in signoff/pending as eco_route)
+   own check slvt-share on step: OPEN no routed ECO layout (listed in signoff/pending as eco_route)
+   own check rc-fit on step: OPEN no routed ECO layout (listed in signoff/pending as eco_route)
+   own check eco-floorplan on step: OPEN no routed ECO layout (listed in signoff/pending as eco_route)
+
+Design, bench, coverage, mutants and size passed, and the bench figures of
+``goals`` too; ``lock`` had nothing to compare in that checkout. Without the
+``eco_route`` row the own checks fail, and with it but a routed layout
+``make eco-own-checks`` fails on the row itself (both tried on an empty build
+folder, the second with a stand-in empty ``5_5_eco_step.odb``). ``make
+signoff`` has not been run as one command on this change: its release part
+was run step by step (*Sign-off* in the README), and its ECO part waits on the
+step's route.

@@ -166,6 +166,24 @@ after routing. Cells are standard-cell instances without fill.
      - not reached
      - 85,866
      - die 199.0 x 159.3
+   * - 14
+     - sign-off of release 2.3 rebuilt from an empty build folder (PASS)
+     - +40.4
+     - 0
+     - +12.2 at FF
+     - 0 (global route)
+     - 0 beyond stock classes
+     - 81,186
+     - die 199.0 x 159.3, utilization 57.2%
+   * - ECO 1 (14)
+     - ECO placement on 14 (placement estimates; not routed)
+     - +40.1
+     - not kept
+     - not judged
+     - 33,453 (global route, total, two passes)
+     - not reached
+     - 86,303
+     - die 199.0 x 159.3
 
 Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``,
 ``03_booth_and_channels.rst``, ``04_first_clock_tree.rst``,

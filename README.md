@@ -39,9 +39,13 @@ of its own after the fold's merge (129 more flops, no more cycles a fold). On
 release 2.3's database the placed and repaired ECO meets setup at placement
 estimates (+40.1 ps against the 40 ps target, from -453.0 ps on release 2.2
 with the blend in the merge cycle), with 5,693 cells added, 576 released cells
-removed and none moved. It does not route: the patch adds 7% of the cells and
-47% of the global-route wire, global routing is left with tens of thousands of
-overflowed edges, and the ECO has not been routed or signed off
+removed and none moved. It does not route: in run 14 a global route of the
+placed patch left a total overflow of 33,453 after two congestion passes
+(736,254 um of wire against 501,498 um in the release's own), and the step's
+own global route had not ended after 2 h 30 min, so detailed routing has not
+started and the ECO is not signed off. `make signoff` still runs the ECO's
+sign-off and own checks; the checks of the layout fail for want of it and are
+listed in `signoff/pending`, so the ECO's verdict is SIGNOFF OPEN
 (`runs/eco_adaptation_step.rst`).
 
 ## Targets and results
@@ -155,10 +159,13 @@ Open:
   slot select out of its path. Placed and repaired on release 2.3, the merge
   stage meets setup at placement estimates (+40.1 ps, from -453.0 ps on release
   2.2). The layout does not route: the new cells pile up in a wedge along the
-  corrections store's east edge, two congestion passes of a global route of
-  the placed patch left 33,886 overflowed edges and 47% more wire than the
-  release, and the step's own global route had not finished after 70 minutes. A smaller patch
-  (one adder for each half-lane) placed in free sites beside the
+  corrections store's east edge. Two congestion passes of a global route of
+  the placed patch left a total overflow of 33,886 on release 2.2 and 33,453
+  on release 2.3 (run 14), with 47% more wire than the release, and the step's
+  own global route, which the router starts again each time it drops a clock
+  net's non-default rule, had not ended after 2 h 30 min in run 14. Each check
+  of the ECO layout stands in `signoff/pending` until it routes. A smaller
+  patch (one adder for each half-lane) placed in free sites beside the
   `fold_cor_data` registers is the next step. The functional change is
   verified; the physical ECO is open (`runs/eco_adaptation_step.rst`).
 
@@ -189,9 +196,19 @@ signoff/goldenrod_cfr.toml` (every check, both modes, both corners) into
 own-checks`). It then makes the adaptation-step ECO on that layout and judges
 it with its own configuration and own checks (`make eco-signoff`, into
 `build/signoff/goldenrod_cfr_step/`); the ECO has its own verdict. The ECO
-does not route yet (*ECO 1* below): its step stops when global routing leaves
-overflow, so `make signoff` then exits with a failure after the release's
-verdict and own checks.
+does not route yet (*ECO 1* below): its step stops after a global route that
+leaves overflow, and writes the route's figures to
+`build/eco/step/global_route.txt`. Its sign-off and own checks still run, and
+the checks of the layout fail for want of it. `signoff/pending` lists each of
+those failures with the overflow (the own key `eco_route`, and a
+`goldenrod_cfr_step:CHECK` row for each check of signoff), so the ECO's verdict
+is SIGNOFF OPEN, and `make signoff` exits 0 when the release passes and
+nothing fails that the list does not name. A failure it does not name, or a
+crash, still fails `make signoff`. The step's global route can take hours on
+the patch: after each round of 30 congestion passes that leaves overflow, the
+router drops a clock net's non-default rule and starts again, and in run 14 it
+had not ended after 2 h 30 min, so `make signoff` waits that long or longer
+after the release's verdict.
 `RECORD=--record` renews `runs/signoff.csv`. Only the verdict SIGNOFF PASS is
 signed off. Keep `NUM_CORES` the same from run to run: it is
 one of the settings that the stage keys hold.
@@ -209,7 +226,13 @@ databases are not at hand, so whether global route already differed there is
 not known; the spread between machines is taken to be that of those figures.
 Run 13 was made over a copy of run 12's build folder: the keys of every stage
 up to detailed routing matched, so only the ECO stage and what follows it were
-redone.
+redone. Run 14 rebuilt release 2.3 from an empty build folder at 12 threads
+(`make final`, 2 h 0 min, then `make picture views`, `signoff run
+signoff/goldenrod_cfr.toml` and `make own-checks`, the steps of `make
+signoff`): SIGNOFF PASS with 29 checks passed, and run 13's figures exactly
+(placement +86.1 ps, global-route wire 501,498 um, setup +40.4 ps, hold
++12.2 ps, SLVT share 4.68%, RC correlation mean 2.00% and worst 4.61%);
+`lock` had nothing to compare in that checkout.
 
 The level is flat: there is no hardened block below it, so there is no
 hierarchy to time flat, and `levels` has nothing to judge.
@@ -266,8 +289,9 @@ global placement (`make ci-flow`), runs `signoff --early` on the placed
 database, runs `scripts/check_floorplan.tcl`, and then the adaptation-step
 ECO's functional checks: `make eco-test` (the patched model's checks, then
 design, bench, coverage and mutants of `signoff/goldenrod_cfr_step.toml`),
-`make eco-faults`, the cone comparison's cases, the merge-stage timing's bad
-inputs, and the fold-length probe with its bad input. `.ci/run` installs what it needs and calls it.
+`make eco-faults`, the cone comparison's cases, the global-route figure
+reader's cases, the merge-stage timing's bad inputs, and the fold-length probe
+with its bad input. `.ci/run` installs what it needs and calls it.
 
 ## Tools
 
@@ -300,9 +324,11 @@ inputs, and the fold-length probe with its bad input. `.ci/run` installs what it
 | `make eco-merge-timing`, `make eco-merge-timing-fail` | the blend's forms proved equal and timed at SS, alone and in the whole patched design's synthesis, and the bad inputs of these checks |
 | `make eco-fold-length`, `make eco-fold-length-fail` | the fold's length and the order of blend and shadow write, from a probe bound into the bench's build of the patched design, and a tree that writes before the blend, which must fail |
 | `make eco-synth` | the patched RTL through the release's synthesis, into `build/eco/synth/1_2_yosys.v` |
-| `make eco-step` | the ECO on the release's routed database (the `step` variant), through fill, extraction and GDS |
+| `make eco-step-route` | the ECO on the release's routed database (the `step` variant) up to its global route, and its detailed route when the global route leaves no overflow; the route's figures go to `build/eco/step/global_route.txt` |
+| `make eco-step` | the same, then fill, extraction and GDS; fails when the layout is not routed |
+| `make eco-route-figures-cases` | the reader of the step's global-route figures (`flow/grt_figures.tcl`) on hand-written reports, two of which must fail |
 | `make eco-record` | the ECO's picture, and timing at its endpoints before and after |
-| `make eco-signoff`, `make eco-own-checks`, `make eco-floorplan` | the ECO's views, sign-off and the own checks that apply to it: scan shift, stage margins after routing, clock report, SLVT share, layer fit, and the floorplan and scan check against the release's floorplan |
+| `make eco-signoff`, `make eco-own-checks`, `make eco-floorplan` | the ECO's views, sign-off and the own checks that apply to it: scan shift, stage margins after routing, clock report, SLVT share, layer fit, and the floorplan and scan check against the release's floorplan; without a routed ECO layout the sign-off and own checks still run, and their failures are open only where `signoff/pending` lists them |
 
 `build/` is not committed.
 
