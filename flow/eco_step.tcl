@@ -557,7 +557,7 @@ if {[info exists ::env(ECO_PLACED_ONLY)]} {
 
 # Every net is routed again, from new guides. With the kept wires in the database, a global
 # route of the placed patch on release 2.2 saw 22% less layer capacity than the release's own
-# and 38,287 overflowed edges (none in the release's), and the routes that kept those wires,
+# and a total overflow of 38,287 (none in the release's), and the routes that kept those wires,
 # incremental or whole and timing-driven or not, were stopped unfinished after 5 to 16 minutes
 # on release 2.3. The route is not timing-driven: each critical-net slack query in
 # the maze router recomputed every required time. The nets that the patch itself touched are
