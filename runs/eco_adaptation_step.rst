@@ -490,16 +490,27 @@ buffered, and +40.1 ps after repair, at placement estimates. The first figure
 is the ``slack (VIOLATED)`` line that the step prints; it is not the step's
 figure, and the two reports now say which is which.
 
-The step's own global route (30 congestion passes, every wire stripped) was
-still running when this record was written, at 12 threads: 2 h 30 min in the
-first run, in its seventh round, and 1 h 45 min in the second, in its fifth.
-After each round of 30 passes that leaves overflow, the router drops the
-non-default rule of a clock net in the congested region (GRT-0273) and starts
-the passes again; the first run had dropped six rules, the second four. A route that reaches its end now writes
-its figures and stops the step without an error, and one that does not end
-keeps ``make signoff`` waiting.
+The step's own global route (30 congestion passes, every wire stripped) took
+2 h 45 min at 12 threads in the first run. After each round of 30 passes that
+left overflow, the router dropped the non-default rule of a clock net in the
+congested region (GRT-0273) and started the passes again, seven rounds in all
+with six rules dropped. It then ended, and the step stopped as it should:
 
-For a figure, the placed and repaired patch of the same release was written
+.. code-block:: text
+
+   Total          3836964       1106619           28.84%            42 / 30 / 27555
+   [INFO GRT-0018] Total wirelength: 818890 um
+   [WARNING FLW-0977] eco_step: global route left a total overflow of 27555 (worst edge 42 horizontal, 30 vertical, 818890 um of wire), so the step stops before detailed routing
+   eco-step: global route left a total overflow of 27555; no detailed route
+
+That is the figure that ``signoff/pending`` gives for the ECO (row
+``eco_route``, and one row for each check of signoff that fails for want of a
+routed layout): a total overflow of 27,555, the sum over the routing grid's
+edges of demand above capacity, and 818,890 um of wire against none and
+501,498 um in the release's own global route. The second run of the step was
+still in its route, in its fifth round, when this record was written.
+
+Beside it, the placed and repaired patch of the same release was written
 with ``ECO_PLACED_ONLY=1`` (576 released cells removed, 86,303 standard cells
 in all, +40.1 ps after repair, and 13,785 nets to route again, as in the two
 runs of the step) and routed from stripped wires with two congestion passes,
@@ -517,20 +528,15 @@ in a session of its own (66 s):
    Total          3836964       1017644           26.52%            28 / 26 / 33453
    [INFO GRT-0018] Total wirelength: 736254 um
 
-That is a total overflow of 33,453 and 736,254 um of wire, against none and
-501,498 um in the release's own global route of run 14, close to release 2.2's
-trial (33,886 and 736,885 um). This is the figure that ``signoff/pending``
-gives for the ECO (row ``eco_route``, and one row for each check of signoff
-that fails for want of a routed layout). The total overflow is the sum, over
-the routing grid's edges, of demand above capacity.
+That is a total overflow of 33,453 and 736,254 um of wire after two passes,
+close to release 2.2's trial (33,886 and 736,885 um).
 
-With that list, ``signoff run signoff/goldenrod_cfr_step.toml -j 8`` and
-``make eco-own-checks``, the last two steps of ``make eco-signoff``, were run on
-run 14's results without a routed ECO layout, in the checkout of the
-placed-only trial:
+With that list, ``make eco-signoff NUM_CORES=12`` ran on the first run's
+results (the step's key matched, so the step was not redone) and exited 0:
 
 .. code-block:: text
 
+   eco-signoff: the ECO layout is not routed: its global route left a total overflow of 27555 (.../build/eco/step/global_route.txt); no record, picture or views
    SIGNOFF OPEN goldenrod_cfr_step (not signed off): 5 passed; open: gatesim, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals, record; not applicable: lock, rebuilt, levels, faults
    own check scan-shift on step: OPEN no routed ECO layout (listed in signoff/pending as eco_route)
    own check stage-margins-route on step: OPEN no routed ECO layout (listed in signoff/pending as eco_route)
@@ -544,6 +550,5 @@ Design, bench, coverage, mutants and size passed, and the bench figures of
 ``eco_route`` row the own checks fail, and with it but a routed layout
 ``make eco-own-checks`` fails on the row itself (both tried on an empty build
 folder, the second with a stand-in empty ``5_5_eco_step.odb``). ``make
-signoff`` has not been run as one command on this change: its release part
-was run step by step (*Sign-off* in the README), and its ECO part waits on the
-step's route.
+signoff`` has not been run as one command on this change: its release part and
+its ECO part were run as the separate steps named here.

@@ -176,11 +176,11 @@ after routing. Cells are standard-cell instances without fill.
      - 81,186
      - die 199.0 x 159.3, utilization 57.2%
    * - ECO 1 (14)
-     - ECO placement on 14 (placement estimates; not routed)
+     - ECO global route on 14 (placement estimates; not routed)
      - +40.1
      - not kept
      - not judged
-     - 33,453 (global route, total, two passes)
+     - 27,555 (global route, total)
      - not reached
      - 86,303
      - die 199.0 x 159.3

@@ -39,11 +39,10 @@ of its own after the fold's merge (129 more flops, no more cycles a fold). On
 release 2.3's database the placed and repaired ECO meets setup at placement
 estimates (+40.1 ps against the 40 ps target, from -453.0 ps on release 2.2
 with the blend in the merge cycle), with 5,693 cells added, 576 released cells
-removed and none moved. It does not route: in run 14 a global route of the
-placed patch left a total overflow of 33,453 after two congestion passes
-(736,254 um of wire against 501,498 um in the release's own), and the step's
-own global route had not ended after 2 h 30 min, so detailed routing has not
-started and the ECO is not signed off. `make signoff` still runs the ECO's
+removed and none moved. It does not route: in run 14 the step's global route
+ended after 2 h 45 min with a total overflow of 27,555 (818,890 um of wire
+against 501,498 um in the release's own), so detailed routing is not started
+and the ECO is not signed off. `make signoff` still runs the ECO's
 sign-off and own checks; the checks of the layout fail for want of it and are
 listed in `signoff/pending`, so the ECO's verdict is SIGNOFF OPEN
 (`runs/eco_adaptation_step.rst`).
@@ -163,7 +162,7 @@ Open:
   the placed patch left a total overflow of 33,886 on release 2.2 and 33,453
   on release 2.3 (run 14), with 47% more wire than the release, and the step's
   own global route, which the router starts again each time it drops a clock
-  net's non-default rule, had not ended after 2 h 30 min in run 14. Each check
+  net's non-default rule, left 27,555 after 2 h 45 min in run 14. Each check
   of the ECO layout stands in `signoff/pending` until it routes. A smaller
   patch (one adder for each half-lane) placed in free sites beside the
   `fold_cor_data` registers is the next step. The functional change is
@@ -207,8 +206,8 @@ nothing fails that the list does not name. A failure it does not name, or a
 crash, still fails `make signoff`. The step's global route can take hours on
 the patch: after each round of 30 congestion passes that leaves overflow, the
 router drops a clock net's non-default rule and starts again, and in run 14 it
-had not ended after 2 h 30 min, so `make signoff` waits that long or longer
-after the release's verdict.
+took 2 h 45 min, so `make signoff` waits that long after the release's
+verdict.
 `RECORD=--record` renews `runs/signoff.csv`. Only the verdict SIGNOFF PASS is
 signed off. Keep `NUM_CORES` the same from run to run: it is
 one of the settings that the stage keys hold.
