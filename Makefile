@@ -518,7 +518,7 @@ $(KEY_DIR)/eco_step.key: FORCE
 # The step ends in one of two states, and eco_step.done marks either: routed (5_5_eco_step.odb),
 # or stopped after a global route that left overflow, since detailed routing is started only with
 # none. A crash, or a route whose overflow can't be read, fails the stage.
-eco-step-route:
+eco-step-route: eco-synth
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) $(ECO_RESULTS)/eco_step.done
 
 $(ECO_RESULTS)/eco_step.done: $(KEY_DIR)/eco_step.key
