@@ -552,3 +552,41 @@ Design, bench, coverage, mutants and size passed, and the bench figures of
 folder, the second with a stand-in empty ``5_5_eco_step.odb``). ``make
 signoff`` has not been run as one command on this change: its release part and
 its ECO part were run as the separate steps named here.
+
+Run 15: the same step on another machine
+----------------------------------------
+
+Run 15 rebuilt release 2.3 from an empty build folder on another machine
+(``make final NUM_CORES=12``, 1 h 47 min) and made the step on it with ``make
+eco-step-route NUM_CORES=12`` (which now makes the ECO's synthesis first),
+while ``make picture views``, ``signoff run signoff/goldenrod_cfr.toml`` and
+``make own-checks`` ran beside it; ``make eco-signoff NUM_CORES=12`` followed
+once the step had ended. The release's global route repeated run 13's wire
+(501,498 um) but its detailed route did not (*Sign-off* in the README), so the
+step started from a slightly different layout: the same 130 changed
+endpoints, 143 new registers, 4,836 new cells and 576 released cells removed,
+a worst setup path of -1,637.0 ps before repair (run 14: -1,605.0 ps) and
++40.1 ps after it, at placement estimates, and 13,760 nets to route again
+(run 14: 13,785).
+
+The step's global route took 2 h 27 min at 12 threads, with the non-default
+rule of the same six clock nets dropped in turn, and ended:
+
+.. code-block:: text
+
+   Total          3836966       1103792           28.77%            46 / 22 / 25795
+   [INFO GRT-0018] Total wirelength: 817435 um
+   [WARNING FLW-0977] eco_step: global route left a total overflow of 25795 (worst edge 46 horizontal, 22 vertical, 817435 um of wire), so the step stops before detailed routing
+   eco-step: global route left a total overflow of 25795; no detailed route
+
+``make eco-signoff`` then exited 0 in 4 minutes, with the step up to date:
+
+.. code-block:: text
+
+   eco-signoff: the ECO layout is not routed: its global route left a total overflow of 25795 (.../build/eco/step/global_route.txt); no record, picture or views
+   SIGNOFF OPEN goldenrod_cfr_step (not signed off): 5 passed; open: gatesim, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals, record; not applicable: lock, rebuilt, levels, faults
+
+and each of its six own checks read ``OPEN no routed ECO layout (listed in
+signoff/pending as eco_route)``, as in run 14. ``signoff/pending`` gives run
+15's figure, 25,795, with run 14's beside it. ``make signoff`` was again run
+as its separate steps, not as one command.

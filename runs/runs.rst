@@ -184,6 +184,24 @@ after routing. Cells are standard-cell instances without fill.
      - not reached
      - 86,303
      - die 199.0 x 159.3
+   * - 15
+     - sign-off of release 2.3 rebuilt from an empty build folder on another machine (PASS)
+     - +39.8
+     - 0
+     - +13.5 at FF
+     - 0 (global route)
+     - 0 beyond stock classes
+     - 81,186
+     - die 199.0 x 159.3, utilization 57.2%
+   * - ECO 1 (15)
+     - ECO global route on 15 (placement estimates; not routed)
+     - +40.1
+     - not kept
+     - not judged
+     - 25,795 (global route, total)
+     - not reached
+     - not counted
+     - die 199.0 x 159.3
 
 Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``,
 ``03_booth_and_channels.rst``, ``04_first_clock_tree.rst``,

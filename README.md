@@ -39,9 +39,10 @@ of its own after the fold's merge (129 more flops, no more cycles a fold). On
 release 2.3's database the placed and repaired ECO meets setup at placement
 estimates (+40.1 ps against the 40 ps target, from -453.0 ps on release 2.2
 with the blend in the merge cycle), with 5,693 cells added, 576 released cells
-removed and none moved. It does not route: in run 14 the step's global route
-ended after 2 h 45 min with a total overflow of 27,555 (818,890 um of wire
-against 501,498 um in the release's own), so detailed routing is not started
+removed and none moved. It does not route: in run 15 the step's global route
+ended after 2 h 27 min with a total overflow of 25,795 (817,435 um of wire
+against 501,498 um in the release's own; run 14, on another machine, ended
+with 27,555), so detailed routing is not started
 and the ECO is not signed off. `make signoff` still runs the ECO's
 sign-off and own checks; the checks of the layout fail for want of it and are
 listed in `signoff/pending`, so the ECO's verdict is SIGNOFF OPEN
@@ -162,7 +163,8 @@ Open:
   the placed patch left a total overflow of 33,886 on release 2.2 and 33,453
   on release 2.3 (run 14), with 47% more wire than the release, and the step's
   own global route, which the router starts again each time it drops a clock
-  net's non-default rule, left 27,555 after 2 h 45 min in run 14. Each check
+  net's non-default rule, left 25,795 after 2 h 27 min in run 15 (27,555 in
+  run 14, on another machine). Each check
   of the ECO layout stands in `signoff/pending` until it routes. A smaller
   patch (one adder for each half-lane) placed in free sites beside the
   `fold_cor_data` registers is the next step. The functional change is
@@ -205,9 +207,9 @@ is SIGNOFF OPEN, and `make signoff` exits 0 when the release passes and
 nothing fails that the list does not name. A failure it does not name, or a
 crash, still fails `make signoff`. The step's global route can take hours on
 the patch: after each round of 30 congestion passes that leaves overflow, the
-router drops a clock net's non-default rule and starts again, and in run 14 it
-took 2 h 45 min, so `make signoff` waits that long after the release's
-verdict.
+router drops a clock net's non-default rule and starts again; in run 14 it
+took 2 h 45 min and in run 15 2 h 27 min, so `make signoff` waits that long
+after the release's verdict.
 `RECORD=--record` renews `runs/signoff.csv`. Only the verdict SIGNOFF PASS is
 signed off. Keep `NUM_CORES` the same from run to run: it is
 one of the settings that the stage keys hold.
@@ -231,7 +233,15 @@ signoff/goldenrod_cfr.toml` and `make own-checks`, the steps of `make
 signoff`): SIGNOFF PASS with 29 checks passed, and run 13's figures exactly
 (placement +86.1 ps, global-route wire 501,498 um, setup +40.4 ps, hold
 +12.2 ps, SLVT share 4.68%, RC correlation mean 2.00% and worst 4.61%);
-`lock` had nothing to compare in that checkout.
+`lock` had nothing to compare in that checkout. Run 15 did the same on
+another machine (`make final NUM_CORES=12`, 1 h 47 min): SIGNOFF PASS with 29
+checks passed and every own check passing. Placement (+86.1 ps), the tree
+(+59.8 ps) and the global route (501,498 um) repeated run 13's figures; the
+detailed route did not: setup +39.8 ps against +40.4, hold +13.5 ps against
++12.2 at FF, 376,831 um of wire against 376,461, SLVT share 4.66% against
+4.68%, RC correlation mean 1.95% and worst 4.19%. The ECO's step on it then
+ran as `make eco-step-route` and `make eco-signoff` (*ECO 1* below, and
+`runs/eco_adaptation_step.rst`).
 
 The level is flat: there is no hardened block below it, so there is no
 hierarchy to time flat, and `levels` has nothing to judge.
@@ -323,7 +333,7 @@ with its bad input. `.ci/run` installs what it needs and calls it.
 | `make eco-merge-timing`, `make eco-merge-timing-fail` | the blend's forms proved equal and timed at SS, alone and in the whole patched design's synthesis, and the bad inputs of these checks |
 | `make eco-fold-length`, `make eco-fold-length-fail` | the fold's length and the order of blend and shadow write, from a probe bound into the bench's build of the patched design, and a tree that writes before the blend, which must fail |
 | `make eco-synth` | the patched RTL through the release's synthesis, into `build/eco/synth/1_2_yosys.v` |
-| `make eco-step-route` | the ECO on the release's routed database (the `step` variant) up to its global route, and its detailed route when the global route leaves no overflow; the route's figures go to `build/eco/step/global_route.txt` |
+| `make eco-step-route` | the ECO's synthesis (`make eco-synth`), then the ECO on the release's routed database (the `step` variant) up to its global route, and its detailed route when the global route leaves no overflow; the route's figures go to `build/eco/step/global_route.txt` |
 | `make eco-step` | the same, then fill, extraction and GDS; fails when the layout is not routed |
 | `make eco-route-figures-cases` | the reader of the step's global-route figures (`flow/grt_figures.tcl`) on hand-written reports, two of which must fail |
 | `make eco-record` | the ECO's picture, and timing at its endpoints before and after |
