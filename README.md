@@ -18,8 +18,9 @@ the middle, and the four centroid macros on the south edge, flush east.
 
 **Status: SIGNOFF PASS.** Run 13 (release 2.3) passes 29 checks of sign-off;
 frozen, antenna, rebuilt, levels and record have nothing to judge. Every own
-check passes, and `signoff/pending` is empty. Run 13 closes the last open item
-of release 2.2: hold after routing now meets the project's 10 ps margin
+check passes, and `signoff/pending` holds no row for the release (only the
+ECO's, below). Run 13 closes the last open item of release 2.2: hold after
+routing now meets the project's 10 ps margin
 (+12.2 ps at FF, from +8.7 ps), since the ECO stage puts a delay buffer in front
 of each endpoint still under the hold target and routes the design again
 (`runs/13_hold_buffers.rst`). The RTL, netlist, placement and clock tree are
