@@ -202,6 +202,15 @@ after routing. Cells are standard-cell instances without fill.
      - not reached
      - not counted
      - die 199.0 x 159.3
+   * - 16
+     - ``make signoff`` as one command from an empty build folder, on the machine of 15 (PASS)
+     - +35.4
+     - 0
+     - +13.4 at FF
+     - 0 (global route)
+     - 0 beyond stock classes
+     - 81,187
+     - die 199.0 x 159.3, utilization 57.2%
 
 Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``,
 ``03_booth_and_channels.rst``, ``04_first_clock_tree.rst``,

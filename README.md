@@ -184,8 +184,11 @@ Weak points (none fails a check):
   margin alone would need (78, most between 14 and 15 ps).
 - The RC correlation's global-route side has the ECO's Vt swaps but not its
   hold buffers.
-- The flow repeats exactly on one machine at a fixed thread count, but
-  detailed routing differed on another machine (see *Sign-off*).
+- Detailed routing does not repeat from one clean build to the next, even on
+  one machine at a fixed thread count: runs 15 and 16 placed the same cells in
+  the same places and wrote the same global-route guides, but from the tree on listed
+  the cells on the supply nets in another order, and their detailed routes
+  differed (setup +39.8 and +35.4 ps; see *Sign-off*).
 
 ## Sign-off
 
@@ -215,9 +218,9 @@ after the release's verdict.
 signed off. Keep `NUM_CORES` the same from run to run: it is
 one of the settings that the stage keys hold.
 
-The flow repeats exactly on one machine at a fixed thread count. Run 11's
-global route and detailed route, redone from its clock-tree database at 12
-threads on the same machine (the first under a load of about 11, the second
+From one clock-tree database, the routes repeat exactly on one machine at a
+fixed thread count: run 11's global route and detailed route, redone from its
+clock-tree database at 12 threads on the same machine (the first under a load of about 11, the second
 under about 20), wrote databases identical to run 11's, byte for byte
 (`5_1_grt.odb` and `5_2_route.odb`). A clean `make signoff NUM_CORES=12` of
 473ec8e on another machine repeated placement (+85.1 ps) and the tree (+60.1
@@ -225,7 +228,7 @@ ps) exactly, but its detailed route did not: setup before the ECO's swaps
 read 27.9 ps against run 11b's 32.0, and after the ECO +40.2 against +42.0
 ps, hold +12.9 against +12.7 ps, clock-pin slew 55.4 against 53.7 ps. Its
 databases are not at hand, so whether global route already differed there is
-not known; the spread between machines is taken to be that of those figures.
+not known.
 Run 13 was made over a copy of run 12's build folder: the keys of every stage
 up to detailed routing matched, so only the ECO stage and what follows it were
 redone. Run 14 rebuilt release 2.3 from an empty build folder at 12 threads
@@ -242,7 +245,17 @@ detailed route did not: setup +39.8 ps against +40.4, hold +13.5 ps against
 +12.2 at FF, 376,831 um of wire against 376,461, SLVT share 4.66% against
 4.68%, RC correlation mean 1.95% and worst 4.19%. The ECO's step on it then
 ran as `make eco-step-route` and `make eco-signoff` (*ECO 1* below, and
-`runs/eco_adaptation_step.rst`).
+`runs/eco_adaptation_step.rst`). Run 16 was `make signoff NUM_CORES=12` as one
+command, on a clean checkout with an empty build folder, on the machine of run
+15: the release's sign-off gave SIGNOFF PASS with 29 checks passed, and every
+own check passed. Its placement database was run 15's byte for byte; its
+databases after the tree and after global routing, written as DEF, differed
+from run 15's only in the order of the cells on the supply nets, and its
+global-route log only in run times (501,498 um); the route guides were the
+same. The detailed route differed
+again: setup +35.4 ps against +39.8, hold +13.4 ps against +13.5 at FF, 376,880
+um of wire against 376,831, SLVT share 4.67%, RC correlation mean 2.00% and
+worst 4.23%.
 
 The level is flat: there is no hardened block below it, so there is no
 hierarchy to time flat, and `levels` has nothing to judge.
