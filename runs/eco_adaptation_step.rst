@@ -549,9 +549,9 @@ Design, bench, coverage, mutants and size passed, and the bench figures of
 ``goals`` too; ``lock`` had nothing to compare in that checkout. Without the
 ``eco_route`` row the own checks fail, and with it but a routed layout
 ``make eco-own-checks`` fails on the row itself (both tried on an empty build
-folder, the second with a stand-in empty ``5_5_eco_step.odb``). ``make
-signoff`` has not been run as one command on this change: its release part and
-its ECO part were run as the separate steps named here.
+folder, the second with a stand-in empty ``5_5_eco_step.odb``). Run 14
+ran ``make signoff``'s release part and ECO part as the separate steps named
+here; run 16 ran it as one command (below).
 
 Run 15: the same step on another machine
 ----------------------------------------
@@ -590,3 +590,25 @@ and each of its six own checks read ``OPEN no routed ECO layout (listed in
 signoff/pending as eco_route)``, as in run 14. ``signoff/pending`` gives run
 15's figure, 25,795, with run 14's beside it. ``make signoff`` was again run
 as its separate steps, not as one command.
+
+Run 16: ``make signoff`` as one command
+---------------------------------------
+
+Run 16 was ``make signoff NUM_CORES=12`` as one command on a clean checkout
+with an empty build folder, on the machine of run 15, and exited 0 after 5 h
+42 min. The release read SIGNOFF PASS (*Sign-off* in the README); its detailed
+route differed from run 15's, so the step started from another layout: the
+same 130 changed endpoints, 143 new registers, 4,836 new cells and 576
+released cells removed, a worst setup path of -1,690.1 ps before repair and
++34.8 ps after it at placement estimates (short of the 40 ps target), and
+13,781 nets to route again. The step's global route took about 2 h 50 min and
+ended:
+
+.. code-block:: text
+
+   [WARNING FLW-0977] eco_step: global route left a total overflow of 27872 (worst edge 42 horizontal, 24 vertical, 820037 um of wire), so the step stops before detailed routing
+   eco-step: global route left a total overflow of 27872; no detailed route
+
+The ECO's sign-off then read SIGNOFF OPEN (5 passed), and each of its six own
+checks read ``OPEN no routed ECO layout (listed in signoff/pending as
+eco_route)``.

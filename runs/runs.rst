@@ -211,6 +211,15 @@ after routing. Cells are standard-cell instances without fill.
      - 0 beyond stock classes
      - 81,187
      - die 199.0 x 159.3, utilization 57.2%
+   * - ECO 1 (16)
+     - ECO global route on 16 (placement estimates; not routed)
+     - +34.8
+     - not kept
+     - not judged
+     - 27,872 (global route, total)
+     - not reached
+     - not counted
+     - die 199.0 x 159.3
 
 Records: ``01_first_synthesis.rst``, ``02_span6_area_mapping.rst``,
 ``03_booth_and_channels.rst``, ``04_first_clock_tree.rst``,

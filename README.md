@@ -255,7 +255,11 @@ global-route log only in run times (501,498 um); the route guides were the
 same. The detailed route differed
 again: setup +35.4 ps against +39.8, hold +13.4 ps against +13.5 at FF, 376,880
 um of wire against 376,831, SLVT share 4.67%, RC correlation mean 2.00% and
-worst 4.23%.
+worst 4.23%. The ECO's step on it reached +34.8 ps after repair at placement
+estimates (short of its 40 ps target), and its global route left a total
+overflow of 27,872 after about 2 h 50 min; the ECO's sign-off read SIGNOFF
+OPEN with its six own checks OPEN as listed, and `make signoff` exited 0 after
+5 h 42 min.
 
 The level is flat: there is no hardened block below it, so there is no
 hierarchy to time flat, and `levels` has nothing to judge.
